@@ -53,8 +53,8 @@ straight from a register, except out_ready, which drives the output register's
 load enable and the output buffer's read pointer in the same cycle. The ring
 outputs also come from registers. Scan chains 0 to 6 (scan_in[6:0],
 scan_out[6:0]) hold core_clk registers and chain 7 holds the ring_clk
-registers. The pin order along each edge is given in the Gentian-EC Integration
-Notes, section 1.
+registers. The pin order is given in the Gentian-EC Integration Notes,
+section 1.
 
 
 2. Stream interface

@@ -354,7 +354,7 @@ project's own scripts after placement. Chain 7 holds the ring_clk flops and
 chains 0 to 6 the core_clk flops, balanced, so no chain mixes clocks. No chain
 ends on the first stage of a synchronizer. Clock gates are enabled in test by
 test_mode or scan_en, and the SRAMs are held deselected during shift. Shift runs
-at 20 MHz with 20 ns of port delay each way.
+at 20 MHz.
 
 8.2 Memory BIST
 ---------------
