@@ -236,10 +236,10 @@ and ignore writes, but are answered like any other address.
 --------------------------
 
 Count ring_clk edges from the first rising edge at which ring_rst_n is sampled
-high (edge 1). Flits sampled at edges 1 and 2 are dropped, and the flit sampled
-at edge 3 is the first one taken, as a header. A sender must therefore send no
-flit before edge 3. If the header of a frame is dropped and its data flit falls
-on edge 3, that data flit is taken as a header.
+high (edge 1). Flits sampled at edges 1 and 2 are dropped. Flits sampled at
+edge 3 and later are taken, and the first of them is taken as a header. A sender
+must therefore send no flit before edge 3. If the header of a frame is dropped
+and its data flit falls on edge 3, that data flit is taken as a header.
 
 
 4. Registers
