@@ -228,8 +228,9 @@ buffers cover the rest.
 ----------
 
 The solver reads the drained set's three banks in parallel, one word per bank
-per cycle. Encode returns P[i] = Sr[i], Q[i] = Sd[i] ^ Sd[16] and
-R[i] = Sa[i] ^ Sa[16] from the row, diagonal and anti-diagonal syndromes.
+per cycle. With Sr, Sd and Sa the row, diagonal and anti-diagonal syndrome
+elements, encode returns P[i] = Sr[i], Q[i] = Sd[i] ^ Sd[16] and
+R[i] = Sa[i] ^ Sa[16].
 
 For three erased data columns r < s < t it forms the adjusters, runs the
 cross-pattern recurrence down column s one element at a time into its own
