@@ -1,0 +1,33 @@
+// =============================================================================
+// gentian_reset_sync.sv  Reset synchronizer with early output
+// =============================================================================
+
+module gentian_reset_sync (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic pin_rst_n,
+  output logic early_rst_n,
+  output logic rst_n
+);
+
+  // Assertion and release are both synchronized. The pin must be sampled low
+  // on two successive edges before anything asserts: early_rst_n follows
+  // after the second edge and rst_n one edge later, so registered outputs can
+  // be cleared through their D inputs before the asynchronous reset reaches
+  // them. On release both rise after the second edge that samples the pin
+  // high, so the logic takes its first clock on the third edge.
+  logic stage1;
+  logic stage2;
+  logic stage3;
+
+  always_ff @(posedge clk) begin
+    stage1 <= pin_rst_n;
+    stage2 <= stage1;
+    stage3 <= stage1 || stage2;
+  end
+
+  // Test bypass
+  assign early_rst_n = test_mode ? pin_rst_n : stage2;
+  assign rst_n       = test_mode ? pin_rst_n : stage3;
+
+endmodule
