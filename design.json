@@ -1,0 +1,68 @@
+{
+  "top": "gentian_ec",
+  "files": [
+    "rtl/gentian_sync.sv",
+    "rtl/gentian_reset_sync.sv",
+    "rtl/gentian_clock_gate.sv",
+    "rtl/gentian_bist_collar.sv",
+    "rtl/gentian_sram_256x64.sv",
+    "rtl/gentian_sram_512x64.sv",
+    "rtl/gentian_mbist.sv",
+    "rtl/gentian_ring.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gentian_ec_tb",
+    "files": [
+      "tb/gentian_ec_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gentian_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/gentian_ec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_solve_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
