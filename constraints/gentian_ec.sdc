@@ -75,6 +75,40 @@ set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0  $ring_outputs
 
 # =============================================================================
+# Crossings between ring_clk and core_clk
+# =============================================================================
+
+# The clocks are asynchronous. Every crossing is either a request or
+# acknowledge level into a two-flop synchronizer or a held data word that
+# stays stable from before its request rises until after the acknowledge
+# returns. The destination samples a word only after the synchronized request,
+# two or more destination cycles after the word settled, so no cycle relation
+# exists. The bound of one core_clk period less margin keeps each word's skew
+# well inside those two cycles; clock latency is left out because it is
+# common to both ends of no such path.
+set ring_to_core [get_cells {
+    u_ring.u_configuration_source.request_reg
+    u_ring.u_configuration_source.held_data*
+    u_ring.u_status_destination.acknowledge_reg
+}]
+set_max_delay 8.0 -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
+
+# Hold has no meaning where the capture clock has no fixed phase to the launch
+set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
+
+# Same reason as the ring_clk to core_clk crossings
+set core_to_ring [get_cells {
+    u_ring.u_status_source.request_reg
+    u_ring.u_status_source.held_data*
+    u_ring.u_configuration_destination.acknowledge_reg
+    u_ring.u_core.configuration_needed_reg
+}]
+set_max_delay 8.0 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+
+# Same reason as the hold exception above
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+
+# =============================================================================
 # Scan interface
 # =============================================================================
 
@@ -106,6 +140,11 @@ set_input_delay {*}$ring_outside -min 0.0               -add_delay [get_ports sc
 # Asynchronous resets
 # =============================================================================
 
+# Each reset pin is referenced to its own clock only so that the timer has a
+# start point, and the bound below replaces the cycle relation.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+
 # core_rst_n and ring_rst_n are asynchronous to both clocks. Outside test mode
 # each pin reaches only the first stage of its reset synchronizer, which
 # resolves a late arrival, so no cycle relation exists. The bound keeps the
@@ -113,6 +152,6 @@ set_input_delay {*}$ring_outside -min 0.0               -add_delay [get_ports sc
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 
-# The synchronizer takes a late edge one cycle later, so a hold check on the
-# raw pin would protect nothing.
+# A late reset edge is taken one cycle later by the synchronizer, so a hold
+# check on the raw pin would protect nothing.
 set_false_path -hold -from $reset_ports

@@ -5,7 +5,7 @@
 yosys -import
 package require json
 
-set build_dir build/synth
+set build_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
 file mkdir $build_dir
 
 # =============================================================================
@@ -52,7 +52,7 @@ select -assert-none {t:$*dlatch*} {t:$_DLATCH*} {t:$_SR_*}
 # Each flop is named after its output bit, so that the SDC, the equivalence
 # check and the scan scripts find registers as the RTL names them.
 splitnets
-yosys rename -wire -move-to-cell {t:$_*DFF*}
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Every kit flop has a reset pin. Only the single-drive reset flops are used,
 # because scan insertion swaps each of them for its scan twin.
@@ -76,7 +76,7 @@ abc -liberty $cell_lib {*}$cell_dont_use -D $abc_delay -script $abc_script
 opt_clean -purge
 
 # Ties
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 # =============================================================================
 # Reports and netlist
