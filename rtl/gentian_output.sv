@@ -1,0 +1,103 @@
+// =============================================================================
+// gentian_output.sv  Output buffer and output register
+// =============================================================================
+
+module gentian_output #(
+  parameter int DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         early_rst_n,
+
+  // Solver push
+  input  logic         solver_out_valid,
+  input  logic [127:0] solver_out_data,
+  input  logic [15:0]  solver_out_tag,
+  output logic         output_pop,
+
+  // Output stream
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic [15:0]  out_tag
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+
+  // ===========================================================================
+  // Buffer
+  // ===========================================================================
+  logic [DEPTH-1:0][143:0]  entry;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   fill;
+  logic                     empty;
+  logic                     load;
+  logic                     pop;
+
+  assign empty = (fill == '0);
+
+  // out_ready reaches only these two terms, so that one beat can leave in
+  // every cycle within the port's input budget.
+  assign load = !out_valid || out_ready;
+  assign pop  = load && !empty;
+
+  always_ff @(posedge clk) begin
+    if (solver_out_valid) begin
+      entry[write_pointer] <= {solver_out_tag, solver_out_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fill          <= '0;
+    end else begin
+      if (solver_out_valid) begin
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      fill <= fill + COUNT_WIDTH'(solver_out_valid) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  // ===========================================================================
+  // Output register
+  // ===========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= early_rst_n && (load ? !empty : out_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {out_tag, out_data} <= entry[read_pointer];
+    end
+  end
+
+  // Credit return
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_pop <= 1'b0;
+    end else begin
+      output_pop <= pop;
+    end
+  end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (solver_out_valid) begin
+      assert (fill != COUNT_WIDTH'(DEPTH) || pop) else $error("push into a full output buffer");
+    end
+  end
+
+endmodule

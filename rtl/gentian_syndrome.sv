@@ -1,0 +1,247 @@
+// =============================================================================
+// gentian_syndrome.sv  Syndrome bank of one family, both sets
+// =============================================================================
+
+module gentian_syndrome #(
+  parameter  int FAMILY        = 0,
+  localparam int ADDRESS_WIDTH = (FAMILY == 0) ? 8 : 9
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Bank clear
+  input  logic                     clear_all,
+  output logic                     clear_busy,
+
+  // Beat pipeline
+  input  logic                     read_request,
+  input  logic                     read_set,
+  input  logic [ADDRESS_WIDTH-1:0] read_address,
+  input  logic                     write_request,
+  input  logic                     write_set,
+  input  logic [ADDRESS_WIDTH-1:0] write_address,
+  input  logic [127:0]             beat,
+  input  logic                     hit,
+
+  // Solver port
+  input  logic                     solver_request,
+  input  logic                     solver_write,
+  input  logic                     solver_set,
+  input  logic [ADDRESS_WIDTH-1:0] solver_address,
+  input  logic [127:0]             solver_write_data,
+  output logic [127:0]             solver_read_data,
+
+  // Memory BIST
+  input  logic [24:0]              bist_bus_low,
+  input  logic [24:0]              bist_bus_high,
+  output logic [3:0]               bist_fail,
+  output logic [35:0]              bist_fail_address,
+  output logic [63:0]              bist_signature
+);
+
+  localparam int WORDS = (FAMILY == 0) ? 256 : 272;
+
+  // ===========================================================================
+  // Clear engine
+  // ===========================================================================
+  // Starts by itself out of reset and again on clear_all, and writes zeros to
+  // every used word of both sets at once.
+  logic [ADDRESS_WIDTH-1:0] clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy    <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_all) begin
+      clear_busy    <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_busy) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == ADDRESS_WIDTH'(WORDS - 1)) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Macro input registers
+  // ===========================================================================
+  // Macro m = 2 x set + half. Pipeline reads are loaded on even edges and
+  // write-backs on odd edges, so they never meet. The solver only uses the
+  // set that does not accumulate.
+  logic [3:0]                    macro_request;
+  logic [3:0]                    macro_write;
+  logic [3:0][ADDRESS_WIDTH-1:0] macro_address;
+  logic [3:0][63:0]              macro_write_data;
+  logic [3:0][63:0]              macro_read_data;
+
+  for (genvar m = 0; m < 4; m++) begin : g_port
+    localparam logic SET  = m[1];
+    localparam int   HALF = m % 2;
+
+    logic        pipeline_read;
+    logic        pipeline_write;
+    logic        solver_access;
+    logic        load_data;
+    logic [63:0] accumulated;
+
+    assign pipeline_read  = read_request && (read_set == SET);
+    assign pipeline_write = write_request && (write_set == SET);
+    assign solver_access  = solver_request && (solver_set == SET);
+    assign load_data      = clear_busy || pipeline_write || (solver_access && solver_write);
+
+    // Forward mux and XOR. The write data register still holds the previous
+    // slot's sum, which has not reached the macro when this beat was read.
+    assign accumulated = (hit ? macro_write_data[m] : macro_read_data[m]) ^ beat[HALF*64 +: 64];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_request[m] <= 1'b0;
+        macro_write[m]   <= 1'b0;
+      end else begin
+        macro_request[m] <= clear_busy || pipeline_read || pipeline_write || solver_access;
+        macro_write[m]   <= load_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear_busy) begin
+        macro_address[m] <= clear_address;
+      end else if (pipeline_read) begin
+        macro_address[m] <= read_address;
+      end else if (pipeline_write) begin
+        macro_address[m] <= write_address;
+      end else begin
+        macro_address[m] <= solver_address;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_data) begin
+        if (clear_busy) begin
+          macro_write_data[m] <= '0;
+        end else if (pipeline_write) begin
+          macro_write_data[m] <= accumulated;
+        end else begin
+          macro_write_data[m] <= solver_write_data[HALF*64 +: 64];
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Macros
+  // ===========================================================================
+  if (FAMILY == 0) begin : g_row
+    gentian_sram_256x64 u_bank_a_low (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[0]), .write (macro_write[0]),
+      .address (macro_address[0]), .write_data (macro_write_data[0]),
+      .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
+      .bist_fail (bist_fail[0]), .bist_fail_address (bist_fail_address[0*9 +: 9]),
+      .bist_signature (bist_signature[0*16 +: 16])
+    );
+
+    gentian_sram_256x64 u_bank_a_high (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[1]), .write (macro_write[1]),
+      .address (macro_address[1]), .write_data (macro_write_data[1]),
+      .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
+      .bist_fail (bist_fail[1]), .bist_fail_address (bist_fail_address[1*9 +: 9]),
+      .bist_signature (bist_signature[1*16 +: 16])
+    );
+
+    gentian_sram_256x64 u_bank_b_low (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[2]), .write (macro_write[2]),
+      .address (macro_address[2]), .write_data (macro_write_data[2]),
+      .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
+      .bist_fail (bist_fail[2]), .bist_fail_address (bist_fail_address[2*9 +: 9]),
+      .bist_signature (bist_signature[2*16 +: 16])
+    );
+
+    gentian_sram_256x64 u_bank_b_high (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[3]), .write (macro_write[3]),
+      .address (macro_address[3]), .write_data (macro_write_data[3]),
+      .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),
+      .bist_fail (bist_fail[3]), .bist_fail_address (bist_fail_address[3*9 +: 9]),
+      .bist_signature (bist_signature[3*16 +: 16])
+    );
+  end else begin : g_diagonal
+    gentian_sram_512x64 u_bank_a_low (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[0]), .write (macro_write[0]),
+      .address (macro_address[0]), .write_data (macro_write_data[0]),
+      .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
+      .bist_fail (bist_fail[0]), .bist_fail_address (bist_fail_address[0*9 +: 9]),
+      .bist_signature (bist_signature[0*16 +: 16])
+    );
+
+    gentian_sram_512x64 u_bank_a_high (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[1]), .write (macro_write[1]),
+      .address (macro_address[1]), .write_data (macro_write_data[1]),
+      .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
+      .bist_fail (bist_fail[1]), .bist_fail_address (bist_fail_address[1*9 +: 9]),
+      .bist_signature (bist_signature[1*16 +: 16])
+    );
+
+    gentian_sram_512x64 u_bank_b_low (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[2]), .write (macro_write[2]),
+      .address (macro_address[2]), .write_data (macro_write_data[2]),
+      .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
+      .bist_fail (bist_fail[2]), .bist_fail_address (bist_fail_address[2*9 +: 9]),
+      .bist_signature (bist_signature[2*16 +: 16])
+    );
+
+    gentian_sram_512x64 u_bank_b_high (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .request (macro_request[3]), .write (macro_write[3]),
+      .address (macro_address[3]), .write_data (macro_write_data[3]),
+      .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),
+      .bist_fail (bist_fail[3]), .bist_fail_address (bist_fail_address[3*9 +: 9]),
+      .bist_signature (bist_signature[3*16 +: 16])
+    );
+  end
+
+  // ===========================================================================
+  // Solver read data
+  // ===========================================================================
+  // The set of each solver request follows it to the wrapper read register,
+  // three cycles on.
+  logic [2:0] solver_set_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solver_set_delay <= '0;
+    end else begin
+      solver_set_delay <= {solver_set_delay[1:0], solver_set};
+    end
+  end
+
+  assign solver_read_data = solver_set_delay[2] ? {macro_read_data[3], macro_read_data[2]}
+                                                : {macro_read_data[1], macro_read_data[0]};
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+  // A pipeline read request reaches its macro as a write four edges later,
+  // the sixth edge after the beat was accepted.
+  always_ff @(posedge clk) begin
+    if ($past(read_request, 4) && !clear_busy) begin
+      assert (macro_request[{$past(read_set, 4), 1'b0}] && macro_write[{$past(read_set, 4), 1'b0}]
+              && (macro_address[{$past(read_set, 4), 1'b0}] == $past(read_address, 4)))
+        else $error("beat write-back not four edges after its read request");
+    end
+    if (read_request || write_request) begin
+      assert (!(solver_request && (solver_set == (read_request ? read_set : write_set))))
+        else $error("solver and beat pipeline on one set");
+      assert (!(read_request && write_request))
+        else $error("beat read and write-back in one cycle");
+    end
+  end
+
+endmodule
