@@ -57,7 +57,6 @@ module gentian_ec #(
   logic         stream_enable;
   logic         configuration_ready;
   logic         bist_start;
-  logic         clear_errors;
   logic [4:0]   error_event;
   logic         tile_active;
   logic         tile_done;
@@ -381,7 +380,7 @@ module gentian_ec #(
     .stream_enable       (stream_enable),
     .configuration_ready (configuration_ready),
     .bist_start          (bist_start),
-    .clear_errors        (clear_errors),
+    .clear_errors        (),
     .error_event         (error_event),
     .tile_active         (tile_active),
     .tile_done           (tile_done),

@@ -195,11 +195,12 @@ module gentian_input (
   // ===========================================================================
   // Tile length
   // ===========================================================================
-  // Beats still to come after the first one: 256 x N - 1, N = 17 for encode
-  // and reserved modes, 20 - e for decode.
+  // The count holds the beats still to come less one, so that the last beat
+  // of the tile finds it at zero. The first beat loads 256 x N - 2, with
+  // N = 17 for encode and reserved modes and 20 - e for decode.
   logic [12:0] tile_length;
 
-  assign tile_length = mode[2] ? {5'd19 - {3'b000, mode[1:0]}, 8'hFF} : {5'd16, 8'hFF};
+  assign tile_length = mode[2] ? {5'd19 - {3'b000, mode[1:0]}, 8'hFE} : {5'd16, 8'hFE};
 
   // ===========================================================================
   // Tile and counter update
