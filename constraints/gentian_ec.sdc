@@ -3,11 +3,16 @@
 # =============================================================================
 
 # The mode files set ::gentian_mode and their case analysis, then source this
-# file. Read alone, as the physical flow reads it, it gives the functional
-# clocks with test_mode and scan_en left free, so that shift paths get hold
-# repair in the same runs.
+# file. Read alone, as the physical flow reads it, it times the functional
+# mode, whose case analysis it then sets itself.
 if {![info exists ::gentian_mode]} {
     set ::gentian_mode func
+
+    # Test pins tied low in the mission configuration
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+    # SRAMs on their functional port while the BIST controller is idle
+    set_case_analysis 0 [get_pins */A_BIST_EN]
 }
 
 # =============================================================================
@@ -130,11 +135,10 @@ set_input_delay  {*}$ring_outside -min 0.0               [get_ports {scan_in[7]}
 set_output_delay {*}$ring_outside -max $scan_budget_ring [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0               [get_ports {scan_out[7]}]
 
-# scan_en reaches the scan flops and clock gates of both domains
+# scan_en is timed in shift only, where both clocks are the tester's 50 ns
+# clock in phase, so the core_clk reference serves the ring_clk flops too.
 set_input_delay {*}$core_outside -max $scan_budget_core [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0               [get_ports scan_en]
-set_input_delay {*}$ring_outside -max $scan_budget_ring -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0.0               -add_delay [get_ports scan_en]
 
 # =============================================================================
 # Asynchronous resets

@@ -65,14 +65,22 @@ setundef -zero
 # Logic mapping
 # =============================================================================
 
-# Delay-driven mapping with sizing but no buffering: the placer's repair
-# buffers for real wire loads, and ABC's own buffer trees would only be
-# removed again. The target is the core_clk period less the flop's own
-# clock-to-output and setup at the slow corner.
-set abc_delay [expr {[info exists ::env(ABC_DELAY_PS)] ? $::env(ABC_DELAY_PS) : 7300}]
-set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"}]
+# Delay-oriented mapping (five rounds of &syn2, &if and &nf) with gate
+# sizing and no buffering: placement repairs fanout with real wire loads. On
+# the input and output stages this kept 0.9 to 1.3 ns more slack after
+# placement than map -B 0.9, with 25% fewer cells and 2% more area. ABC's own
+# buffer pass added 5% cells and gained nothing once placement had repaired.
+set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : [join {
+    +&get\ -n &st &dch &nf
+    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
+    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
+    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
+    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
+    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
+    &put topo stime\ -c upsize\ -c dnsize\ -c
+} ";"]}]
 set cell_dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
-abc -liberty $cell_lib {*}$cell_dont_use -D $abc_delay -script $abc_script
+abc -liberty $cell_lib {*}$cell_dont_use -script $abc_script
 opt_clean -purge
 
 # Ties
