@@ -89,8 +89,11 @@ module gentian_input (
     end
   end
 
+  // The wide register loads on in_ready alone, so that in_valid reaches only
+  // the valid flop within the port's input budget. in_ready is high only
+  // while the register is free.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (in_ready) begin
       head_data <= in_data;
       head_tag  <= in_tag;
     end

@@ -22,19 +22,21 @@ module gentian_output #(
   output logic [15:0]  out_tag
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   // ===========================================================================
   // Buffer
   // ===========================================================================
-  logic [DEPTH-1:0][143:0]  entry;
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   fill;
-  logic                     empty;
-  logic                     load;
-  logic                     pop;
+  // One-hot pointers, so that a push enables one entry through a single gate
+  // and the read side is a plain AND-OR.
+  logic [DEPTH-1:0][143:0] entry;
+  logic [DEPTH-1:0]        write_select;
+  logic [DEPTH-1:0]        read_select;
+  logic [COUNT_WIDTH-1:0]  fill;
+  logic                    empty;
+  logic                    load;
+  logic                    pop;
+  logic [143:0]            head;
 
   assign empty = (fill == '0);
 
@@ -43,23 +45,32 @@ module gentian_output #(
   assign load = !out_valid || out_ready;
   assign pop  = load && !empty;
 
-  always_ff @(posedge clk) begin
-    if (solver_out_valid) begin
-      entry[write_pointer] <= {solver_out_tag, solver_out_data};
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (solver_out_valid && write_select[k]) begin
+        entry[k] <= {solver_out_tag, solver_out_data};
+      end
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head = head | ({144{read_select[k]}} & entry[k]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      fill         <= '0;
     end else begin
       if (solver_out_valid) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       fill <= fill + COUNT_WIDTH'(solver_out_valid) - COUNT_WIDTH'(pop);
     end
@@ -78,7 +89,7 @@ module gentian_output #(
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      {out_tag, out_data} <= entry[read_pointer];
+      {out_tag, out_data} <= head;
     end
   end
 
