@@ -354,8 +354,11 @@ module gentian_input (
     end
   end
 
+  // Loaded at every process edge with a beat at the head, held or not, so the
+  // wide enable comes from two flops. A held beat's copy is never used, because
+  // the requests and the fan-out follow consume.
   always_ff @(posedge clk) begin
-    if (consume) begin
+    if (process_head) begin
       index_data        <= head_data;
       read_set          <= accumulate_set;
       read_row_address  <= count[7:0];
