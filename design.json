@@ -8,7 +8,18 @@
     "rtl/gentian_sram_256x64.sv",
     "rtl/gentian_sram_512x64.sv",
     "rtl/gentian_mbist.sv",
-    "rtl/gentian_ring.sv"
+    "rtl/gentian_handshake_source.sv",
+    "rtl/gentian_handshake_destination.sv",
+    "rtl/gentian_ring_node.sv",
+    "rtl/gentian_register_file.sv",
+    "rtl/gentian_ring_core.sv",
+    "rtl/gentian_ring.sv",
+    "rtl/gentian_input.sv",
+    "rtl/gentian_fanout.sv",
+    "rtl/gentian_syndrome.sv",
+    "rtl/gentian_solver.sv",
+    "rtl/gentian_output.sv",
+    "rtl/gentian_ec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,7 +53,20 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=decode_workload",
+      "+test=encode_sustained",
+      "+test=erasure_classes",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=protocol_errors",
+      "+test=check",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_handshake",
+      "+test=ring_registers",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/gentian_model.py",

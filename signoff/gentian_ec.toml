@@ -5,10 +5,13 @@
 include = "signoff/gentian_ec.limits.toml"
 design  = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/gentian_ec.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # =============================================================================
 # Modes
@@ -84,11 +87,41 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Crossings
 # =============================================================================
 
+# Request and acknowledge levels of the two four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_ring.u_configuration_source.request_reg",
+    "u_ring.u_configuration_destination.acknowledge_reg",
+    "u_ring.u_status_source.request_reg",
+    "u_ring.u_status_destination.acknowledge_reg",
+]
+reason = "four-phase request and acknowledge, each a level held until the far side answers"
+
+# The ring side resends the configuration while the core needs it
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_core.configuration_needed_reg"]
+reason = "level that changes only with a core reset or a completed configuration load"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_configuration_source.held_data*", "u_ring.u_status_source.held_data*"]
+reason = "held words, stable from before the request rises until the acknowledge returns, loaded only on the synchronized request"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, each taken only by its own domain's reset synchronizer"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+# Sustained three-erasure decode, in which every macro and both sets are busy
+[power]
+workload = "test=decode_workload"
 
 # =============================================================================
 # Scan
