@@ -83,35 +83,33 @@ set_output_delay {*}$ring_outside -min 0.0  $ring_outputs
 # Crossings between ring_clk and core_clk
 # =============================================================================
 
-# The clocks are asynchronous. Every crossing is either a request or
-# acknowledge level into a two-flop synchronizer or a held data word that
-# stays stable from before its request rises until after the acknowledge
-# returns. The destination samples a word only after the synchronized request,
-# two or more destination cycles after the word settled, so no cycle relation
-# exists. The bound of one core_clk period less margin keeps each word's skew
-# well inside those two cycles; clock latency is left out because it is
-# common to both ends of no such path.
-set ring_to_core [get_cells {
+# Crossing registers by launching clock: handshake requests and acknowledges,
+# held words and the configuration_needed level
+set ring_launched [get_cells {
     u_ring.u_configuration_source.request_reg
     u_ring.u_configuration_source.held_data*
     u_ring.u_status_destination.acknowledge_reg
 }]
-set_max_delay 8.0 -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
-
-# Hold has no meaning where the capture clock has no fixed phase to the launch
-set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
-
-# Same reason as the ring_clk to core_clk crossings
-set core_to_ring [get_cells {
+set core_launched [get_cells {
     u_ring.u_status_source.request_reg
     u_ring.u_status_source.held_data*
     u_ring.u_configuration_destination.acknowledge_reg
     u_ring.u_core.configuration_needed_reg
 }]
-set_max_delay 8.0 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 
-# Same reason as the hold exception above
-set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+# The clocks are asynchronous. A request, an acknowledge or configuration_needed
+# enters a two-flop synchronizer, and a held word stays stable from before its
+# request rises until its acknowledge returns, so the destination loads it two
+# or more cycles after it settled. No cycle relation exists. The bound keeps
+# every such path under one core_clk period, so a word always settles before
+# its synchronized request is seen. Clock latency is left out because the two
+# trees share nothing that would make it meaningful.
+set_max_delay 8.0 -ignore_clock_latency -from $ring_launched -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from $core_launched -to [get_clocks ring_clk]
+
+# Hold has no meaning where the capture clock has no fixed phase to the launch
+set_false_path -hold -from $ring_launched -to [get_clocks core_clk]
+set_false_path -hold -from $core_launched -to [get_clocks ring_clk]
 
 # =============================================================================
 # Scan interface
