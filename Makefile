@@ -1,0 +1,92 @@
+# =============================================================================
+# Makefile  Synthesis, physical flow and checks of gentian_ec
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+SYNTH    := build/synth
+FLOW     := build/flow
+NETLIST  ?= $(SYNTH)/gentian_ec.v
+SDC      ?= constraints/gentian_ec.sdc
+BATCH    := -exit -no_init
+GUI      := -gui -exit -no_init
+export NETLIST SDC
+
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan macros pins scan grid global_place repair place groute check ci FORCE
+all: place
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(SYNTH)/synth.hash: FORCE
+	@scripts/input_hash $@ flow/synth.tcl design.json $(RTL)
+
+$(SYNTH)/gentian_ec.v: $(SYNTH)/synth.hash
+	@mkdir -p $(SYNTH)
+	yosys -q -l $(SYNTH)/synth.log -c flow/synth.tcl
+
+synth: $(NETLIST)
+
+# =============================================================================
+# Physical stages
+# =============================================================================
+
+# Each stage is rebuilt when the hash of its inputs changes. The previous
+# stage's stamp is one of those inputs, so a change ripples down the chain.
+# Arguments: stage, script, further inputs, previous stage, OpenROAD flags
+define stage
+$(FLOW)/$(1).hash: FORCE $(if $(4),$(FLOW)/$(4).hash,$(NETLIST))
+	@scripts/input_hash $$@ $(2) $(3) $(FLOW_INPUTS) $(if $(4),$(FLOW)/$(4).hash,$(NETLIST))
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).hash $(if $(4),$(FLOW)/$(4).odb)
+	@mkdir -p $(FLOW)/logs
+	@echo "$(1): $(2)"
+	@/usr/bin/time -f "%e s, %M kB" -o $(FLOW)/logs/$(1).time openroad $(5) $(2) > $(FLOW)/logs/$(1).log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/$(1).log; exit 1; }
+	@echo "$(1): $$$$(cat $(FLOW)/logs/$(1).time)"
+endef
+
+$(eval $(call stage,01_floorplan,flow/floorplan.tcl,,,$(BATCH)))
+$(eval $(call stage,02_macros,flow/macros.tcl,,01_floorplan,$(BATCH)))
+$(eval $(call stage,03_pins,flow/pins.tcl,,02_macros,$(BATCH)))
+$(eval $(call stage,04_scan,flow/scan.tcl,,03_pins,$(BATCH)))
+$(eval $(call stage,05_grid,flow/grid.tcl,,04_scan,$(BATCH)))
+$(eval $(call stage,06_global_place,flow/global_place.tcl,flow/stitch.tcl,05_grid,$(BATCH)))
+$(eval $(call stage,07_repair,flow/repair.tcl,,06_global_place,$(BATCH)))
+$(eval $(call stage,08_detail_place,flow/detail_place.tcl,,07_repair,$(BATCH)))
+$(eval $(call stage,09_global_route,flow/global_route.tcl,,08_detail_place,$(GUI)))
+
+floorplan:    $(FLOW)/01_floorplan.odb
+macros:       $(FLOW)/02_macros.odb
+pins:         $(FLOW)/03_pins.odb
+scan:         $(FLOW)/04_scan.odb
+grid:         $(FLOW)/05_grid.odb
+global_place: $(FLOW)/06_global_place.odb
+repair:       $(FLOW)/07_repair.odb
+place:        $(FLOW)/08_detail_place.odb
+groute:       $(FLOW)/09_global_route.odb
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Floorplan and scan targets on the legal placement
+check: $(FLOW)/08_detail_place.odb
+	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_targets.log
+
+# Bench, the flow to a legal placement with its own checks, the early
+# sign-off run on that placement and the target check
+ci:
+	signoff run signoff/gentian_ec.toml --only lock,design,bench
+	$(MAKE) place
+	signoff run signoff/gentian_ec.toml --early $(FLOW)/08_detail_place.odb --out build/signoff_early
+	$(MAKE) check

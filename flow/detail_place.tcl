@@ -1,0 +1,35 @@
+# =============================================================================
+# detail_place.tcl  Legal placement and placed timing
+# =============================================================================
+
+set previous_stage 07_repair
+source flow/open.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/08_detail_place.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Worst path into each unit
+foreach unit $report_units {
+    set endpoints [get_cells -quiet "${unit}*"]
+    if {[llength $endpoints] == 0} {
+        continue
+    }
+    puts "\nWorst path into $unit"
+    report_checks -path_delay max -to $endpoints -format end
+}
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew}
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/placed.png

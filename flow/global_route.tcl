@@ -1,0 +1,143 @@
+# =============================================================================
+# global_route.tcl  Trial global route, overflow and channel track use
+# =============================================================================
+
+set previous_stage 08_detail_place
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+global_route -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+write_guides $build_dir/reports/route.guide
+
+write_db $build_dir/09_global_route.odb
+
+# -----------------------------------------------------------------------------
+# Congestion map
+# -----------------------------------------------------------------------------
+
+# The congestion heat map exists only in a GUI session, so this stage runs
+# under openroad -gui on an offscreen display. Gcells below the floor of the
+# map are left clear, since rails and straps alone fill half of an empty one.
+gui::dump_heatmap Routing $build_dir/reports/congestion.csv
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing DisplayMin $congestion_map_floor
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -resolution [expr {[$die dx] / double($dbu) / 1600}] $build_dir/congestion.png
+
+set heat_file [open $build_dir/reports/congestion.csv]
+set heat [lrange [split [read $heat_file] "\n"] 1 end]
+close $heat_file
+
+# -----------------------------------------------------------------------------
+# Track use in each channel
+# -----------------------------------------------------------------------------
+
+# A channel lies between two macros of a column that face their pins into it.
+# Its use is the number of nets whose guides cross the channel's mouth on
+# each horizontal layer, against the tracks of that layer in its height.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set channels {}
+foreach upper $macros {
+    foreach lower $macros {
+        set ub [$upper getBBox]
+        set lb [$lower getBBox]
+        if {[$ub xMin] != [$lb xMin] || [$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+            continue
+        }
+        set gap [expr {([$ub yMin] - [$lb yMax]) / double($dbu)}]
+        if {$gap > 0 && $gap < 2 * $macro_channel} {
+            set west [expr {[$ub xMin] < [[$block getDieArea] xCenter]}]
+            set mouth [expr {$west ? [$ub xMax] : [$ub xMin]}]
+            lappend channels [list [$upper getName] $mouth [$ub xMin] [$ub xMax] [$lb yMax] [$ub yMin]]
+        }
+    }
+}
+
+set horizontal {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_signal_layer] getRoutingLevel]} {
+        lappend horizontal [$layer getName]
+    }
+}
+
+set guide_file [open $build_dir/reports/route.guide]
+set guides [split [read $guide_file] "\n"]
+close $guide_file
+
+set report [open $build_dir/reports/channels.rpt w]
+puts $report [format "%-40s %-9s %6s %6s %6s %9s %9s" Channel Layer Nets Tracks Use "Mean map" "Max map"]
+foreach channel $channels {
+    lassign $channel name mouth left right bottom top
+    foreach layer $horizontal {
+        set crossing($layer) {}
+    }
+    set net ""
+    foreach line $guides {
+        if {[llength $line] == 1 && $line ne "(" && $line ne ")"} {
+            set net $line
+        } elseif {[llength $line] == 5} {
+            lassign $line x1 y1 x2 y2 layer
+            if {[info exists crossing($layer)] && $x1 < $mouth && $x2 > $mouth && $y2 > $bottom && $y1 < $top} {
+                lappend crossing($layer) $net
+            }
+        }
+    }
+    set cells 0
+    set sum   0.0
+    set worst 0.0
+    foreach line $heat {
+        if {[scan $line "%f,%f,%f,%f,%f" x0 y0 x1 y1 value] != 5} {
+            continue
+        }
+        set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            incr cells
+            set sum   [expr {$sum + $value}]
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    if {$cells == 0} {
+        utl::error FLW 90 "no congestion data over the channel below $name"
+    }
+    foreach layer $horizontal {
+        set pitch  [[[ord::get_db_tech] findLayer $layer] getPitchY]
+        set tracks [expr {($top - $bottom) / $pitch}]
+        set nets   [llength [lsort -unique $crossing($layer)]]
+        puts $report [format "%-40s %-9s %6d %6d %5.0f%% %8.0f%% %8.0f%%" $name $layer $nets $tracks \
+            [expr {100.0 * $nets / $tracks}] [expr {$sum / $cells}] $worst]
+    }
+}
+close $report
+puts [exec cat $build_dir/reports/channels.rpt]
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+exit
