@@ -64,8 +64,7 @@ module gentian_bist_collar #(
   // Local bus register
   // ---------------------------------------------------------------------------
   // The bus is registered once more beside the macro, so the macro pins see
-  // only local flops. Access and read are gated by scan_en to keep the macro
-  // deselected while scan chains shift.
+  // only local flops.
   logic                           enable_q;
   logic                           clear_q;
   logic                           access_q;
@@ -92,9 +91,9 @@ module gentian_bist_collar #(
     end else begin
       enable_q        <= bus_enable;
       clear_q         <= bus_clear;
-      access_q        <= bus_access && in_range && !scan_en;
+      access_q        <= bus_access && in_range;
       write_q         <= bus_write;
-      read_q          <= bus_access && !bus_write && in_range && !scan_en;
+      read_q          <= bus_access && !bus_write && in_range;
       address_q       <= bus_address[ADDRESS_WIDTH-1:0];
       data_q          <= bus_data;
       check_q         <= bus_check && check_in_range;
@@ -103,8 +102,10 @@ module gentian_bist_collar #(
     end
   end
 
+  // These flops are on the scan chains, so the macro select is gated after
+  // them to keep the macro deselected while the chains shift.
   assign macro_enable  = enable_q;
-  assign macro_access  = access_q;
+  assign macro_access  = access_q && !scan_en;
   assign macro_write   = write_q;
   assign macro_read    = read_q;
   assign macro_address = address_q;
