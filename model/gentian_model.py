@@ -20,7 +20,7 @@ SPARE = 272
 MASK = (1 << 128) - 1
 
 # Schedule constants shared with the RTL
-FIRST_ISSUE = 24
+FIRST_ISSUE = 26
 DRAIN = 4
 READ_LATENCY = 3
 POP_DELAY = 2
@@ -637,6 +637,52 @@ def run_checks(flip, seed, workers):
     return failures, worst, triples
 
 
+def write_bench_case(path, plan, banks, expected, result, tile_set, flip, rng):
+    """One unit-bench case: descriptor, model figures, bank words and pushes."""
+    present = sum(1 << c for c in range(COLUMNS) if plan.present[c])
+    with open(path, "w") as handle:
+        handle.write(f"{tile_set} {plan.tile} {plan.mode} {present} {int(plan.discard)} "
+                     f"{int(bool(result['inconsistent']))} {result['last_push'] or 0} "
+                     f"{result['finish']} {len(expected)}\n")
+        spare = {"R": 256, "D": SPARE, "A": SPARE}
+        for bank, size in (("R", 256), ("D", 512), ("A", 512)):
+            for word in range(size):
+                value = banks[bank][word] if word < spare[bank] else rng.getrandbits(128)
+                handle.write(f"{value:032x}\n")
+        for tag, value in expected:
+            handle.write(f"{tag:04x} {value:032x}\n")
+
+
+def bench_cases(directory, seed):
+    """Every erasure pattern, encode, discard and flipped zero-erasure tiles."""
+    import os
+    os.makedirs(directory, exist_ok=True)
+    rng = random.Random(seed)
+    cases = []
+    for erased in patterns():
+        cases.append((4 | len(erased), [c not in erased for c in range(COLUMNS)], False, None))
+    encode_present = [True] * DATA_COLUMNS + [False] * 3
+    cases.append((0, encode_present, False, None))
+    cases.append((2, encode_present, False, None))
+    cases.append((6, [c not in (3, 9) for c in range(COLUMNS)], True, None))
+    for column in range(COLUMNS):
+        cases.append((4, [True] * COLUMNS, False, column))
+    for index, (mode, present, discard, flip) in enumerate(cases):
+        data = random_tile(rng)
+        columns = full_columns(data)
+        if flip is not None:
+            columns[flip][rng.randrange(ROWS)][rng.randrange(BEATS)] ^= 1 << rng.randrange(128)
+        plan = Plan(mode, present, discard=discard, tile=rng.getrandbits(8))
+        banks = accumulate_banks(columns, present)
+        result = simulate(plan, banks)
+        expected = [(tag, value) for (_, tag, value) in result["pushes"]]
+        write_bench_case(os.path.join(directory, f"case_{index:04d}.txt"), plan, banks,
+                         expected, result, index % 2, flip, rng)
+    with open(os.path.join(directory, "cases.txt"), "w") as handle:
+        handle.write(f"{len(cases)}\n")
+    return len(cases)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gentian-EC reference model")
     parser.add_argument("--check", action="store_true", help="check every erasure pattern")
@@ -645,7 +691,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--classes", action="store_true", help="print the figures per class")
+    parser.add_argument("--bench", metavar="DIRECTORY", help="write the unit-bench cases")
     arguments = parser.parse_args()
+    if arguments.bench:
+        print(f"cases written      {bench_cases(arguments.bench, arguments.seed)}")
+        return 0
     if not arguments.check:
         parser.print_help()
         return 2
