@@ -87,8 +87,8 @@ module gentian_solver #(
   logic [3:0]  return_x_ports;
   logic [2:0]  return_x_registers;
   logic [1:0]  return_x_destination;
-  logic [3:0]  return_y_ports;
-  logic [2:0]  return_y_registers;
+  logic [2:0]  return_y_ports;
+  logic        return_y_register;
   logic [1:0]  return_y_destination;
   logic [3:0]  return_write;
   logic [8:0]  return_write_address;
@@ -121,7 +121,7 @@ module gentian_solver #(
     .return_x_registers   (return_x_registers),
     .return_x_destination (return_x_destination),
     .return_y_ports       (return_y_ports),
-    .return_y_registers   (return_y_registers),
+    .return_y_register    (return_y_register),
     .return_y_destination (return_y_destination),
     .return_write         (return_write),
     .return_write_address (return_write_address),
@@ -156,11 +156,11 @@ module gentian_solver #(
     x_value = ({128{return_x_registers[0]}} & adjuster)
             ^ ({128{return_x_registers[1]}} & accumulator)
             ^ ({128{return_x_registers[2]}} & chain);
-    y_value = ({128{return_y_registers[0]}} & adjuster)
-            ^ ({128{return_y_registers[1]}} & accumulator)
-            ^ ({128{return_y_registers[2]}} & chain);
+    y_value = {128{return_y_register}} & adjuster;
     for (int m = 0; m < 4; m++) begin
       x_value = x_value ^ ({128{return_x_ports[m]}} & read_data[m]);
+    end
+    for (int m = 0; m < 3; m++) begin
       y_value = y_value ^ ({128{return_y_ports[m]}} & read_data[m]);
     end
   end
@@ -265,44 +265,45 @@ module gentian_solver #(
   // ===========================================================================
   // Column store
   // ===========================================================================
-  // The store gets a unit register stage like the syndrome units, so its read
-  // data return three cycles after the request as the banks' do.
+  // Reads pass a unit register stage like the syndrome units', so their data
+  // return three cycles after the request as the banks' do. Writes go to the
+  // macro one cycle earlier, straight from the write data register. No pass
+  // both reads and writes the store, and passes are four cycles apart, so a
+  // staged read and a direct write never meet at the macro.
   logic         store_request;
   logic         store_write;
-  logic         unit_request;
-  logic         unit_write;
+  logic         unit_read;
   logic [7:0]   unit_address;
-  logic [127:0] unit_write_data;
+  logic         macro_request;
+  logic [7:0]   macro_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_request <= 1'b0;
       store_write   <= 1'b0;
-      unit_request  <= 1'b0;
-      unit_write    <= 1'b0;
+      unit_read     <= 1'b0;
     end else begin
       store_request <= access_request[STORE];
       store_write   <= access_write[STORE];
-      unit_request  <= store_request;
-      unit_write    <= store_write;
+      unit_read     <= store_request && !store_write;
     end
   end
 
   always_ff @(posedge clk) begin
     unit_address <= store_address;
-    if (store_write) begin
-      unit_write_data <= write_data;
-    end
   end
+
+  assign macro_request = unit_read || store_write;
+  assign macro_address = store_write ? store_address : unit_address;
 
   gentian_sram_256x64 u_store_low (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .request           (unit_request),
-    .write             (unit_write),
-    .address           (unit_address),
-    .write_data        (unit_write_data[63:0]),
+    .request           (macro_request),
+    .write             (store_write),
+    .address           (macro_address),
+    .write_data        (write_data[63:0]),
     .read_data         (store_read_data[63:0]),
     .bist_bus          (bist_bus_low),
     .bist_fail         (bist_fail[0]),
@@ -314,10 +315,10 @@ module gentian_solver #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .request           (unit_request),
-    .write             (unit_write),
-    .address           (unit_address),
-    .write_data        (unit_write_data[127:64]),
+    .request           (macro_request),
+    .write             (store_write),
+    .address           (macro_address),
+    .write_data        (write_data[127:64]),
     .read_data         (store_read_data[127:64]),
     .bist_bus          (bist_bus_high),
     .bist_fail         (bist_fail[1]),
@@ -331,6 +332,8 @@ module gentian_solver #(
   always_ff @(posedge clk) begin
     assert ((return_write & (issue_read | issue_clear)) == '0)
       else $error("result write meets a request on one memory");
+    assert (!(unit_read && store_write))
+      else $error("store read and write at the macro in one cycle");
   end
 
 endmodule

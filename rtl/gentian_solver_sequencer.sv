@@ -32,8 +32,8 @@ module gentian_solver_sequencer #(
   output logic [3:0]  return_x_ports,
   output logic [2:0]  return_x_registers,
   output logic [1:0]  return_x_destination,
-  output logic [3:0]  return_y_ports,
-  output logic [2:0]  return_y_registers,
+  output logic [2:0]  return_y_ports,
+  output logic        return_y_register,
   output logic [1:0]  return_y_destination,
   output logic [3:0]  return_write,
   output logic [8:0]  return_write_address,
@@ -189,7 +189,6 @@ module gentian_solver_sequencer #(
   logic             discard_class;
 
   logic [4:0] r;
-  logic [4:0] s;
   logic [4:0] t;
   logic [4:0] u;
   logic [4:0] v;
@@ -251,7 +250,6 @@ module gentian_solver_sequencer #(
       check_tile_class <= 1'b0;
       discard_class    <= 1'b0;
       r                <= '0;
-      s                <= '0;
       t                <= '0;
       u                <= '0;
       v                <= '0;
@@ -279,7 +277,6 @@ module gentian_solver_sequencer #(
                        || (tile_mode[2] && (2'(found[0] + found[1] + found[2]) != tile_mode[1:0]))
                        || (tile_mode == 3'b000 && tile_present[16:0] != 17'h1FFFF);
       r <= erased[0];
-      s <= erased[1];
       t <= (found[2] && erased[2] < 5'd17) ? erased[2] : erased[1];
       u <= 5'(erased[1] - erased[0]);
       v <= 5'(erased[2] - erased[1]);
@@ -636,8 +633,8 @@ module gentian_solver_sequencer #(
   logic [3:0] tag_x_ports;
   logic [2:0] tag_x_registers;
   logic [1:0] tag_x_destination;
-  logic [3:0] tag_y_ports;
-  logic [2:0] tag_y_registers;
+  logic [2:0] tag_y_ports;
+  logic       tag_y_register;
   logic [1:0] tag_y_destination;
   logic [3:0] tag_write;
   logic [8:0] tag_write_address;
@@ -676,7 +673,7 @@ module gentian_solver_sequencer #(
     tag_x_registers    = '0;
     tag_x_destination  = TO_NONE;
     tag_y_ports        = '0;
-    tag_y_registers    = '0;
+    tag_y_register     = 1'b0;
     tag_y_destination  = TO_NONE;
     tag_write          = '0;
     tag_write_address  = '0;
@@ -690,7 +687,7 @@ module gentian_solver_sequencer #(
           run_read          = 4'b0110;
           tag_x_ports       = 4'b0010;
           tag_x_destination = TO_ACCUMULATOR;
-          tag_y_ports       = 4'b0100;
+          tag_y_ports       = 3'b100;
           tag_y_destination = TO_CHAIN;
         end else begin
           run_read  = 4'b0111;
@@ -733,8 +730,8 @@ module gentian_solver_sequencer #(
           tag_x_ports       = run_read;
           tag_x_registers   = {1'b0, step != 5'd0, 1'b0};
           tag_x_destination = TO_ACCUMULATOR;
-          tag_y_ports       = {2'b00, 1'b1, run_read[ROW]};
-          tag_y_registers   = {2'b00, step != 5'd0};
+          tag_y_ports       = {1'b0, 1'b1, run_read[ROW]};
+          tag_y_register    = (step != 5'd0);
           tag_y_destination = TO_ADJUSTER;
         end else begin
           run_element[ROW]  = add17(position, v);
@@ -767,7 +764,7 @@ module gentian_solver_sequencer #(
         if (!slot) begin
           run_element[DIAG]  = zigzag_diagonal;
           run_element[ANTI]  = zigzag_diagonal;
-          run_element[STORE] = add17(zigzag_diagonal, s);
+          run_element[STORE] = add17(position, u);
           run_read[DIAG]     = !anti;
           run_read[ANTI]     = anti;
           run_read[STORE]    = peel && (run_element[STORE] != 5'd16);
@@ -942,7 +939,7 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Read data come back three cycles after the request, so the return control
   // passes four registers: request cycle, unit register, macro, read register.
-  localparam int CONTROL_WIDTH = 4 + 3 + 2 + 4 + 3 + 2 + 4 + 1 + 1 + 1;
+  localparam int CONTROL_WIDTH = 4 + 3 + 2 + 3 + 1 + 2 + 4 + 1 + 1 + 1;
 
   logic [3:0][CONTROL_WIDTH-1:0] control_pipe;
   logic [3:0][8:0]               address_pipe;
@@ -955,11 +952,11 @@ module gentian_solver_sequencer #(
     control_next = '0;
     if (running) begin
       control_next = {tag_x_ports, tag_x_registers, tag_x_destination,
-                      tag_y_ports, tag_y_registers, tag_y_destination,
+                      tag_y_ports, tag_y_register, tag_y_destination,
                       tag_write, 1'b0, 1'b0, tag_check};
     end else if (out_go) begin
       control_next = {out_sources[out_column], 3'b000, TO_NONE,
-                      4'b0000, 3'b000, TO_NONE,
+                      3'b000, 1'b0, TO_NONE,
                       4'b0000, 1'b1, out_last, 1'b0};
     end
   end
@@ -978,7 +975,7 @@ module gentian_solver_sequencer #(
   end
 
   assign {return_x_ports, return_x_registers, return_x_destination,
-          return_y_ports, return_y_registers, return_y_destination,
+          return_y_ports, return_y_register, return_y_destination,
           return_write, return_push, return_push_last, return_check} = control_pipe[3];
   assign return_write_address = address_pipe[3];
   assign return_push_tag      = {tile_number, tile_mode, column_pipe[3]};
