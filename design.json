@@ -17,6 +17,7 @@
     "rtl/gentian_input.sv",
     "rtl/gentian_fanout.sv",
     "rtl/gentian_syndrome.sv",
+    "rtl/gentian_solver_sequencer.sv",
     "rtl/gentian_solver.sv",
     "rtl/gentian_output.sv",
     "rtl/gentian_ec.sv"

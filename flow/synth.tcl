@@ -65,20 +65,13 @@ setundef -zero
 # Logic mapping
 # =============================================================================
 
-# Delay-oriented mapping (five rounds of &syn2, &if and &nf) with gate
-# sizing and no buffering: placement repairs fanout with real wire loads. On
-# the input and output stages this kept 0.9 to 1.3 ns more slack after
-# placement than map -B 0.9, with 25% fewer cells and 2% more area. ABC's own
-# buffer pass added 5% cells and gained nothing once placement had repaired.
-set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : [join {
-    +&get\ -n &st &dch &nf
-    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
-    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
-    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
-    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
-    &st &syn2 &if\ -g\ -K\ 6 &synch2 &nf
-    &put topo stime\ -c upsize\ -c dnsize\ -c
-} ";"]}]
+# Choice-network mapping biased to delay (map -B 0.9) with gate sizing and no
+# buffering: placement repairs fanout with real wire loads. On the whole
+# block, placed and repaired with ideal clocks, the worst flop endpoint (in
+# the solver) kept 0.95 ns with it, against 0.36 ns with five rounds of
+# &syn2, &if and &nf, for 1% less area and 20% more cells. ABC's own buffer
+# pass added cells and no slack once placement had repaired.
+set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"}]
 set cell_dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
 abc -liberty $cell_lib {*}$cell_dont_use -script $abc_script
 opt_clean -purge
