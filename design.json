@@ -53,7 +53,9 @@
       "tb/gentian_ec_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=decode_workload",
       "+test=encode_sustained",
