@@ -26,8 +26,9 @@ foreach name $macro_names {
 # -----------------------------------------------------------------------------
 
 # The core follows from the cell area after repair, so this one figure sets
-# the outline. It is an estimate until the first synthesis settles it.
-set cell_area_after_repair  800000.0
+# the outline. It is the standard-cell area measured after repair on the
+# first synthesis of the whole RTL (scan flops and repair buffers included).
+set cell_area_after_repair  754300.0
 set target_utilization      0.54
 set utilization_tolerance   0.015
 set aspect_ratio            1.5
@@ -109,7 +110,7 @@ set place_density        0.60
 set scan_chain_count     8
 set ring_scan_chain      7
 set scan_stripe_height   20.0
-set layer_adjustments    {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments    {Metal1 0.8 Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set min_signal_layer     Metal1
 set max_signal_layer     TopMetal1
 set max_wns_fraction     0.05
