@@ -224,11 +224,13 @@ def read_if_real(reads, memory, row, beat):
 
 
 def pass_check(b):
-    yield Issue({"D": address(16, b), "A": address(16, b)},
-                [Lane("ACC0", ["D"]), Lane("ACC1", ["A"])])
+    yield Issue({"D": address(16, b)}, [Lane("ACC0", ["D"])])
+    yield Issue({"A": address(16, b)}, [Lane("ACC1", ["A"])])
+    yield IDLE
     for e in range(16):
-        yield Issue({"R": address(e, b), "D": address(e, b), "A": address(e, b)},
-                    [Lane(check=True, ports=["R", "D", "A"])])
+        yield Issue({"R": address(e, b)}, [Lane(check=True, ports=["R"])])
+        yield Issue({"D": address(e, b)}, [Lane(check=True, ports=["D"], registers=["ACC0"])])
+        yield Issue({"A": address(e, b)}, [Lane(check=True, ports=["A"], registers=["ACC1"])])
 
 
 def pass_sum(b, families):
@@ -502,15 +504,13 @@ def simulate(plan, banks, depth=OUTBUF_DEPTH):
             returned, data = returns.pop(cycle)
             updates = {}
             for lane in returned.lanes:
-                if lane.check:
-                    inconsistent |= (data["R"] != 0 or data["D"] != registers["ACC0"]
-                                     or data["A"] != registers["ACC1"])
-                    continue
                 value = 0
                 for port in lane.ports:
                     value ^= data[port]
                 for name in lane.registers:
                     value ^= registers[name]
+                if lane.check:
+                    inconsistent |= value != 0
                 if lane.destination:
                     updates[lane.destination] = value
                 for (target, word, source) in lane.writes:

@@ -87,9 +87,9 @@ module gentian_solver #(
   logic [3:0]  return_x_ports;
   logic [2:0]  return_x_registers;
   logic [1:0]  return_x_destination;
-  logic [2:0]  return_y_ports;
-  logic        return_y_register;
-  logic [1:0]  return_y_destination;
+  logic        return_y_enable;
+  logic        return_y_row;
+  logic        return_y_keep;
   logic [3:0]  return_write;
   logic [8:0]  return_write_address;
   logic        return_push;
@@ -120,9 +120,9 @@ module gentian_solver #(
     .return_x_ports       (return_x_ports),
     .return_x_registers   (return_x_registers),
     .return_x_destination (return_x_destination),
-    .return_y_ports       (return_y_ports),
-    .return_y_register    (return_y_register),
-    .return_y_destination (return_y_destination),
+    .return_y_enable      (return_y_enable),
+    .return_y_row         (return_y_row),
+    .return_y_keep        (return_y_keep),
     .return_write         (return_write),
     .return_write_address (return_write_address),
     .return_push          (return_push),
@@ -156,35 +156,30 @@ module gentian_solver #(
     x_value = ({128{return_x_registers[0]}} & adjuster)
             ^ ({128{return_x_registers[1]}} & accumulator)
             ^ ({128{return_x_registers[2]}} & chain);
-    y_value = {128{return_y_register}} & adjuster;
     for (int m = 0; m < 4; m++) begin
       x_value = x_value ^ ({128{return_x_ports[m]}} & read_data[m]);
     end
-    for (int m = 0; m < 3; m++) begin
-      y_value = y_value ^ ({128{return_y_ports[m]}} & read_data[m]);
-    end
   end
 
-  // A valid tile leaves every diagonal word equal to word 16, which the check
-  // pass holds in the accumulator and chain registers.
-  assign check_mismatch = (read_data[ROW] != '0) || (read_data[DIAG] != accumulator)
-                          || (read_data[ANTI] != chain);
+  // The second lane only sums the diagonal adjuster beside the cross sums.
+  assign y_value = read_data[DIAG] ^ ({128{return_y_row}} & read_data[ROW])
+                   ^ ({128{return_y_keep}} & adjuster);
+
+  // The check pass compares each word with its expected value through the
+  // x lane, so any set bit marks the tile inconsistent.
+  assign check_mismatch = (x_value != '0);
 
   always_ff @(posedge clk) begin
     if (return_x_destination == TO_ADJUSTER) begin
       adjuster <= x_value;
-    end else if (return_y_destination == TO_ADJUSTER) begin
+    end else if (return_y_enable) begin
       adjuster <= y_value;
     end
     if (return_x_destination == TO_ACCUMULATOR) begin
       accumulator <= x_value;
-    end else if (return_y_destination == TO_ACCUMULATOR) begin
-      accumulator <= y_value;
     end
     if (return_x_destination == TO_CHAIN) begin
       chain <= x_value;
-    end else if (return_y_destination == TO_CHAIN) begin
-      chain <= y_value;
     end
   end
 

@@ -32,9 +32,9 @@ module gentian_solver_sequencer #(
   output logic [3:0]  return_x_ports,
   output logic [2:0]  return_x_registers,
   output logic [1:0]  return_x_destination,
-  output logic [2:0]  return_y_ports,
-  output logic        return_y_register,
-  output logic [1:0]  return_y_destination,
+  output logic        return_y_enable,
+  output logic        return_y_row,
+  output logic        return_y_keep,
   output logic [3:0]  return_write,
   output logic [8:0]  return_write_address,
   output logic        return_push,
@@ -469,7 +469,7 @@ module gentian_solver_sequencer #(
   logic [3:0] beat;
   logic [1:0] pass_index;
   logic [4:0] step;
-  logic       slot;
+  logic [1:0] slot;
   logic [2:0] drain;
   logic [4:0] position;
   logic [4:0] row_position;
@@ -477,7 +477,7 @@ module gentian_solver_sequencer #(
 
   pass_t      pass;
   logic       anti;
-  logic       two_slots;
+  logic [1:0] final_slot;
   logic       last_slot;
   logic [4:0] last_step;
   logic       drains;
@@ -495,13 +495,14 @@ module gentian_solver_sequencer #(
   assign pass      = pass_code[pass_index];
   assign anti      = pass_anti[pass_index];
   assign peel      = (data_lost == 2'd3);
-  assign two_slots = (pass == PASS_CROSS) || (pass == PASS_ZIGZAG) || (pass == PASS_TPASS)
-                     || (pass == PASS_FIX);
+  assign final_slot = (pass == PASS_CHECK) ? 2'd2
+                      : ((pass == PASS_CROSS) || (pass == PASS_ZIGZAG) || (pass == PASS_TPASS)
+                         || (pass == PASS_FIX)) ? 2'd1 : 2'd0;
   assign last_step = ((pass == PASS_RECUR) || (pass == PASS_ZIGZAG) || (pass == PASS_RCHAIN))
                      ? 5'd15 : 5'd16;
   assign drains    = (pass != PASS_CHECK) && (pass != PASS_SUM);
   assign running   = (state == STATE_RUN) && (drain == 3'd0);
-  assign last_slot = !two_slots || slot;
+  assign last_slot = (slot == final_slot);
   assign pass_end  = running && last_slot && (step == last_step);
   assign beat_end  = pass_end && (pass_index == 2'(pass_count - 2'd1));
   assign run_end   = beat_end && (beat == 4'd15);
@@ -543,7 +544,7 @@ module gentian_solver_sequencer #(
       beat         <= '0;
       pass_index   <= '0;
       step         <= '0;
-      slot         <= 1'b0;
+      slot         <= 2'd0;
       drain        <= '0;
       position     <= '0;
       row_position <= '0;
@@ -561,7 +562,7 @@ module gentian_solver_sequencer #(
             beat         <= '0;
             pass_index   <= '0;
             step         <= '0;
-            slot         <= 1'b0;
+            slot         <= 2'd0;
             drain        <= '0;
             position     <= start_position;
             row_position <= recur_row_start;
@@ -575,9 +576,9 @@ module gentian_solver_sequencer #(
               state <= STATE_OUTPUT;
             end
           end else if (!last_slot) begin
-            slot <= 1'b1;
+            slot <= slot + 2'd1;
           end else begin
-            slot <= 1'b0;
+            slot <= 2'd0;
             if (step == last_step) begin
               step         <= '0;
               pass_index   <= next_pass_index;
@@ -633,9 +634,9 @@ module gentian_solver_sequencer #(
   logic [3:0] tag_x_ports;
   logic [2:0] tag_x_registers;
   logic [1:0] tag_x_destination;
-  logic [2:0] tag_y_ports;
-  logic       tag_y_register;
-  logic [1:0] tag_y_destination;
+  logic       tag_y_enable;
+  logic       tag_y_row;
+  logic       tag_y_keep;
   logic [3:0] tag_write;
   logic [8:0] tag_write_address;
   logic       tag_check;
@@ -672,26 +673,30 @@ module gentian_solver_sequencer #(
     tag_x_ports        = '0;
     tag_x_registers    = '0;
     tag_x_destination  = TO_NONE;
-    tag_y_ports        = '0;
-    tag_y_register     = 1'b0;
-    tag_y_destination  = TO_NONE;
+    tag_y_enable       = 1'b0;
+    tag_y_row          = 1'b0;
+    tag_y_keep         = 1'b0;
     tag_write          = '0;
     tag_write_address  = '0;
     tag_check          = 1'b0;
 
     case (pass)
-      // Zero-erasure check
+      // Zero-erasure check, one family per slot
       PASS_CHECK: begin
         run_element = {4{element}};
         if (step == 5'd0) begin
-          run_read          = 4'b0110;
-          tag_x_ports       = 4'b0010;
-          tag_x_destination = TO_ACCUMULATOR;
-          tag_y_ports       = 3'b100;
-          tag_y_destination = TO_CHAIN;
+          run_read[DIAG]    = (slot == 2'd0);
+          run_read[ANTI]    = (slot == 2'd1);
+          tag_x_ports       = run_read;
+          tag_x_destination = (slot == 2'd0) ? TO_ACCUMULATOR
+                              : (slot == 2'd1) ? TO_CHAIN : TO_NONE;
         end else begin
-          run_read  = 4'b0111;
-          tag_check = 1'b1;
+          run_read[ROW]   = (slot == 2'd0);
+          run_read[DIAG]  = (slot == 2'd1);
+          run_read[ANTI]  = (slot == 2'd2);
+          tag_x_ports     = run_read;
+          tag_x_registers = {slot == 2'd2, slot == 2'd1, 1'b0};
+          tag_check       = 1'b1;
         end
       end
 
@@ -722,7 +727,7 @@ module gentian_solver_sequencer #(
 
       // Cross prefix sums of the middle column
       PASS_CROSS: begin
-        if (!slot) begin
+        if (slot == 2'd0) begin
           run_element[DIAG] = add17(position, negative_s);
           run_element[ANTI] = add17(position, cross_anti_offset);
           run_element[ROW]  = add17(position, negative_u);
@@ -730,9 +735,9 @@ module gentian_solver_sequencer #(
           tag_x_ports       = run_read;
           tag_x_registers   = {1'b0, step != 5'd0, 1'b0};
           tag_x_destination = TO_ACCUMULATOR;
-          tag_y_ports       = {1'b0, 1'b1, run_read[ROW]};
-          tag_y_register    = (step != 5'd0);
-          tag_y_destination = TO_ADJUSTER;
+          tag_y_enable      = 1'b1;
+          tag_y_row         = run_read[ROW];
+          tag_y_keep        = (step != 5'd0);
         end else begin
           run_element[ROW]  = add17(position, v);
           run_read[ROW]     = (run_element[ROW] != 5'd16);
@@ -761,7 +766,7 @@ module gentian_solver_sequencer #(
 
       // Row and diagonal zig-zag, with the middle column when it is known
       PASS_ZIGZAG: begin
-        if (!slot) begin
+        if (slot == 2'd0) begin
           run_element[DIAG]  = zigzag_diagonal;
           run_element[ANTI]  = zigzag_diagonal;
           run_element[STORE] = add17(position, u);
@@ -800,7 +805,7 @@ module gentian_solver_sequencer #(
 
       // Lost row parity: second column in place of its diagonal words
       PASS_TPASS: begin
-        if (!slot) begin
+        if (slot == 2'd0) begin
           run_element[DIAG] = position;
           run_read[DIAG]    = 1'b1;
           tag_x_ports       = 4'b0010;
@@ -822,7 +827,7 @@ module gentian_solver_sequencer #(
 
       // Lost diagonal parity, in place of its family's words
       PASS_FIX: begin
-        if (!slot) begin
+        if (slot == 2'd0) begin
           run_element[DIAG]  = element;
           run_element[ANTI]  = element;
           run_element[ROW]   = row_first;
@@ -939,7 +944,7 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Read data come back three cycles after the request, so the return control
   // passes four registers: request cycle, unit register, macro, read register.
-  localparam int CONTROL_WIDTH = 4 + 3 + 2 + 3 + 1 + 2 + 4 + 1 + 1 + 1;
+  localparam int CONTROL_WIDTH = 4 + 3 + 2 + 3 + 4 + 1 + 1 + 1;
 
   logic [3:0][CONTROL_WIDTH-1:0] control_pipe;
   logic [3:0][8:0]               address_pipe;
@@ -952,11 +957,11 @@ module gentian_solver_sequencer #(
     control_next = '0;
     if (running) begin
       control_next = {tag_x_ports, tag_x_registers, tag_x_destination,
-                      tag_y_ports, tag_y_register, tag_y_destination,
+                      tag_y_enable, tag_y_row, tag_y_keep,
                       tag_write, 1'b0, 1'b0, tag_check};
     end else if (out_go) begin
       control_next = {out_sources[out_column], 3'b000, TO_NONE,
-                      3'b000, 1'b0, TO_NONE,
+                      3'b000,
                       4'b0000, 1'b1, out_last, 1'b0};
     end
   end
@@ -975,7 +980,7 @@ module gentian_solver_sequencer #(
   end
 
   assign {return_x_ports, return_x_registers, return_x_destination,
-          return_y_ports, return_y_register, return_y_destination,
+          return_y_enable, return_y_row, return_y_keep,
           return_write, return_push, return_push_last, return_check} = control_pipe[3];
   assign return_write_address = address_pipe[3];
   assign return_push_tag      = {tile_number, tile_mode, column_pipe[3]};

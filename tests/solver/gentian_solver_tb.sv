@@ -121,11 +121,29 @@ module gentian_solver_tb #(
   );
 
   // ===========================================================================
-  // Case words
+  // Case words and bank commands
   // ===========================================================================
+  // Each bank variant below serves two commands: load the case words into a
+  // set (1), and count the used words of a set that are not zero (2).
   logic [127:0] case_row  [256];
   logic [127:0] case_diag [512];
   logic [127:0] case_anti [512];
+  int           bank_command = 0;
+  logic         bank_set     = 1'b0;
+  int           bank_dirty   = 0;
+
+  task automatic load_set(input logic set_bit);
+    bank_set     = set_bit;
+    bank_command = 1;
+    wait (bank_command == 0);
+  endtask
+
+  task automatic count_dirty(input logic set_bit, output int dirty);
+    bank_set     = set_bit;
+    bank_command = 2;
+    wait (bank_command == 0);
+    dirty = bank_dirty;
+  endtask
 
   // ===========================================================================
   // Banks
@@ -229,7 +247,19 @@ module gentian_solver_tb #(
       .bist_signature    ()
     );
 
-    task automatic load_set(input logic set_bit);
+    initial begin
+      forever begin
+        wait (bank_command != 0);
+        if (bank_command == 1) begin
+          port_load(bank_set);
+        end else begin
+          port_count(bank_set, bank_dirty);
+        end
+        bank_command = 0;
+      end
+    end
+
+    task automatic port_load(input logic set_bit);
       @(negedge clk);
       bench_active = 1'b1;
       for (int w = 0; w < 512; w++) begin
@@ -245,7 +275,7 @@ module gentian_solver_tb #(
       bench_active = 1'b0;
     endtask
 
-    task automatic count_dirty(input logic set_bit, output int dirty);
+    task automatic port_count(input logic set_bit, output int dirty);
       dirty = 0;
       @(negedge clk);
       bench_active = 1'b1;
@@ -256,7 +286,8 @@ module gentian_solver_tb #(
         bench_address = 9'(w);
         @(negedge clk);
         if (w >= 3) begin
-          if ((w < 259 && row_read_data != '0) || diag_read_data != '0 || anti_read_data != '0) begin
+          if ((w < 259 && row_read_data != '0) || diag_read_data != '0
+              || anti_read_data != '0) begin
             dirty++;
           end
         end
@@ -313,7 +344,19 @@ module gentian_solver_tb #(
     // The last clear write reaches the macro two edges after set_free rises,
     // and a beat of the next tile can not write the set that early, so the
     // bench waits before it writes the set directly.
-    task automatic load_set(input logic set_bit);
+    initial begin
+      forever begin
+        wait (bank_command != 0);
+        if (bank_command == 1) begin
+          direct_load(bank_set);
+        end else begin
+          direct_count(bank_set, bank_dirty);
+        end
+        bank_command = 0;
+      end
+    end
+
+    task automatic direct_load(input logic set_bit);
       repeat (3) @(posedge clk);
       for (int w = 0; w < 512; w++) begin
         if (w < 256) begin
@@ -324,10 +367,11 @@ module gentian_solver_tb #(
       end
     endtask
 
-    task automatic count_dirty(input logic set_bit, output int dirty);
+    task automatic direct_count(input logic set_bit, output int dirty);
       dirty = 0;
       for (int w = 0; w < 272; w++) begin
-        if ((w < 256 && g_banks.u_row.memory[set_bit][w] != '0) || g_banks.u_diag.memory[set_bit][w] != '0
+        if ((w < 256 && g_banks.u_row.memory[set_bit][w] != '0)
+            || g_banks.u_diag.memory[set_bit][w] != '0
             || g_banks.u_anti.memory[set_bit][w] != '0) begin
           dirty++;
         end
@@ -508,7 +552,7 @@ module gentian_solver_tb #(
     if (set_free[set_bit] !== 1'b1) begin
       fail($sformatf("case %0d: set %0d not free", index, set_bit));
     end
-    g_banks.load_set(set_bit);
+    load_set(set_bit);
     order.push_back(0);
     done_before = done_count;
     check_events.delete();
@@ -542,7 +586,7 @@ module gentian_solver_tb #(
     if (received[0] != expected_count[0]) begin
       fail($sformatf("case %0d: %0d beats, expected %0d", index, received[0], expected_count[0]));
     end
-    g_banks.count_dirty(set_bit, dirty);
+    count_dirty(set_bit, dirty);
     if (dirty != 0) begin
       fail($sformatf("case %0d: %0d used words not cleared", index, dirty));
     end
@@ -575,7 +619,7 @@ module gentian_solver_tb #(
         @(posedge clk);
       end
       read_case(index, slot);
-      g_banks.load_set(set_bit);
+      load_set(set_bit);
       if (expected_check[slot]) begin
         expected_checks.push_back({expected_tile[slot], expected_inconsistent[slot]});
       end
