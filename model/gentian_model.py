@@ -683,6 +683,22 @@ def bench_cases(directory, seed):
     return len(cases)
 
 
+def describe(erased, seed):
+    """Pass list, reads per bank and cycle figures of one decode pattern."""
+    rng = random.Random(seed)
+    columns = full_columns(random_tile(rng))
+    present = [c not in erased for c in range(COLUMNS)]
+    plan = Plan(4 | len(erased), present)
+    result = simulate(plan, accumulate_banks(columns, present))
+    reads = result["reads"]
+    passes = " ".join("(" + ",".join(str(x) for x in p if not isinstance(x, list)) + ")"
+                      for p in plan.passes)
+    sources = " ".join(f"{c}:{'+'.join(m)}" for c, m in plan.outputs)
+    return (f"{str(erased):<14} {plan.name():<18} R {reads['R']:>5} D {reads['D']:>5} "
+            f"A {reads['A']:>5} S {reads['S']:>4}  push {str(result['last_push']):>5}  "
+            f"free {result['finish']:>5}  passes {passes}  out {sources}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gentian-EC reference model")
     parser.add_argument("--check", action="store_true", help="check every erasure pattern")
@@ -692,7 +708,18 @@ def main():
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--classes", action="store_true", help="print the figures per class")
     parser.add_argument("--bench", metavar="DIRECTORY", help="write the unit-bench cases")
+    parser.add_argument("--table", action="store_true",
+                        help="print passes, reads per bank and cycles of every pattern")
+    parser.add_argument("--pattern", help="the same for one pattern, e.g. 0,1,11")
     arguments = parser.parse_args()
+    if arguments.pattern is not None:
+        erased = tuple(sorted(int(c) for c in arguments.pattern.split(",") if c != ""))
+        print(describe(erased, arguments.seed))
+        return 0
+    if arguments.table:
+        for erased in patterns():
+            print(describe(erased, arguments.seed))
+        return 0
     if arguments.bench:
         print(f"cases written      {bench_cases(arguments.bench, arguments.seed)}")
         return 0
