@@ -139,8 +139,10 @@ module gentian_input (
   assign set_usable = set_free[accumulate_set] && !set_claimed[accumulate_set];
 
   // A differing beat first ends the open tile and waits; it is taken again at
-  // a later process edge as the first beat of the next tile.
-  assign hold         = mismatch || (starting && (bist_active || clear_busy || !set_usable));
+  // a later process edge as the first beat of the next tile. A beat taken at
+  // the edge of a BIST start is not held, because it shows as tile_active and
+  // so stops that start.
+  assign hold         = mismatch || (starting && (clear_busy || !set_usable));
   assign process_head = head_valid && process_cycle;
   assign consume      = process_head && !hold;
   assign cut          = process_head && mismatch;
