@@ -83,10 +83,12 @@ module gentian_mbist (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (bist_start) begin
+          // A start while a tile is in the block is dropped at once, so the
+          // stream keeps its slots
+          if (bist_start && block_idle) begin
             state       <= STATE_ARM;
             count       <= '0;
-            busy_seen   <= !block_idle;
+            busy_seen   <= 1'b0;
             bist_active <= 1'b1;
           end
         end
