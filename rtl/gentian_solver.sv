@@ -217,8 +217,8 @@ module gentian_solver #(
   // ===========================================================================
   // Bank ports
   // ===========================================================================
-  // A result write and a new request never meet on one memory; the schedule
-  // keeps them apart and the assertion below checks it.
+  // A result write and a new request never meet on one memory. The schedule
+  // keeps them apart, and the assertion below checks it.
   logic [3:0] access_request;
   logic [3:0] access_write;
   logic [7:0] store_address;

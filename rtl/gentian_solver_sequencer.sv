@@ -61,7 +61,7 @@ module gentian_solver_sequencer #(
   localparam int ANTI  = 2;
   localparam int STORE = 3;
 
-  // Register masks are {chain, accumulator, adjuster}; destinations below
+  // Register masks are {chain, accumulator, adjuster}
   localparam logic [1:0] TO_NONE        = 2'd0;
   localparam logic [1:0] TO_ADJUSTER    = 2'd1;
   localparam logic [1:0] TO_ACCUMULATOR = 2'd2;
@@ -803,7 +803,9 @@ module gentian_solver_sequencer #(
         tag_write_address = {chain_row, beat};
       end
 
-      // Lost row parity: second column in place of its diagonal words
+      // Lost row parity: second column in place of its diagonal words. The
+      // stride of -t makes every write land on the diagonal word read one step
+      // earlier, so no word is overwritten before it is read.
       PASS_TPASS: begin
         if (slot == 2'd0) begin
           run_element[DIAG] = position;
@@ -900,7 +902,9 @@ module gentian_solver_sequencer #(
     end
   end
 
-  // Credits for the output buffer
+  // Credits for the output buffer. A credit comes back eight cycles after its
+  // read is issued, so the return runs at one beat per cycle only with an
+  // OUTBUF_DEPTH of 8 or more.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= 4'(OUTBUF_DEPTH);
