@@ -45,14 +45,28 @@ module gentian_fanout (
   // ===========================================================================
   // Each copy is placed at the mouth of its unit's channels. It holds the beat
   // for the whole slot, through the cycle in which the unit forms its write
-  // data, together with the beat's same-address flag.
+  // data, together with the beat's same-address flag. The copies are marked
+  // keep, because synthesis would otherwise merge the identical registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (stage1_strobe) begin
-      row_beat  <= stage1_data;
+      row_beat <= stage1_data;
+      row_hit  <= same_address[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (stage1_strobe) begin
       diag_beat <= stage1_data;
-      anti_beat <= stage1_data;
-      row_hit   <= same_address[0];
       diag_hit  <= same_address[1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (stage1_strobe) begin
+      anti_beat <= stage1_data;
       anti_hit  <= same_address[2];
     end
   end

@@ -95,6 +95,9 @@ module gentian_syndrome #(
     // slot's sum, which has not reached the macro when this beat was read.
     assign accumulated = (hit ? macro_write_data[m] : macro_read_data[m]) ^ beat[HALF*64 +: 64];
 
+    // The low and high macros of a set sit at opposite core edges, so each
+    // keeps its own copy of these registers, which synthesis would merge.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         macro_request[m] <= 1'b0;
@@ -105,6 +108,7 @@ module gentian_syndrome #(
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (clear_busy) begin
         macro_address[m] <= clear_address;
