@@ -324,11 +324,15 @@ module gentian_solver #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  always_ff @(posedge clk) begin
-    assert ((return_write & (issue_read | issue_clear)) == '0)
-      else $error("result write meets a request on one memory");
-    assert (!(unit_read && store_write))
-      else $error("store read and write at the macro in one cycle");
+  // Checked once the terms are known, since the registers are unknown before
+  // the first edge in a four-state simulation.
+  always @(posedge clk) begin
+    if (!$isunknown({return_write, issue_read, issue_clear, unit_read, store_write})) begin
+      assert ((return_write & (issue_read | issue_clear)) == '0)
+        else $error("result write meets a request on one memory");
+      assert (!(unit_read && store_write))
+        else $error("store read and write at the macro in one cycle");
+    end
   end
 
 endmodule

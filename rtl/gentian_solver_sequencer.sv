@@ -67,24 +67,20 @@ module gentian_solver_sequencer #(
   localparam logic [1:0] TO_ACCUMULATOR = 2'd2;
   localparam logic [1:0] TO_CHAIN       = 2'd3;
 
-  typedef enum logic [3:0] {
-    PASS_CHECK,
-    PASS_SUM,
-    PASS_LINE,
-    PASS_CROSS,
-    PASS_RECUR,
-    PASS_ZIGZAG,
-    PASS_RCHAIN,
-    PASS_TPASS,
-    PASS_FIX
-  } pass_t;
+  localparam logic [3:0] PASS_CHECK  = 4'd0;
+  localparam logic [3:0] PASS_SUM    = 4'd1;
+  localparam logic [3:0] PASS_LINE   = 4'd2;
+  localparam logic [3:0] PASS_CROSS  = 4'd3;
+  localparam logic [3:0] PASS_RECUR  = 4'd4;
+  localparam logic [3:0] PASS_ZIGZAG = 4'd5;
+  localparam logic [3:0] PASS_RCHAIN = 4'd6;
+  localparam logic [3:0] PASS_TPASS  = 4'd7;
+  localparam logic [3:0] PASS_FIX    = 4'd8;
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_SETUP,
-    STATE_RUN,
-    STATE_OUTPUT
-  } state_t;
+  localparam logic [1:0] STATE_IDLE   = 2'd0;
+  localparam logic [1:0] STATE_SETUP  = 2'd1;
+  localparam logic [1:0] STATE_RUN    = 2'd2;
+  localparam logic [1:0] STATE_OUTPUT = 2'd3;
 
   localparam logic [8:0] SPARE = 9'd272;
 
@@ -120,7 +116,7 @@ module gentian_solver_sequencer #(
   logic        pending_discard;
   logic        take;
 
-  state_t      state;
+  logic [1:0]  state;
 
   assign take = (state == STATE_IDLE) && pending_valid;
 
@@ -334,7 +330,7 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Pass list and output columns
   // ===========================================================================
-  pass_t      [2:0] pass_code;
+  logic [2:0][3:0] pass_code;
   logic       [2:0] pass_anti;
   logic       [1:0] pass_count;
   logic       [2:0] sum_families;
@@ -343,12 +339,13 @@ module gentian_solver_sequencer #(
   logic       [1:0] out_count;
   logic [2:0][1:0]  clear_after;
 
-  pass_t      [2:0] plan_code;
+  logic [2:0][3:0] plan_code;
   logic       [2:0] plan_anti;
   logic       [1:0] plan_count;
   logic       [2:0] plan_sum;
   logic [2:0][3:0]  plan_sources;
   logic [2:0][1:0]  plan_clear;
+  logic [3:0]       column_sources;
 
   function automatic logic [3:0] home(input logic [4:0] column, input logic [1:0] lost,
                                       input logic lost_row, input logic [4:0] first,
@@ -421,7 +418,8 @@ module gentian_solver_sequencer #(
     for (int m = 0; m < 3; m++) begin
       plan_clear[m] = 2'd0;
       for (int k = 0; k < 3; k++) begin
-        if (found[k] && plan_sources[k][m] && !discard_class && !check_tile_class) begin
+        column_sources = plan_sources[k];
+        if (found[k] && column_sources[m] && !discard_class && !check_tile_class) begin
           plan_clear[m] = 2'(k + 1);
         end
       end
@@ -475,7 +473,7 @@ module gentian_solver_sequencer #(
   logic [4:0] row_position;
   logic       running;
 
-  pass_t      pass;
+  logic [3:0] pass;
   logic       anti;
   logic [1:0] final_slot;
   logic       last_slot;
@@ -485,7 +483,7 @@ module gentian_solver_sequencer #(
   logic       beat_end;
   logic       run_end;
   logic [1:0] next_pass_index;
-  pass_t      next_pass;
+  logic [3:0] next_pass;
   logic       next_anti;
   logic [4:0] start_position;
   logic [4:0] stride;
@@ -524,7 +522,7 @@ module gentian_solver_sequencer #(
   end
 
   // Start position of a pass, loaded at the end of the pass before it
-  function automatic logic [4:0] start_of(input pass_t code, input logic family_anti);
+  function automatic logic [4:0] start_of(input logic [3:0] code, input logic family_anti);
     case (code)
       PASS_CROSS:  return cross_start;
       PASS_ZIGZAG: return family_anti ? add17(d, 5'd16) : add17(negative_d, 5'd16);
@@ -1046,11 +1044,15 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  always_ff @(posedge clk) begin
-    assert (!(tile_end && pending_valid))
-      else $error("tile end while a descriptor is pending");
-    assert (!(running && out_go))
-      else $error("pass and output issue in one cycle");
+  // Checked once the terms are known, since the registers are unknown before
+  // the first edge in a four-state simulation.
+  always @(posedge clk) begin
+    if (!$isunknown({tile_end, pending_valid, running, out_go})) begin
+      assert (!(tile_end && pending_valid))
+        else $error("tile end while a descriptor is pending");
+      assert (!(running && out_go))
+        else $error("pass and output issue in one cycle");
+    end
   end
 
 endmodule
