@@ -324,15 +324,14 @@ module gentian_solver #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  // Checked once the terms are known, since the registers are unknown before
-  // the first edge in a four-state simulation.
-  always @(posedge clk) begin
-    if (!$isunknown({return_write, issue_read, issue_clear, unit_read, store_write})) begin
-      assert ((return_write & (issue_read | issue_clear)) == '0)
-        else $error("result write meets a request on one memory");
-      assert (!(unit_read && store_write))
-        else $error("store read and write at the macro in one cycle");
-    end
+  // Unknown terms pass, since the registers are unknown before the first
+  // edge in a four-state simulation.
+  always_ff @(posedge clk) begin
+    assert ($isunknown({return_write, issue_read, issue_clear})
+            || (return_write & (issue_read | issue_clear)) == '0)
+      else $error("result write meets a request on one memory");
+    assert ($isunknown({unit_read, store_write}) || !(unit_read && store_write))
+      else $error("store read and write at the macro in one cycle");
   end
 
 endmodule

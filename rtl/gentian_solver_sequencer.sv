@@ -1044,15 +1044,13 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  // Checked once the terms are known, since the registers are unknown before
-  // the first edge in a four-state simulation.
-  always @(posedge clk) begin
-    if (!$isunknown({tile_end, pending_valid, running, out_go})) begin
-      assert (!(tile_end && pending_valid))
-        else $error("tile end while a descriptor is pending");
-      assert (!(running && out_go))
-        else $error("pass and output issue in one cycle");
-    end
+  // Unknown terms pass, since the registers are unknown before the first
+  // edge in a four-state simulation.
+  always_ff @(posedge clk) begin
+    assert ($isunknown({tile_end, pending_valid}) || !(tile_end && pending_valid))
+      else $error("tile end while a descriptor is pending");
+    assert ($isunknown({running, out_go}) || !(running && out_go))
+      else $error("pass and output issue in one cycle");
   end
 
 endmodule
