@@ -430,10 +430,9 @@ module gentian_ec #(
   // asserts its write-back four edges after that read request, so every such
   // beat reaches its bank write six edges after it was accepted.
   always_ff @(posedge core_clk) begin
-    if ($past(in_valid && in_ready, 2) && index_strobe) begin
-      assert (read_request != 3'b000 || error_event[1] || error_event[2])
-        else $error("accepted beat reaches no bank");
-    end
+    assert (!($past(in_valid && in_ready, 2) && index_strobe)
+            || (read_request != 3'b000) || error_event[1] || error_event[2])
+      else $error("accepted beat reaches no bank");
   end
 
 endmodule

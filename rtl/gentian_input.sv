@@ -269,11 +269,9 @@ module gentian_input (
   logic [COLUMNS-1:0] partial;
   logic               incomplete;
 
-  always_comb begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      present[j] = column_count[j][8];
-      partial[j] = |column_count[j][7:0];
-    end
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    assign present[j] = column_count[j][8];
+    assign partial[j] = |column_count[j][7:0];
   end
 
   assign incomplete = !ending_cut && ((|partial) || tile_dropped);

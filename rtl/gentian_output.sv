@@ -106,9 +106,8 @@ module gentian_output #(
   // Assertions
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (solver_out_valid) begin
-      assert (fill != COUNT_WIDTH'(DEPTH) || pop) else $error("push into a full output buffer");
-    end
+    assert (!solver_out_valid || (fill != COUNT_WIDTH'(DEPTH)) || pop)
+      else $error("push into a full output buffer");
   end
 
 endmodule

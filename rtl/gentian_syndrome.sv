@@ -235,17 +235,15 @@ module gentian_syndrome #(
   // A pipeline read request reaches its macro as a write four edges later,
   // the sixth edge after the beat was accepted.
   always_ff @(posedge clk) begin
-    if ($past(read_request, 4) && !clear_busy) begin
-      assert (macro_request[{$past(read_set, 4), 1'b0}] && macro_write[{$past(read_set, 4), 1'b0}]
-              && (macro_address[{$past(read_set, 4), 1'b0}] == $past(read_address, 4)))
-        else $error("beat write-back not four edges after its read request");
-    end
-    if (read_request || write_request) begin
-      assert (!(solver_request && (solver_set == (read_request ? read_set : write_set))))
-        else $error("solver and beat pipeline on one set");
-      assert (!(read_request && write_request))
-        else $error("beat read and write-back in one cycle");
-    end
+    assert (!$past(read_request, 4) || clear_busy
+            || (macro_request[{$past(read_set, 4), 1'b0}] && macro_write[{$past(read_set, 4), 1'b0}]
+                && (macro_address[{$past(read_set, 4), 1'b0}] == $past(read_address, 4))))
+      else $error("beat write-back not four edges after its read request");
+    assert (!(solver_request && ((read_request && (solver_set == read_set))
+                                 || (write_request && (solver_set == write_set)))))
+      else $error("solver and beat pipeline on one set");
+    assert (!(read_request && write_request))
+      else $error("beat read and write-back in one cycle");
   end
 
 endmodule
