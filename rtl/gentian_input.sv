@@ -429,6 +429,9 @@ module gentian_input (
   // ===========================================================================
   // Write-back request
   // ===========================================================================
+  // Raised in the cycle before the write slot, so that each macro registers its
+  // own slot flag beside its pins. The set and address follow one cycle later
+  // from the previous slot register.
   logic index_strobe_delay;
   logic index_strobe_delay2;
 
@@ -440,7 +443,7 @@ module gentian_input (
     end else begin
       index_strobe_delay  <= index_strobe;
       index_strobe_delay2 <= index_strobe_delay;
-      write_request       <= {3{index_strobe_delay2}} & {previous_anti_add, previous_diag_add, previous_row_add};
+      write_request       <= {3{index_strobe_delay}} & {index_anti_add, index_diag_add, index_row_add};
     end
   end
 

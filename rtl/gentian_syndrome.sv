@@ -68,8 +68,10 @@ module gentian_syndrome #(
   // Macro input registers
   // ===========================================================================
   // Macro m = 2 x set + half. Pipeline reads are loaded on even edges and
-  // write-backs on odd edges, so they never meet. The solver only uses the
-  // set that does not accumulate.
+  // write-backs on odd edges, so they never meet. A read request is loaded at
+  // the next edge, a write-back request two edges on through the macro's own
+  // slot flag. The solver only uses the set that does not accumulate.
+  logic [3:0]                    write_slot;
   logic [3:0]                    macro_request;
   logic [3:0]                    macro_write;
   logic [3:0][ADDRESS_WIDTH-1:0] macro_address;
@@ -81,15 +83,13 @@ module gentian_syndrome #(
     localparam int   HALF = m % 2;
 
     logic        pipeline_read;
-    logic        pipeline_write;
     logic        solver_access;
     logic        load_data;
     logic [63:0] accumulated;
 
     assign pipeline_read  = read_request && (read_set == SET);
-    assign pipeline_write = write_request && (write_set == SET);
     assign solver_access  = solver_request && (solver_set == SET);
-    assign load_data      = clear_busy || pipeline_write || (solver_access && solver_write);
+    assign load_data      = clear_busy || write_slot[m] || (solver_access && solver_write);
 
     // Forward mux and XOR. The write data register still holds the previous
     // slot's sum, which has not reached the macro when this beat was read.
@@ -100,10 +100,12 @@ module gentian_syndrome #(
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        write_slot[m]    <= 1'b0;
         macro_request[m] <= 1'b0;
         macro_write[m]   <= 1'b0;
       end else begin
-        macro_request[m] <= clear_busy || pipeline_read || pipeline_write || solver_access;
+        write_slot[m]    <= write_request && (write_set == SET);
+        macro_request[m] <= clear_busy || pipeline_read || write_slot[m] || solver_access;
         macro_write[m]   <= load_data;
       end
     end
@@ -114,7 +116,7 @@ module gentian_syndrome #(
         macro_address[m] <= clear_address;
       end else if (pipeline_read) begin
         macro_address[m] <= read_address;
-      end else if (pipeline_write) begin
+      end else if (write_slot[m]) begin
         macro_address[m] <= write_address;
       end else begin
         macro_address[m] <= solver_address;
@@ -125,7 +127,7 @@ module gentian_syndrome #(
       if (load_data) begin
         if (clear_busy) begin
           macro_write_data[m] <= '0;
-        end else if (pipeline_write) begin
+        end else if (write_slot[m]) begin
           macro_write_data[m] <= accumulated;
         end else begin
           macro_write_data[m] <= solver_write_data[HALF*64 +: 64];
@@ -240,9 +242,10 @@ module gentian_syndrome #(
                 && (macro_address[{$past(read_set, 4), 1'b0}] == $past(read_address, 4))))
       else $error("beat write-back not four edges after its read request");
     assert (!(solver_request && ((read_request && (solver_set == read_set))
-                                 || (write_request && (solver_set == write_set)))))
+                                 || (write_slot[0] && !solver_set)
+                                 || (write_slot[2] && solver_set))))
       else $error("solver and beat pipeline on one set");
-    assert (!(read_request && write_request))
+    assert (!(read_request && (write_slot[0] || write_slot[2])))
       else $error("beat read and write-back in one cycle");
   end
 
