@@ -18,8 +18,10 @@ ports and in the registers.
 
 The block has the ports listed below. The top module is gentian_ec. Its only
 parameter is OUTBUF_DEPTH, the depth of the output buffer (default 8, legal
-values 4 to 12), which changes no behaviour described here except how long the
-block can absorb a low out_ready before it stops the solver.
+values 4 to 12). It sets how long the block can absorb a low out_ready before it
+stops the solver, and a depth below 8 also keeps the block from returning one
+beat in every cycle. The choice is explained in the Gentian-EC Design
+Specification, section 12.2.
 
 ==============  ======  =====  ============  =====  ============================================
 Port            Dir     Width  Clock         Edge   Function
@@ -75,15 +77,15 @@ cycles. in_ready is low in each of the following cases:
 * while the core is in reset, and after it until the configuration has been
   received again and the bank clear has ended (section 7.2)
 * while CONTROL.STREAM_EN is 0
-* from a BIST_START that is taken until the bank clear after memory BIST has
-  ended (section 6)
+* from a BIST_START that finds the block idle until the start is dropped or
+  the bank clear after memory BIST has ended (section 6)
 * after a tile has ended, until the set that the next tile will use has been
   drained and cleared.
 
 out_valid, out_data and out_tag come from registers. Once out_valid is high it
 stays high, with out_data and out_tag unchanged, until the beat is taken. A core
 reset is the only exception. While out_ready is high the block can return one
-beat in every cycle.
+beat in every cycle, provided OUTBUF_DEPTH is 8 or more.
 
 2.2 Tag
 -------
@@ -221,11 +223,11 @@ or 11 (write) and the same address. The response's data flit holds the read data
 or echoes the written data. Responses are forwarded unchanged. Frames may follow
 each other without a gap.
 
-Every flit leaves the node on ring_out_data exactly one ring_clk cycle after it
-was sampled, so the node never adds or removes a flit outside a ring reset. The
-node takes a flit as a header when the cycle before it carried no flit or a data
-flit, and otherwise as a data flit. A header that is followed by a cycle without
-a flit is an incomplete frame. Its header leaves the node as it would in a
+A flit sampled at ring_clk edge e appears on ring_out_valid and ring_out_data
+after edge e + 1, so the node never adds or removes a flit outside a ring
+reset. The node takes a flit as a header when the cycle before it carried no
+flit or a data flit, and otherwise as a data flit. A header that is followed by
+a cycle without a flit is an incomplete frame. Its header leaves the node as it would in a
 complete frame, no data flit follows, and nothing is written.
 
 A write takes effect in the register file when its data flit is sampled, and a
@@ -285,7 +287,8 @@ Bit    Name           Set while
 0      CORE_READY     the core has its configuration and neither a bank clear nor BIST runs
 1      CONFIG_NEEDED  the core has been reset and has not yet received its configuration
 2      TILE_ACTIVE    a tile is partly accepted
-3      BIST_RUNNING   memory BIST runs (from a taken BIST_START until both groups are done)
+3      BIST_RUNNING   from a BIST_START that finds the block idle until the start is dropped or the
+                      bank clear after BIST has ended
 4      BIST_DONE      the latest BIST run has finished (cleared by the next taken BIST_START)
 5      BIST_FAIL      any bit of BIST_FAIL is set
 6      CLEAR_BUSY     the bank clear after a core reset or after memory BIST runs
@@ -296,17 +299,18 @@ Bit    Name           Set while
 
 CONTROL is the only configuration word. A value written into CONTROL is carried
 to the core by a handshake between the clocks and is applied at the core_clk
-edge at which the core completes that handshake. This happens within 32 ring_clk
-cycles of the write's data flit. If CONTROL is written again before the first
-value has reached the core, the core may receive only the later value.
+edge at which the core completes that handshake, 104 to 115 ns after the
+ring_clk edge that samples the write's data flit. If CONTROL is written again
+before the first value has reached the core, the core may receive only the later
+value.
 
 When STREAM_EN becomes 0 in the core, in_ready is low from the next slot on. A
 beat is never cut. Tiles already accepted are solved and returned as usual, and
 a partly accepted tile waits and continues when STREAM_EN returns to 1.
 
-COMMAND bits act as pulses in the core. Every bit written as 1 is applied within
-32 ring_clk cycles of the write's data flit, and the same bit written twice
-within that time may be applied once. BIST_START is described in section 6.
+COMMAND bits act as pulses in the core. Every bit written as 1 is applied one
+core_clk cycle later than a CONTROL write would be, and the same bit written
+twice within that time may be applied once. BIST_START is described in section 6.
 CLEAR_ERRORS clears ERROR_FLAGS, ERROR_COUNT, CHECK[1] and CHECK_FIRST_BAD. An
 error event or an inconsistent check in the same core_clk cycle as CLEAR_ERRORS
 is kept. A command is not resent after a core reset, and a command written while
@@ -316,13 +320,29 @@ the core is in reset may be applied after the reset or lost.
 ------------------
 
 Status values are kept in the core and copied to the register file one word at
-a time, round-robin over every status word, through a second handshake between
-the clocks. Every status word is refreshed at least once every 1,024 ring_clk
-cycles (40.96 us). A read returns the latest copy received, which is always one
-whole word from the core and never a mix of two. A change in the core is
-therefore seen by every read that reaches the node 1,024 ring_clk cycles or more
-after it. Words are refreshed independently, so two status words read one after
-the other can come from different moments.
+a time through a second handshake between the clocks. One word is copied every
+240 ns, round-robin over the 35 status words in the order listed below, so every
+status word is refreshed once every 8.4 us. A read returns the latest copy
+received, which is always one whole word from the core and never a mix of two.
+
+========  =========================================
+Position  Status word
+========  =========================================
+0         CHECK
+1         CHECK_FIRST_BAD
+2         ERROR_FLAGS
+3         ERROR_COUNT
+4         TILE_COUNT
+5         BIST_FAIL
+6 to 19   BIST_SIGNATURE0 to BIST_SIGNATURE13
+20 to 33  BIST_FAIL_ADDRESS0 to BIST_FAIL_ADDRESS13
+34        STATUS
+========  =========================================
+
+A change in the core can be read from the register file within 8.64 us. The
+exception is BIST_DONE, which can take up to two refresh periods plus one word.
+Words are refreshed independently, so two status words read one after the other
+can come from different moments.
 
 
 5. Zero-erasure check
@@ -359,17 +379,19 @@ leaves CHECK unchanged.
 ==============
 
 Writing COMMAND.BIST_START starts memory BIST of all 14 SRAM macros, but only
-when no tile is in the block (the solver is idle and no tile is partly
-accepted), no bank clear runs and BIST is not already running. Otherwise the
-command is ignored and BIST_DONE stays as it was. A beat accepted at the same
-core_clk edge as the command counts as a tile in the block. Beats already in the
-output buffer are still returned while BIST runs.
+when the block is idle: the solver is idle, no tile is partly accepted, no bank
+clear runs and BIST is not already running. A start that arrives while a tile is
+in the block is dropped at once, with no change to in_ready. A start that finds
+the block idle lowers in_ready and is held for 7 arming cycles, and it is
+dropped if a beat is accepted in that time, after which in_ready follows its
+usual rule again. A dropped start leaves BIST_DONE and every BIST result as they
+were. Beats already in the output buffer are still returned while BIST runs.
 
 A taken start clears BIST_DONE, BIST_FAIL, every fail address and every
-signature, sets BIST_RUNNING and lowers in_ready. The macros are tested in two
-groups of seven, group 0 (even macro indices) and then group 1 (odd indices),
-at 120 MHz. In the March C- sequence below, "0" is a word of all zeros and "1"
-a word of all ones.
+signature, sets BIST_RUNNING and keeps in_ready low. The macros are tested in
+two groups of seven, group 0 (even macro indices) and then group 1 (odd
+indices), at 120 MHz. In the March C- sequence below, "0" is a word of all zeros
+and "1" a word of all ones.
 
 =======  ==========  ===========
 Element  Order       Operations
@@ -395,8 +417,28 @@ MISR starts at zero and takes every read as follows.
    sig <= {sig[14:0], 1'b0} ^ (sig[15] ? 16'h100B : 16'h0000) ^ fold
 
 Both backgrounds fold to zero, so a fault-free macro leaves the signature at
-0x0000. When both groups are done, BIST_RUNNING falls, BIST_DONE is set and both
-bank sets are cleared. in_ready stays low until that clear has ended.
+0x0000, which is also its reset value. A signature read therefore cannot show
+that BIST has run, and BIST_DONE is the only evidence of a completed run. When
+both groups are done, both bank sets are cleared, then BIST_RUNNING falls and
+BIST_DONE is set. in_ready stays low until that clear has ended.
+
+The duration of a taken run, counted from the BIST_START pulse in the core, is
+listed below.
+
+====================================  ================
+Phase                                 core_clk cycles
+====================================  ================
+Start and arming                      8
+Group 0                               5,125
+Group 1                               5,125
+Clear handshake                       3
+Bank clear                            272
+Total, to BIST_DONE in the core       10,533 (87.8 us)
+====================================  ================
+
+Each group takes one start cycle, 5,120 March C- operations (10 at each of 512
+addresses) and a drain of 4 cycles. BIST_DONE then reaches the register file
+through the status refresh (section 4.4).
 
 The macros are numbered as listed below.
 
@@ -434,49 +476,49 @@ Each reset pin may fall at any time. In functional mode its assertion is
 synchronized in its own domain, so both clocks must run while either reset is
 low. The minimum low times are listed below.
 
-==========  ==========================================  ==========
+==========  ==========================================  =================
 Reset       Minimum low time                            At 120 and 25 MHz
-==========  ==========================================  ==========
+==========  ==========================================  =================
 ring_rst_n  4 ring_clk periods                          160 ns
 core_rst_n  8 core_clk periods plus 4 ring_clk periods  226.7 ns
-==========  ==========================================  ==========
+==========  ==========================================  =================
 
 The core reset is longer so that the ring side sees the request of an open
-handshake drop. Both resets may be asserted together, in either order, and
-released in either order.
+handshake drop. The derivation is given in the Gentian-EC Design
+Specification, section 6.3. Both resets may be asserted together, in either
+order, and released in either order.
 
 7.2 Core reset alone
 --------------------
 
-in_ready and out_valid are low at the latest from the third rising core_clk
-edge at which core_rst_n is sampled low, one cycle before the core logic itself
-is reset. Beats
-transferred before that belong to tiles that are discarded. Every tile in the
-block is discarded, including one whose output has started, and no further beat
-of it appears. Every status value in the core returns to zero, the core's copy
+in_ready and out_valid fall at the third rising core_clk edge at which
+core_rst_n is sampled low, through their D inputs, and the core logic is reset
+at the same edge. Beats transferred up to and including that edge belong to
+tiles that are discarded. Every tile in the block is discarded, including one
+whose output has started, and no further beat of it appears. Every status value in the core returns to zero, the core's copy
 of CONTROL returns to 0x0001 and CONFIG_NEEDED is set.
 
-The core leaves reset at the second or third rising core_clk edge after
-core_rst_n rises. It then clears both bank sets (272 cycles, CLEAR_BUSY set)
-while the ring side, seeing CONFIG_NEEDED, resends CONTROL with its current
-register file value. The core clears CONFIG_NEEDED when that word has been
+The core leaves reset after the second rising core_clk edge that samples
+core_rst_n high, and the core logic takes its first clock at the third. It then
+clears both bank sets (272 cycles, CLEAR_BUSY set) while the ring side, seeing
+CONFIG_NEEDED, resends CONTROL with its current register file value. The core clears CONFIG_NEEDED when that word has been
 received. in_ready rises only when the resend and the clear are both done and
 STREAM_EN is 1.
 
 The ring keeps running through a core reset and answers every frame. A status
-read returns the last copy received before the reset until the copies are
-refreshed, at most 1,024 ring_clk cycles after the core leaves reset. A CONTROL
-write during the core reset reaches the core in the resend.
+read returns the last copy received before the reset until that word is
+refreshed (section 4.4) after the core leaves reset. A CONTROL write during the
+core reset reaches the core in the resend.
 
 7.3 Ring reset alone
 --------------------
 
-ring_out_valid is low at the latest from the third rising ring_clk edge at
-which ring_rst_n is sampled low, and a frame passing through the node at that time is cut.
-Flits are dropped while the node is in reset, and the node starts taking flits
-as given in section 3.3. The register file returns to the reset values of
-section 4.1, so CONTROL reads 0x0001 and the status words read zero until their
-first refresh.
+ring_out_valid falls at the third rising ring_clk edge at which ring_rst_n is
+sampled low, through its D input, and the node is reset at the same edge. A
+frame passing through the node at that time is cut. Flits are dropped while
+the node is in reset, and the node starts taking flits as given in section 3.3.
+The register file returns to the reset values of section 4.1, so CONTROL reads
+0x0001 and the status words read zero until their first refresh.
 
 The core is not affected. Stream traffic continues on the core's own copy of
 CONTROL, which may now differ from the value read from the register file, and
@@ -528,9 +570,10 @@ boundary                              forwarded.
 Column order within a tile            Free. The result does not depend on the interleaving of columns.
 Solver and accumulation on one bank   They always use different sets and so different macros. The solver never
                                       uses the set that accumulates.
-BIST_START and stream traffic         BIST starts only when no tile is in the block and no clear runs, holds
-                                      in_ready low, and clears both sets before in_ready rises again.
-BIST_START and a beat at one edge     The beat is taken and the command is ignored.
+BIST_START and stream traffic         A start while a tile is in the block is dropped at once and leaves in_ready
+                                      as it is. A run holds in_ready low and clears both sets before in_ready
+                                      rises again.
+BIST_START and a beat at one edge     The beat is taken and the start is dropped.
 CONTROL write and stream traffic      Applied in the core at the completed handshake. STREAM_EN 0 lowers in_ready
                                       from the next slot and never cuts a beat.
 Two CONTROL writes in quick           The core ends with the later value, and the earlier one may be skipped.

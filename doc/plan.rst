@@ -7,8 +7,8 @@ mass-memory array controller. It protects a stripe of 17 data columns, one per
 flash module, with a row parity and two diagonal parities, and it can recover
 any three of the 20 columns. The block is built in IHP SG13G2, runs its datapath
 on core_clk at 120 MHz and its register ring on ring_clk at 25 MHz, and holds
-about 31,000 standard cells and 14 SRAM macros, placed flat as one level,
-gentian_ec.
+14 SRAM macros and the standard cells counted in section 12, placed flat as one
+level, gentian_ec.
 
 What is seen at the ports and in the registers is given in the Gentian-EC
 Interface Specification. This document gives the code, the micro-architecture,
@@ -119,8 +119,8 @@ anti-diagonal   9       ((i + j) mod 17) x 16 + b   272
 
 A parity beat adds only to its own family, P to row word i x 16 + b, Q to
 diagonal word i x 16 + b and R to anti-diagonal word i x 16 + b. Words 272 to
-511 of each diagonal bank (240 words, 480 per set) are free for the solver's
-temporaries.
+511 of each diagonal bank are spare, and the solver uses words 272 to 288 of
+them (section 5.1).
 
 3.3 Beat pipeline
 -----------------
@@ -188,9 +188,9 @@ The 14 macros are listed below.
 Use                                 Macro                                  Count  Words used
 ==================================  =====================================  =====  ==============================
 Row syndromes, sets A and B         RM_IHPSG13_1P_256x64_c2_bm_bist        4      256
-Diagonal syndromes, sets A and B    RM_IHPSG13_1P_512x64_c2_bm_bist        4      272, and 240 solver scratch
-Anti-diagonal syndromes, A and B    RM_IHPSG13_1P_512x64_c2_bm_bist        4      272, and 240 solver scratch
-Solver middle column                RM_IHPSG13_1P_256x64_c2_bm_bist        2      256
+Diagonal syndromes, sets A and B    RM_IHPSG13_1P_512x64_c2_bm_bist        4      272, and 17 for the solver
+Anti-diagonal syndromes, A and B    RM_IHPSG13_1P_512x64_c2_bm_bist        4      272, and 17 for the solver
+Solver store                        RM_IHPSG13_1P_256x64_c2_bm_bist        2      256
 ==================================  =====================================  =====  ==============================
 
 Each bank is split into a low macro (bits 63:0) and a high macro (bits 127:64).
@@ -227,52 +227,116 @@ buffers cover the rest.
 5.1 Method
 ----------
 
-The solver reads the drained set's three banks in parallel, one word per bank
-per cycle. With Sr, Sd and Sa the row, diagonal and anti-diagonal syndrome
-elements, encode returns P[i] = Sr[i], Q[i] = Sd[i] ^ Sd[16] and
-R[i] = Sa[i] ^ Sa[16].
+The solver works on the drained set one beat at a time. For each beat b = 0
+to 15 it runs a short chain of passes over the three banks and its own store,
+and it keeps the adjusters, running sums and chain values of that beat in three
+128-bit registers. When all 16 beats have been solved it returns the erased
+columns row by row. Every pass uses at most one access per bank per cycle, read
+data returns three cycles after the request, and a pass that writes is followed
+by a drain of 4 cycles. The first request is issued 26 cycles after tile_end,
+which covers the wait of 8 cycles of section 3.4.
 
-For three erased data columns r < s < t it forms the adjusters, runs the
-cross-pattern recurrence down column s one element at a time into its own
-macros, and then peels r and t by row and diagonal. Once column s is known the
-anti-diagonal bank is free and holds column t, and each row syndrome is replaced
-by d[i][r] when it is consumed, so every column can be returned in row order.
-Adjusters and other temporaries use the spare words of both diagonal banks.
-Patterns with fewer erased data columns or with erased parity columns are
-sequences of the same read, XOR and write steps. The last step writes zeros to
-the set's used words. A zero-erasure tile is compared word by word as given in
-section 2, and a discarded tile is only cleared.
+With Sr, Sd and Sa the row, diagonal and anti-diagonal syndrome elements,
+encode returns P[i] = Sr[i], Q[i] = Sd[i] ^ Sd[16] and R[i] = Sa[i] ^ Sa[16].
 
-Evaluated directly, each step of the recurrence combines several crosses and
-needs up to 7 or 8 reads of the single-port row bank per beat for the worst
-patterns, for example erasures (0, 1, 11) and (11, 14, 16). A faster form first
-builds a 17-element intermediate (272 words), which is then split over both
-diagonal families' spare words. The reference model chooses the method, checks
-it on every pattern of up to three erased columns, and counts the reads per bank
-and the cycles for all 680 triples of data columns.
+For three erased data columns r < s < t, with u = s - r and v = t - s, each
+beat takes the three passes listed below.
+
+=====  =====  ===========  ===================================================================
+Pass   Steps  Cycles each  Function
+=====  =====  ===========  ===================================================================
+CROSS  17     2            builds the cross prefix sums H(k) along a = u - 1 + k x v and
+                           writes H(1) to H(16) to words 273 to 288 of both diagonal banks,
+                           forming D16 alongside, so that E = D16 ^ A16 comes out as H(17)
+RECUR  16     1            x_s[(2j + 2)u - 1] = x_s[2ju - 1] ^ H(k) ^ H(k + n), with E added
+                           when n plus the wrap of k + n is odd, k = 2nj, written to the
+                           solver store
+PEEL   16     2            zig-zag over rows and diagonals, which writes r into the row bank
+                           and t into the anti-diagonal bank in place, while s stays in the
+                           store
+=====  =====  ===========  ===================================================================
+
+Indices are taken modulo 17, and the recurrence starts from the imaginary row
+16, which is zero. n = u / v mod 17 is found by a 17-cycle search. Each H(k)
+lives in the spare words only for the beat that built it, and part of the
+prefix sums is held in a register, so no intermediate of 272 words split over
+both diagonal families is needed. Words 272 to 288 are the only spare words in
+use.
+
+The other tile classes reuse the same datapath with the passes listed below.
+
+===================================  ========================================================
+Erased columns                       Passes for each beat
+===================================  ========================================================
+none (zero-erasure check)            CHECK, one family per slot
+parity only, and encode              FIX for a lost Q or R in place, with P taken from the
+                                     row syndrome
+one data column, P present           FIX for a lost Q or R, with the column taken from the
+                                     row syndrome
+one data column, P lost              LINE on the diagonal family (the anti-diagonal family
+                                     when Q is lost too), then FIX for a lost Q or R
+two data columns, P present          SUM and ZIGZAG on the diagonal family (the
+                                     anti-diagonal family when Q is lost), then FIX for the
+                                     lost Q or R
+two data columns, P lost             SUM, RCHAIN and TPASS
+three data columns                   CROSS, RECUR and PEEL
+===================================  ========================================================
+
+TPASS writes t in place with a stride of -t, so every write lands on a word that
+was read one step earlier. Each returned beat is the XOR of at most one word
+from each memory. Each bank is cleared as soon as no later column reads it, and
+the clear of the last bank follows the return. A zero-erasure tile is compared
+word by word as given in section 2. A discarded tile is only cleared, and the
+solver also discards a tile whose erased columns disagree with its mode, or an
+encode tile that lacks a data column.
 
 5.2 Budget
 ----------
 
 The worst case must finish, with out_ready held high, within the 8,704 cycles
-of the next tile's input. The budget for it is listed below. The estimate is
-the planning figure, and the columns for the model and the RTL are filled in
-when those runs are made.
+of the next tile's input. Every one of the 680 triples of data columns takes the
+same time. The case reported is (14, 15, 16), and (0, 1, 11) and (11, 14, 16),
+the worst patterns for direct evaluation, take as long. The model figures come
+from ``python3 model/gentian_model.py --check``. The solver unit bench
+(tests/solver/run) compares the last push and the cycle at which the set is
+free with the model for every case, cycle for cycle, and all five of its runs
+pass at commits b53eded and 562d761. The budget is listed below in cycles after
+tile_end, with the planning estimate beside it.
 
-==========================================  ===========  ===========  ===========
-Step                                        Estimate     Model        RTL bench
-==========================================  ===========  ===========  ===========
-Adjusters, all three banks once             300          not yet run  not yet run
-Middle column, 256 beats at up to 8 cycles  2,050        not yet run  not yet run
-Outer columns, 512 beats                    1,550        not yet run  not yet run
-Return of 768 beats at one per cycle        780          not yet run  not yet run
-Clear                                       280          not yet run  not yet run
-Total                                       about 5,000  not yet run  not yet run
-==========================================  ===========  ===========  ===========
+==================================================  ===========  =====  ==================
+Step                                                Estimate     Model  RTL unit bench
+==================================================  ===========  =====  ==================
+Setup, tile_end to the first request                             26     not measured alone
+Middle column with the adjusters, CROSS and RECUR   2,350        928    not measured alone
+Outer columns, PEEL                                 1,550        576    not measured alone
+Return of 768 beats at one per cycle                780          768    not measured alone
+Read latency of the last returned beat                           3      not measured alone
+Last push                                                        2,301  2,301
+Clear of the anti-diagonal bank after the return    280          269    not measured alone
+Set free                                            about 5,000  2,570  2,570
+==================================================  ===========  =====  ==================
 
-The estimate leaves about 3,700 cycles of the 8,704. The output buffer holds
-OUTBUF_DEPTH entries, and the solver keeps a credit count that starts at that
-depth, so it never pushes into a full buffer.
+The worst case leaves 6,134 of the 8,704 cycles. It reads the row bank 1,024
+times, each diagonal bank 768 times and the store 752 times. The figures of the
+other classes are listed below.
+
+=====================  =========  ========
+Class                  Last push  Set free
+=====================  =========  ========
+Encode                 2,013      2,282
+Zero-erasure check     none       1,114
+Discarded tile         none       298
+=====================  =========  ========
+
+The model check runs every one of the 1,351 patterns of up to three erased
+columns, an encode tile, a discarded tile, a clean zero-erasure tile and a
+zero-erasure tile with one bit flipped in each column in turn, and it passes.
+With ``--flip`` one bit of the row bank is flipped before each solve, and the
+check exits with status 1, flagging 1,347 of the 1,351 patterns.
+
+The output buffer holds OUTBUF_DEPTH entries, and the solver keeps a credit
+count that starts at that depth, so it never pushes into a full buffer. The
+depth is chosen in section 12.2.
 
 
 6. Clocks and resets
@@ -306,15 +370,46 @@ flight. The destination loads only on a completed request. Each crossing is
 constrained with set_max_delay 8.0 -ignore_clock_latency and set_false_path
 -hold. There are no clock groups.
 
+The latencies measured in the ring unit bench are listed below.
+
+===========================================  ================================================
+Path                                         Latency
+===========================================  ================================================
+Ring flit through the node                   sampled at ring_clk edge e, on ring_out after
+                                             edge e + 1
+CONTROL data flit to the core's copy         104 to 115 ns after the data flit's sampling
+                                             edge
+COMMAND data flit to the core's pulse        one core_clk cycle more than CONTROL
+Status words to the register file            one word every 6 ring_clk cycles (240 ns) over
+                                             35 words, a period of 8.4 us
+===========================================  ================================================
+
+The order of the status words and the time in which a change in the core can be
+read are given in the Gentian-EC Interface Specification, section 4.4.
+
 6.3 Resets
 ----------
 
 Each reset is asserted at its pin at any time and passes through its own
-gentian_reset_sync. In functional mode the synchronizer also synchronizes the
-assertion. Its early output clears in_ready and out_valid (core) or
-ring_out_valid (ring) through their D inputs, and one cycle later the logic
-reset asserts, so no handshake output changes asynchronously. The release
-follows two edges of the domain's clock. test_mode bypasses both synchronizers.
+gentian_reset_sync, a chain of three flops. In functional mode the pin must be
+sampled low on two edges of the domain's clock. The early output early_rst_n
+then falls and clears in_ready and out_valid (core) or ring_out_valid (ring)
+through their D inputs, and the logic reset follows one edge later, so no
+handshake output changes asynchronously. On release both outputs rise after the
+second edge that samples the pin high, and the logic takes its first clock at
+the third edge. test_mode bypasses both synchronizers.
+
+The minimum reset lengths given in the Gentian-EC Interface Specification,
+section 7.1, are derived from the crossings. Two low samples take 80 ns on
+ring_clk. After a reset has dropped the request of an open handshake, a stale
+acknowledge can still arrive up to about 153 ns later (8 + 2 x 8.33 + 8 + 3 x
+40 ns: the crossing, the core synchronizer, the crossing back and three ring_clk
+edges). A word can be lost only when a new request follows within about 121 ns
+of the request that fell. Four ring_clk periods (160 ns) cover both, and the
+core reset adds 8 core_clk cycles so that the ring side sees the request of an
+open handshake drop. In the ring unit bench, with 7.5 ns of skew between the
+bits of the held data, resets shorter than about 70 ns gave mixed words and
+resets shorter than 100 ns lost words. No word was mixed or lost from 100 ns up.
 
 A core reset alone discards every tile in flight, resets the core's copy of the
 configuration and sets a core-level configuration_needed. The ring side sees
@@ -323,8 +418,8 @@ The core clears configuration_needed after the last word, and in_ready rises
 only when that resend and the bank clear are both done. A ring reset alone
 returns the ring node and register file to their defaults, and the ring side
 resends only when configuration_needed is high, so stream traffic continues on
-the core's copy. The minimum reset lengths and the state of every output are
-given in the Gentian-EC Interface Specification, section 7.
+the core's copy. The state of every output is given in the Gentian-EC Interface
+Specification, section 7.
 
 
 7. Modes
@@ -368,7 +463,10 @@ to the collars of one group, and each collar expands them locally, compares
 every read with the expected word (sticky fail flag, first failing address) and
 compacts the read data in a 16-bit MISR after "UART with BIST", sections 3.3.1
 and 3.3.2. BIST starts only when no tile is in the block, and both sets are
-cleared after it. The sequence, the start rule and the results are given in the
+cleared after it. A start that finds the block idle is held for 7 arming cycles
+before the first macro access and is dropped if a tile appears in that time,
+because in_ready falls only within two cycles of the start and a beat accepted
+before then shows as a tile in the block. The sequence, the start rule and the results are given in the
 Gentian-EC Interface Specification, section 6.
 
 
@@ -379,23 +477,24 @@ Gentian-EC Interface Specification, section 6.
 -----------
 
 Utilization is (standard-cell area + macro area) / core area, measured on the
-placed design after repair, without fill, decap or tap cells. The outline
-follows from the figures listed below.
+placed design after repair, without fill, decap or tap cells. The outline was
+fixed from the first synthesis of the whole RTL at commit 4a6a12d, with the
+figures listed below.
 
-==================  ========================  ======================
-Quantity            Derivation                Value
-==================  ========================  ======================
-256x64 macro        784.48 x 118.78 um        93,181 um^2
-512x64 macro        784.48 x 191.34 um        150,102 um^2
-Macro area          6 x 93,181 + 8 x 150,102  1,759,900 um^2
-Standard-cell area  estimate until synthesis  0.8 mm^2
-Core area           (0.8 + 1.76) mm^2 / 0.54  about 4.74 mm^2
-Core outline, 3:2   width (1.5 x area)^0.5,   about 2,670 x 1,780 um
-                    height width / 1.5
-==================  ========================  ======================
+==================  ===============================  ======================
+Quantity            Derivation                       Value
+==================  ===============================  ======================
+256x64 macro        784.48 x 118.78 um               93,181 um^2
+512x64 macro        784.48 x 191.34 um               150,102 um^2
+Macro area          6 x 93,181 + 8 x 150,102         1,759,900 um^2
+Standard-cell area  first synthesis, after repair    754,300 um^2
+Core area           (0.7543 + 1.7599) mm^2 / 0.54    about 4.66 mm^2
+Core outline        3:2 die with margins of 10.08    2,649.6 x 1,757.7 um
+                    and 11.34 um, on whole sites
+                    and rows
+==================  ===============================  ======================
 
-The trial synthesis settles the cell area, and the outline is fixed at RTL
-freeze. The long edge is south.
+The long edge is south.
 
 9.2 Macro columns
 -----------------
@@ -414,8 +513,8 @@ degrees.
 
 A column is 2 x 483.5 (two diagonal pairs with their channels) + 338.4 (the row
 pair) + 118.8 (the solver macro) = 1,424 um, about 1,470 um with the gaps,
-which leaves about 300 um at the south corners. The two columns take
-2 x 784.5 um of the width and leave a centre column of about 1,100 um.
+which leaves about 290 um at the south corners. The two columns take
+2 x 784.5 um of the width and leave a centre column of about 1,080 um.
 
 9.3 Channels and logic
 ----------------------
@@ -429,7 +528,27 @@ mouth), the solver's sequencer and XOR network (bits 0 to 63 against the west
 column, 64 to 127 against the east), u_mbist and the crossings. u_input and
 u_output are bit-sliced along the south edge under their pins, and u_ring sits
 in the south-west corner under the ring pins. The west edge is free for pins
-only below the west macro column.
+only below the west macro column. The channels in the trial global route are
+reported in the Gentian-EC Design Review, section 2.
+
+9.4 Placement
+-------------
+
+The flow has been run through detailed placement at commit 4a6a12d. The
+placed figures are listed below.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Utilization after repair               53.75% (target 54%)
+Setup WNS at the slow corner           +0.53 ns
+Setup TNS at the slow corner           0 ns
+Timing conditions                      ideal clocks, 5% derates, 0.25 ns setup
+                                       uncertainty
+=====================================  ==========================================
+
+Clock tree synthesis, detailed routing and the macro clock offset are not yet
+run.
 
 
 10. Power grid
@@ -546,46 +665,94 @@ TopMetal1.
 12. Size
 ========
 
-The cell estimate by unit is listed below. The first synthesis counts the cells,
-and OUTBUF_DEPTH is then set within 4 to 12 to come nearest to 31,000 cells,
-each entry being worth about 300 cells. Every depth in the range serves the
-function, because the buffer absorbs the hub's back-pressure before the solver
-stalls, and throughput with out_ready high is the same at every depth.
+12.1 Cell count
+---------------
 
-====================================  ===========  ===========  ==================  =============
-Unit                                  Flops, plan  Cells, plan  Cells, synthesized  Cells, placed
-====================================  ===========  ===========  ==================  =============
-u_input                               600          2,500        not yet run         not yet run
-u_fanout                              520          1,000        not yet run         not yet run
-Syndrome units, with bank-port muxes  1,700        7,500        not yet run         not yet run
-u_solver                              1,000        5,000        not yet run         not yet run
-u_output (8 entries)                  1,300        3,500        not yet run         not yet run
-u_mbist and 14 collars                1,000        3,500        not yet run         not yet run
-u_ring and crossings                  700          2,500        not yet run         not yet run
-Synthesis buffers and inverters       0            5,500        not yet run         not yet run
-Total                                 6,800        31,000       not yet run         not yet run
-====================================  ===========  ===========  ==================  =============
+The cells by unit are listed below, with the planning estimate beside the
+synthesis of flow/synth.tcl at commit 900ccbf with OUTBUF_DEPTH 8. The
+synthesized cell counts include tie cells, which are also counted separately
+below.
+
+====================================  ===========  ===========  =====  ======  ============
+Unit                                  Flops, plan  Cells, plan  Flops  Cells   Area, um^2
+====================================  ===========  ===========  =====  ======  ============
+u_input                               600          2,500        585    2,870   47,379
+u_fanout                              520          1,000        260    1,298   20,289
+Syndrome units, with bank-port muxes  1,700        7,500        2,104  16,268
+u_solver                              1,000        5,000        1,429  10,476  154,216
+u_output (8 entries)                  1,300        3,500        1,318  6,785   108,405
+u_mbist, plan with the 14 collars     1,000        3,500        68     284     5,161
+u_ring and crossings                  700          2,500        715    3,814   61,662
+Top level, by difference                                        3      24
+Synthesis buffers and inverters       0            5,500
+Total                                 6,800        31,000       6,482  41,819  619,272
+Buffers and inverters, within units                                    3,392
+Tie cells, within units                                                6,225
+Total without tie cells                                                35,594
+====================================  ===========  ===========  =====  ======  ============
+
+The three syndrome units take 5,410, 5,429 and 5,429 cells (698, 703 and 703
+flops, about 74,000 um^2 each). The collars sit inside the SRAM wrappers, so
+they are counted in the syndrome units and in u_solver, and the u_mbist row
+holds only the controller. The buffers, inverters and tie cells are counted
+within the units. u_fanout maps to 516 flops from commit 7996e07 on, which keeps
+its three copies as planned.
+
+Every flop of the IHP library has a reset pin, so each flop without a reset
+takes a tie cell on that pin. The registers that hold wide data have no reset,
+which is why there are so many tie cells. The limits file of the specification
+sets 62,000 cells, twice the planned 31,000, and the size check allows
+synthesized logic cells up to 1.5 times that figure.
+
+12.2 Output buffer depth
+------------------------
+
+OUTBUF_DEPTH is 8. The solver takes a credit when it issues the read of a
+returned beat, and with out_ready high the credit comes back 8 cycles later, so
+the return of one beat per cycle (Gentian-EC Design Review, section 1, case R9)
+needs at least 8 entries. The depths were compared in
+top-level runs outside the bench, because the bench cannot override parameters,
+with the results listed below for a three-erasure decode.
+
+=====  ============  ============
+Depth  tile_cycles   solve_cycles
+=====  ============  ============
+4      8,704         3,070
+6      8,704         2,560
+8      8,704         2,306
+12     8,704         2,306
+=====  ============  ============
+
+The tile throughput is the same at every depth, but solve_cycles is not. Depth
+8 is the smallest that keeps the full return rate. Depth 4 would come nearer
+31,000 cells but would halve the return rate. Each entry costs about 790 cells
+(about 12,100 um^2), not the 300 cells of the estimate.
 
 
 13. Results
 ===========
 
 The targets and the measured results are listed below. A result is entered only
-from a run of the testbench, the flow or the sign-off command.
+from a run of the testbench, the model, the flow or the sign-off command. The
+bench figures come from the sign-off bench run at commit 5304808, in which all
+12 bench runs pass.
 
-=====================================================  ====================  ============
+=====================================================  ====================  ===============================
 Figure                                                 Target                Result
-=====================================================  ====================  ============
-tile_cycles, sustained encode                          8,704 cycles at most  not yet run
-tile_cycles, sustained three-erasure decode            8,704 cycles at most  not yet run
-solve_cycles, worst of both sustained runs             8,704 cycles at most  not yet run
-Worst-case solve over 680 data triples, model          8,704 cycles at most  not yet run
-Setup slack at the slow corner, every mode             0 ns or more          not yet run
+=====================================================  ====================  ===============================
+tile_cycles, sustained encode                          8,704 cycles at most  8,704
+tile_cycles, sustained three-erasure decode            8,704 cycles at most  8,704
+solve_cycles, sustained encode                         8,704 cycles at most  2,018
+solve_cycles, sustained three-erasure decode           8,704 cycles at most  2,306
+Worst-case solve over 680 data triples, model and RTL  8,704 cycles at most  pass, section 5.2
+Setup slack at the slow corner, every mode             0 ns or more          placement only, section 9.4
 Hold slack at the slow and fast corners, every mode    0 ns or more          not yet run
-Utilization after repair                               54%                   not yet run
+Utilization after repair                               54%                   placement only, section 9.4
 Peak power, sustained decode window                    172 mW estimate       not yet run
 Static IR drop per rail at the workload's power        1.6% or less          not yet run
 Strap and via current at 1.25 times peak               70% of limit or less  not yet run
 Macro clock offset, slow corner                        about 0.5 ns          not yet run
 DRC and LVS                                            clean                 not yet run
-=====================================================  ====================  ============
+=====================================================  ====================  ===============================
+
+solve_cycles runs from a tile's last accepted beat to its last returned beat.
