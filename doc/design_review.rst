@@ -2,55 +2,58 @@
 Gentian-EC Design Review
 ===========================
 
-The plan of Gentian-EC was reviewed before any design work by engineers who had
-no part in it and were given only the requirements and the plan. They worked
-concrete cases through it step by step, recomputed its budgets, and reported
-only faults that they could show with a failing case. The plan was then revised,
-and the specifications are written from the revised plan. Cases R12 to R15 are
-further faults of the same revision, with their fixes carried into the
-Gentian-EC Interface Specification. A change to a fixed name, latency, memory or
-outline gets the same review.
+The plan of Gentian-EC was reviewed before design work, against the
+requirements and the plan alone. Concrete cases were worked through it step by
+step, its budgets were recomputed, and a fault was reported only when a failing
+case could show it. The plan was then revised, and the specifications are
+written from the revised plan. Cases R12 to R15 are further faults of the same
+revision, with their fixes carried into the Gentian-EC Interface Specification.
+Case R16 is a weakness of the design as built, which is listed and not changed.
+A change to a fixed name, latency, memory or outline gets the same review.
 
 
 1. Findings
 ===========
 
-A finding is serious when it gives wrong data, a hang or a missed target, and
-moderate when it costs performance or shows only around a reset. A test named
-test=NAME is a run of the top-level testbench. The status of a finding is
-entered from the run that covers it. The findings are listed below.
+A finding is serious when it gives wrong data, a hang or a missed target,
+moderate when it costs performance or shows only around a reset, and minor when
+it affects only what a host can observe. A test named test=NAME is a run of the
+top-level testbench. The status of a finding is entered from the run that
+covers it, and pass means that every run named for it passes. All 12 bench runs
+pass in the sign-off bench at commit 5304808 and later. The findings are listed
+below.
 
-====  ====================================  ========  ====================================  ========================  ===========
+====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
-====  ====================================  ========  ====================================  ========================  ===========
-R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      trial global route,       not yet run
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  overflow and track use
-      each. The west gap must carry about             of every bank each. Every channel     per channel
-      790 wires, about 170% of a routable             opens into a centre column of about
-      70%.                                            1,100 um and carries about 220 wires
+====  ====================================  ========  ====================================  ========================  ==============================
+R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      trial global route,       trial route run. Routing is
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  overflow and track use    not yet shown, with Metal3 use
+      each. The west gap must carry about             of every bank each. Every channel     per channel               of 76 to 90% per channel and a
+      790 wires, about 170% of a routable             opens into a centre column of about                             maximum map of 98 to 106%
+      70%.                                            1,100 um and carries about 220 wires                            (section 2).
                                                       against about 470 tracks.
-R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            not yet run
-      average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload
-      peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and
+R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            not yet run, needs the routed
+      average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload      database and its power
+      peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and     analysis
       about 112 mW of macros and 172 mW in            north band, checked against the       current density at 1.25
       all, and the first-cut grid exceeds             Metal5 maximum density.               times that power
       its TopMetal1 and Metal5 budgets.
-R3    A zero-erasure decode of a valid      serious   A tile is consistent when the row     test=check                not yet run
+R3    A zero-erasure decode of a valid      serious   A tile is consistent when the row     test=check                pass
       tile is reported as bad, because                syndromes are zero and word k equals
       every diagonal word equals its                  word 16 in each diagonal family.
       adjuster and is not zero.
-R4    Column counters of 8 bits wrap.       serious   Counters of 9 bits, complete at 256.  test=ordering (one        not yet run
+R4    Column counters of 8 bits wrap.       serious   Counters of 9 bits, complete at 256.  test=ordering (one        pass
       After 256 beats a present column                A 257th beat is a protocol error.     column sent entirely
       reads as absent, so a three-erasure                                                   last),
       tile shows 20 absent columns, and a                                                   test=protocol_errors
       257th beat passes as row 0 beat 0.
-R5    Columns sent round-robin as           serious   One same-address flag per family,     test=ordering             not yet run
+R5    Columns sent round-robin as           serious   One same-address flag per family,     test=ordering             pass
       d[5][16], P[5], Q[5]. At beat 3 the             raised only when both beats add to    (round-robin order with
       diagonal address of P equals that of            that family, comparing address and    P, Q and R)
       Q, so a hit is raised for Q although            set.
       P wrote no diagonal word, and Q is
       added to a stale word.
-R6    A ring reset 12 ns after a            serious   The held data registers of both       test=reset_handshake      not yet run
+R6    A ring reset 12 ns after a            serious   The held data registers of both       test=reset_handshake      pass
       configuration request was raised                crossings have no reset. A reset
       resets the held data while the core             drops only request and acknowledge,
       synchronizes the request, so the                and the destination loads only on a
@@ -58,65 +61,105 @@ R6    A ring reset 12 ns after a            serious   The held data registers of
       of bits. A core reset during a
       status transfer can make a failed
       BIST read as passed.
-R7    A core reset alone either changes     moderate  The core's copy resets with the core  test=core_reset           not yet run
+R7    A core reset alone either changes     moderate  The core's copy resets with the core  test=core_reset           pass
       the core's configuration without a              and the ring side resends every
       handshake, leaving the register file            configuration word. in_ready rises
       with the old word, or leaves it                 only when the resend and the bank
       unknown after power-up.                         clear are done.
-R8    The ring has no ready, and the node   moderate  The end of ring reset is defined as   test=ring_reset           not yet run
+R8    The ring has no ready, and the node   moderate  The end of ring reset is defined as   test=ring_reset           pass
       stays in reset for two edges of its             the synchronizer's release, three
       synchronizer after ring_rst_n rises,            ring_clk edges after the pin rises,
       so a flit in the first cycle is                 and the sender is given that
       lost, including flits for nodes                 hold-off.
       further on.
-R9    With out_ready only entering a        moderate  out_ready drives the output           test=backpressure,        not yet run
+R9    With out_ready only entering a        moderate  out_ready drives the output           test=backpressure,        pass
       register, the output register can               register's load enable and the        return rate in
       offer one beat every two cycles, so             buffer's read pointer directly,       test=encode_sustained
       768 returned beats take 1,536                   within its 4.78 ns input budget.      and test=decode_workload
       cycles.
-R10   For erasures (0, 1, 11) or (11, 14,   moderate  The reference model chooses the       model cycle count over    not yet run
-      16) each recurrence step needs 7 to             method and counts reads per bank      all triples,
-      8 reads of the row bank per beat, so            over all 680 data triples. An         solve_cycles of
-      the middle column takes 1,800 to                intermediate is split over both       test=decode_workload
-      2,050 cycles, not 520. The faster               diagonal families' spare words. The
-      form needs 272 words, more than one             budget is restated at about 5,000
-      bank's 240 spare words.                         cycles, under 8,704.
-R11   The output buffer depth is chosen to  moderate  No change. The depth is settled by    sustained runs at the     not yet run
-      bring the cell count near 31,000,               trial synthesis within 4 to 12, and   chosen depth compared
-      which reads as logic added to reach             every depth in that range absorbs     with depth 4,
-      a size.                                         the hub's back-pressure before the    test=backpressure
-                                                      solver stalls.
-R12   BIST_START arrives while a tile       serious   BIST starts only when no tile is in   test=mbist (start         not yet run
-      accumulates. The March elements                 the block. in_ready is low from the   ignored during a tile,
-      overwrite the tile's syndromes, and             start until both sets have been       in_ready low, next
-      beats accepted during the run add               cleared after the run.                encode correct)
-      into the backgrounds, so the tile is
-      wrong and the banks hold beat data
+R10   For erasures (0, 1, 11) or (11, 14,   moderate  The reference model chooses the       model cycle count over    pass. The worst case over all
+      16) each recurrence step needs 7 to             method and counts reads per bank      all triples, solver unit  680 triples frees its set
+      8 reads of the row bank per beat, so            over all 680 data triples. The        bench, solve_cycles of    2,570 cycles after tile_end in
+      the middle column takes 1,800 to                method built is beat-major and keeps  test=decode_workload      the model and in the RTL unit
+      2,050 cycles, not 520. The faster               the prefix sums of one beat in 16                               bench, and solve_cycles is
+      form needs 272 words, more than one             spare words of both diagonal banks.                             2,306 in test=decode_workload.
+      bank's 240 spare words.                         The budget is restated at about
+                                                      5,000 cycles, under 8,704.
+R11   The output buffer depth is chosen to  moderate  The depth is set within 4 to 12 by    sustained runs at the     miss, listed. tile_cycles is
+      bring the cell count near 31,000,               the return rate, not by the cell      chosen depth compared     8,704 at every depth, but
+      which reads as logic added to reach             count. Depth 8 is the smallest that   with depth 4,             solve_cycles is 3,070 at depth
+      a size.                                         returns one beat per cycle, and       test=backpressure         4, 2,560 at 6 and 2,306 at 8
+                                                      every depth absorbs the hub's                                   and 12. test=backpressure
+                                                      back-pressure before the solver                                 passes at depth 8.
+                                                      stalls.
+R12   BIST_START arrives while a tile       serious   BIST starts only when no tile is in   test=mbist (start         pass
+      accumulates. The March elements                 the block, and a start that meets a   dropped during a tile,
+      overwrite the tile's syndromes, and             tile is dropped at once. in_ready is  in_ready low during a
+      beats accepted during the run add               low from a taken start until both     run, next encode
+      into the backgrounds, so the tile is            sets have been cleared after the      correct)
+      wrong and the banks hold beat data              run.
       when the next tile starts.
-R13   The resend after a core reset is      serious   configuration_needed is a level in    test=reset_handshake      not yet run
+R13   The resend after a core reset is      serious   configuration_needed is a level in    test=reset_handshake      pass
       triggered by an event on the ring               the core, cleared only when the last  (ring reset during the
       side. A ring reset before the core              word is received. The ring side       resend)
       has taken the word loses that event,            resends whenever it sees the level
       so the core never receives its                  high, also after its own reset.
       configuration and in_ready stays
       low.
-R14   A reset pin falls just before a       moderate  Reset assertion is synchronized in    test=core_reset,          not yet run
+R14   A reset pin falls just before a       moderate  Reset assertion is synchronized in    test=core_reset,          pass
       core_clk edge at which a beat is                functional mode. An early output      test=ring_reset (reset
       transferred. in_ready or out_valid              clears in_ready, out_valid and        in mid-traffic)
       falls asynchronously inside the                 ring_out_valid through their D
       hub's setup window, so the hub and              inputs, and the logic reset follows
       the block can disagree about whether            one cycle later.
       the beat was taken.
-R15   Two zero-erasure tiles follow each    moderate  The CHECK word holds the tile         test=check (tiles back    not yet run
+R15   Two zero-erasure tiles follow each    moderate  The CHECK word holds the tile         test=check (tiles back    pass
       other, the first inconsistent. A                number, a completion count, the       to back)
       single result bit is overwritten by             latest and a sticky result.
       the second check before the host                CHECK_FIRST_BAD holds the first
       reads it, and a read cannot tell                inconsistent tile until
       which tile a result belongs to.                 CLEAR_ERRORS.
-====  ====================================  ========  ====================================  ========================  ===========
+R16   The MISR of a fault-free macro ends   minor     No change. BIST_DONE shows that a     test=mbist                listed, not changed
+      at 0x0000, because all-zero and                 run has completed, and the
+      all-one words fold to zero. That is             Gentian-EC Interface Specification,
+      also the reset value, so a                      section 6, states that a signature
+      signature read cannot show that BIST            read cannot.
+      ran.
+====  ====================================  ========  ====================================  ========================  ==============================
 
 
-2. Found sound
+2. Trial global route
+=====================
+
+The bit-slice channels in the trial global route of the placed design are listed
+below. Each channel lies between the set A and set B macros of one bank half,
+the low halves in the west column and the high halves in the east column. Use is
+the number of nets in the channel on a layer over its tracks, and the map figures
+are the mean and maximum of the congestion map over the channel.
+
+======================  ==============  ===========  ===========  ===========  ========  ========
+Channel                 Metal3 nets of  Metal3 use   Metal5 use   Metal1 use   Mean map  Max map
+                        tracks
+======================  ==============  ===========  ===========  ===========  ========  ========
+Diagonal, low           195 of 246      79%          58%          31%          73%       100%
+Diagonal, high          187 of 246      76%          64%          20%          75%       100%
+Anti-diagonal, low      210 of 246      85%          61%          31%          71%       98%
+Anti-diagonal, high     199 of 246      81%          65%          25%          72%       98%
+Row, low                221 of 248      89%          88%          27%          81%       106%
+Row, high               223 of 248      90%          85%          23%          81%       106%
+======================  ==============  ===========  ===========  ===========  ========  ========
+
+Every channel carries its nets within its tracks, and the mean of the map stays
+at 71 to 81%. Metal3 use is above the routable 70% of case R1 in every channel,
+and the maximum of the map reaches 100% in the diagonal channels and 106% in the
+row channels, so the row channels overflow locally. Counted per layer, Metal3
+and Metal5 carry 337 to 440 nets in each channel, against the estimate of about
+220 wires. The trial route therefore does not yet show that the channels route,
+and detailed routing, which is not yet run, decides it. The total overflow of
+the trial route is kept in its run record.
+
+
+3. Found sound
 ==============
 
 The review worked the following through the plan and found no fault:

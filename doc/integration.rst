@@ -6,10 +6,10 @@ Gentian-EC is delivered as one hard block, gentian_ec, placed flat and routed on
 Metal1 to TopMetal1. It sits beside the DMA hub, with both 128-bit streams on its
 south edge in the hub's order, its clock, reset, ring and test pins on the west
 edge, and its supply taps on the north edge. TopMetal2 belongs to the chip. The
-outline is a 3:2 rectangle with the long edge south, planned at a core of about
-2,670 x 1,780 um, and it is fixed at RTL freeze (Gentian-EC Design
-Specification, section 9). The behaviour at every pin is given in the
-Gentian-EC Interface Specification.
+die is a 3:2 rectangle with the long edge south, and its core outline was fixed
+from the first synthesis of the whole RTL (Gentian-EC Design Specification,
+section 9.1). The behaviour at every pin is given in the Gentian-EC Interface
+Specification.
 
 
 1. Pins
@@ -35,9 +35,9 @@ Position      Pin
 291           out_ready
 ============  ================================================
 
-The south pins are on a vertical layer (Metal2 or Metal4) at one fixed pitch.
-The layer and the pitch are fixed at RTL freeze and never move after it. They
-are not yet fixed.
+The flow places the south pins on Metal4 at a pitch of 8.64 um, centred on the
+south edge (commit 4a6a12d). Once the layer and the pitch are fixed at RTL
+freeze, they never move.
 
 1.2 West and north edges
 ------------------------
@@ -54,8 +54,9 @@ north  10      VDD and VSS, five of each on TopMetal1
 =====  ======  ======================================================================
 
 The west pins lie below the west macro column, with the ring pins nearest the
-south-west corner, where the ring logic sits. Their order is fixed with the
-south pins at RTL freeze.
+south-west corner, where the ring logic sits. The flow places them on Metal3 at
+a pitch of 1.68 um, the lowest 20.16 um above the south edge of the die (commit
+4a6a12d). Their order is fixed with the south pins at RTL freeze.
 
 
 2. Supply
@@ -153,8 +154,8 @@ after the release has passed.
 Scan shift uses eight chains through scan_in[7:0] and scan_out[7:0] at 20 MHz,
 with test_mode and scan_en at 1. Chain 7 holds the ring_clk flops and chains 0
 to 6 the core_clk flops, so no chain mixes clocks. The SRAMs are held deselected
-during shift. Chain lengths are known only after scan stitching, which has not
-yet been run.
+during shift. Chain lengths are known only from scan stitching on the final
+database, which is not yet built.
 
 Memory BIST of all 14 SRAM macros is started and read through the register ring
 (Gentian-EC Interface Specification, section 6), so it needs no test pin.
@@ -164,7 +165,9 @@ Memory BIST of all 14 SRAM macros is started and read through the register ring
 ========
 
 Every view is built by make from a clean checkout and the installed tools. The
-views delivered are listed below.
+flow has been run through detailed placement and a trial global route. The
+routed database, and with it every view, is not yet built. The views delivered
+are listed below.
 
 ===========  ==========================================================  ===============
 View         Content                                                     State
@@ -181,20 +184,33 @@ SDC          constraints for the func, shift and mbist modes             not yet
 8. Sign-off state
 =================
 
-The block is not signed off. The state of each check is listed below, and an
-entry changes only when the check has been run on the final database.
+The block is not signed off. The routed database, the GDS and the views are not
+yet built, so no check has yet been run on the final database. The state of each
+check is listed below, with the runs made so far on the RTL, the synthesized
+netlist or the placed design.
 
-===================================================  ===========
-Check                                                State
-===================================================  ===========
-Testbench on RTL and on the netlist                  not yet run
-Coverage and mutants                                 not yet run
-Equivalence of RTL and netlist                       not yet run
-Clock-domain crossings                               not yet run
-Setup and hold, every mode, slow and fast corners    not yet run
-Port budgets, slew, capacitance and fanout           not yet run
-Static IR drop and current density at 1.25 x peak    not yet run
-DRC and LVS                                          not yet run
-Scan shift simulation through every chain            not yet run
-Memory BIST simulation on the final netlist          not yet run
-===================================================  ===========
+===================================================  ==========================================  ====================
+Check                                                Runs so far                                 On final database
+===================================================  ==========================================  ====================
+Testbench on the RTL                                 12 of 12 runs pass, commit 5304808 and      not yet run
+                                                     later
+Throughput goals, tile_cycles and solve_cycles       pass (Gentian-EC Design Specification,      not yet run
+                                                     section 13)
+Coverage of lines and branches                       90% or more, passes                         not yet run
+Mutants                                              23 or 24 of 30 caught, 26 needed, fails,    not yet run
+                                                     while the control logic passes
+Testbench on the netlist                             passes on the synthesized netlist from      not yet run
+                                                     three random starts and from all ones,
+                                                     outside the sign-off command
+Equivalence of RTL and netlist                       not yet run                                 not yet run
+Clock-domain crossings                               reset crossing passes on the synthesized    not yet run
+                                                     netlist, commit 5304808
+Setup and hold, every mode, slow and fast corners    setup on the placed design only             not yet run
+                                                     (Gentian-EC Design Specification,
+                                                     section 9.4)
+Port budgets, slew, capacitance and fanout           not yet run                                 not yet run
+Static IR drop and current density at 1.25 x peak    not yet run                                 not yet run
+DRC and LVS                                          not yet run                                 not yet run
+Scan shift simulation through every chain            not yet run                                 not yet run
+Memory BIST simulation                               test=mbist passes on the RTL                not yet run
+===================================================  ==========================================  ====================
