@@ -44,7 +44,7 @@ module gentian_mbist (
   logic       phase;
   logic       block_idle;
 
-  assign block_idle = solver_idle && !tile_active;
+  assign block_idle = solver_idle && !tile_active && !clear_busy;
 
   // ---------------------------------------------------------------------------
   // March C- operation
