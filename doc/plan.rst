@@ -83,7 +83,7 @@ file.
 =================  =====================  ==========================================================
 Instance           Module                 Function
 =================  =====================  ==========================================================
-u_input            gentian_input          skid buffer, 20 column counters of 9 bits, tile and mode
+u_input            gentian_input          input register, 20 column counters of 9 bits, tile and mode
                                           checks, the three addresses, same-address flags
 u_fanout           gentian_fanout         two register stages carrying the beat and its addresses
 u_syndrome_row     gentian_syndrome       row bank of both sets, forward path, clear engine
@@ -134,8 +134,8 @@ core_clk edge that accepts it.
 Edge  Step
 ====  ===========================================================================
 0     beat accepted into the input register
-1     index register: addresses, set bit, same-address flags against the previous slot
-2     unit address registers, u_fanout stage 1 for the data
+1     index register: addresses, set bit, family enables, column counters
+2     unit address registers, u_fanout stage 1 for the data, same-address flags registered
 3     SRAM read
 4     read data captured in the wrapper's read register
 5     write data register: (hit ? previous write data : read register) ^ beat
@@ -152,6 +152,15 @@ When both beats address the same word, the later one takes this beat's write
 data through the forward mux instead of the stale read. Forward mux, XOR and
 write data register share the cycle that ends at edge 5. Two slots back the
 write has already landed, so one level of forwarding is enough.
+
+The input stage holds one input register, not the two-entry skid buffer of the
+plan. in_ready is registered and high at most every second cycle, so the cycle
+between two accepting edges is enough to decide the next in_ready, and a second
+entry would never be used. The only beat that waits is the first beat of a new
+tile after a tile or mode change, and it waits in the input register. The
+same-address compare takes the index register and the previous-slot register,
+and its flags are registered at edge 2, so the address arithmetic and the
+compare fall in separate cycles.
 
 There is one same-address flag per family, computed once in u_input and
 carried with the beat. A flag is raised only when both beats add to that family
