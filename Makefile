@@ -83,10 +83,10 @@ groute:       $(FLOW)/09_global_route.odb
 check: $(FLOW)/08_detail_place.odb
 	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_targets.log
 
-# Bench, the flow to a legal placement with its own checks, the early
+# Bench with coverage and mutants, the flow to a legal placement with its own checks, the early
 # sign-off run on that placement and the target check
 ci:
-	signoff run signoff/gentian_ec.toml --only lock,design,bench
+	signoff run signoff/gentian_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	signoff run signoff/gentian_ec.toml --early $(FLOW)/08_detail_place.odb --out build/signoff_early
 	$(MAKE) check
