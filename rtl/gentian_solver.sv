@@ -166,8 +166,18 @@ module gentian_solver #(
                    ^ ({128{return_y_keep}} & adjuster);
 
   // The check pass compares each word with its expected value through the
-  // x lane, so any set bit marks the tile inconsistent.
-  assign check_mismatch = (x_value != '0);
+  // x lane, so any set bit marks the tile inconsistent. The zero test is
+  // split over a register stage, because the full 128-bit reduction behind
+  // the XOR lane does not fit one cycle.
+  logic [15:0] check_bytes;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      check_bytes[k] <= |x_value[8*k +: 8];
+    end
+  end
+
+  assign check_mismatch = |check_bytes;
 
   always_ff @(posedge clk) begin
     if (return_x_destination == TO_ADJUSTER) begin

@@ -991,14 +991,24 @@ module gentian_solver_sequencer #(
   // ===========================================================================
   // Status
   // ===========================================================================
+  // check_mismatch arrives one cycle after its check word
   logic inconsistent;
+  logic check_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_pending <= 1'b0;
+    end else begin
+      check_pending <= return_check;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inconsistent <= 1'b0;
     end else if (take) begin
       inconsistent <= 1'b0;
-    end else if (return_check && check_mismatch) begin
+    end else if (check_pending && check_mismatch) begin
       inconsistent <= 1'b1;
     end
   end
