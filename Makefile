@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place groute check ci FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place groute check pictures ci FORCE
 all: place
 
 # =============================================================================
@@ -82,6 +82,11 @@ groute:       $(FLOW)/09_global_route.odb
 # Floorplan and scan targets on the legal placement
 check: $(FLOW)/08_detail_place.odb
 	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_targets.log
+
+# Small placed-layout picture committed in runs/
+pictures: $(FLOW)/08_detail_place.odb
+	PICTURE_DB=$< PICTURE_PNG=$(FLOW)/layout_full.png openroad $(BATCH) scripts/pictures.tcl > $(FLOW)/logs/pictures.log 2>&1
+	python3 scripts/shrink_png.py $(FLOW)/layout_full.png runs/layout.png 2
 
 # Bench with coverage and mutants, the flow to a legal placement with its own checks, the early
 # sign-off run on that placement and the target check
