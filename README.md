@@ -1,0 +1,101 @@
+# Gentian-EC
+
+Gentian-EC is the triple-parity erasure-code engine of a satellite mass-memory array
+controller. It protects a stripe of 17 data columns with a row parity and two diagonal
+parities (the STAR code, after "STAR: An Efficient Coding Scheme for Correcting Triple
+Storage Node Failures"), so that any three of the 20 columns can be recovered. Beats of
+128 bits arrive from the DMA hub on a valid/ready stream and return on another. The block
+is built in IHP SG13G2 at 120 MHz as one flat level, gentian_ec, with 14 SRAM macros, and is
+fed only from five supply taps per rail on its north edge.
+
+![Placed layout](runs/layout.png)
+
+The picture shows the placed block (run r05): two SRAM columns flush with the west and east
+edges, the centre logic column, and the stream pins along the south edge.
+
+**The block is not signed off.** The design is placed and has had a trial global route,
+which still overflows. Clock tree, detailed routing, GDS and the whole sign-off run are not
+done yet. The run records in runs/ say what each run showed.
+
+## Targets and results
+
+| Target | Specification | Result | Commit, run |
+|---|---|---|---|
+| core_clk | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | placed WNS +0.96 ns, TNS 0 (ideal clocks); routed timing not yet run | 83ab9f3, r05 |
+| Placed timing window | WNS no worse than -0.42 ns at placement | +0.96 ns | 83ab9f3, r05 |
+| Hold at slow and fast | 0.05 ns uncertainty | not yet run (no clock tree) | |
+| ring_clk | 25 MHz, asynchronous to core_clk | every crossing has its scheme (crossings check passes on the synthesized netlist) | 5304808, r03 |
+| Scan shift | 20 MHz, eight chains | eight chains stitched by placement (7 of 884 to 885 core_clk flops, 1 of 615 ring_clk flops); shift timing not yet run | 83ab9f3, r05 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | early sign-off: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | d1ff688, r04 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | d1ff688, r04 |
+| Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | d1ff688, r04 |
+| Beat to syndrome write | at most 7 cycles | 6 cycles, asserted in the RTL | d1ff688, r04 |
+| Testbench | twelve runs pass on the RTL | 12 of 12 | d1ff688, r04 |
+| Coverage | 90% of lines and branches | passes | d1ff688, r04 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30, 15 of 20 | d1ff688, r04 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,282 synthesized, of which 6,549 tie cells; 6,824 flops | 83ab9f3, r05 |
+| Outline | 3:2, long edge south, 54% utilization | core 2,649.6 x 1,757.7 um, 54.43% after repair | 83ab9f3, r05 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes (292 south in order at 8.64 um, 56 west) | 83ab9f3, r05 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | 83ab9f3, r05 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 83ab9f3, r05 |
+| Global route | no overflow before detailed routing | missed: 267 overflow (170 on Metal5); WNS -3.24 ns with global-route parasitics before repair | 83ab9f3, r05 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | not yet run | |
+| Strap and via current | under 70% of the LEF's DC limit | not yet run | |
+| DRC, LVS, antennas | clean | not yet run (no routed database or GDS) | |
+
+Items that are not met yet stand in signoff/pending with their figures.
+
+## Use
+
+The test command, which CI runs through .ci/run:
+
+    make ci
+
+It runs `signoff run signoff/gentian_ec.toml --only lock,design,bench,coverage,mutants`, the
+flow from synthesis through detailed placement (which stops on an unconstrained endpoint, an
+SDC name that matches nothing, an illegal macro or an unconnected supply), the early sign-off
+run on the placed database, and scripts/check_targets.tcl, which holds the placement to the
+floorplan and scan targets. Other targets:
+
+| Target | Result |
+|---|---|
+| make synth | build/synth/gentian_ec.v and the cell count by unit |
+| make place | build/flow/08_detail_place.odb |
+| make groute | build/flow/09_global_route.odb, congestion and channel reports |
+| make check | the floorplan and scan target check |
+| python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
+| tests/solver/run | solver unit bench against the model |
+
+build/ may be a link to a cache folder. A stage is rebuilt when the content of its inputs
+changes.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench (twelve runs) |
+| model/ | Python reference model and solver schedule |
+| tests/ | vectors written by the model (cases/) and the solver unit bench |
+| constraints/ | SDC by clock and interface, one file per mode (func, shift, mbist) |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
+| scripts/ | own checks |
+| signoff/ | sign-off configuration, the specification's limits, open items |
+| doc/ | specification (plan.rst, interface.rst), design review, integration notes |
+| runs/ | run table, run records, pictures |
+
+## Tools
+
+| Tool | Use |
+|---|---|
+| signoff 1.6d | the project's sign-off; only SIGNOFF PASS is signed off |
+| Yosys 0.69 with read_slang | synthesis |
+| OpenROAD 26Q2 | floorplan to global route |
+| Verilator 5.046 | testbench (signoff builds it) and unit benches |
+| Icarus Verilog 13 | four-state checks |
+| KLayout 0.30 | pictures |
+| Python 3, make, Tcl with tcllib | model, scripts, flow |
+| IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
+
+.ci/run installs the Debian packages it needs; the EDA tools, signoff and the PDK come with the
+machine image.
