@@ -155,8 +155,10 @@ and the maximum of the map reaches 100% in the diagonal channels and 106% in the
 row channels, so the row channels overflow locally. Counted per layer, Metal3
 and Metal5 carry 337 to 440 nets in each channel, against the estimate of about
 220 wires. The trial route therefore does not yet show that the channels route,
-and detailed routing, which is not yet run, decides it. The total overflow of
-the trial route is kept in its run record.
+and detailed routing, which is not yet run, decides it. The trial route of run
+r05 (commit 83ab9f3) ended with a total overflow of 267 gcell edges, 170 of
+them on Metal5, at the channel mouths and along the row channels, so case R1
+stays open until a global route without overflow.
 
 
 3. Found sound
