@@ -197,8 +197,8 @@ Testbench on the RTL                                 12 of 12 runs pass, commit 
 Throughput goals, tile_cycles and solve_cycles       pass (Gentian-EC Design Specification,      not yet run
                                                      section 13)
 Coverage of lines and branches                       90% or more, passes                         not yet run
-Mutants                                              23 or 24 of 30 caught, 26 needed, fails,    not yet run
-                                                     while the control logic passes
+Mutants                                              26 of 30 caught (26 needed) and 15 of 20    not yet run
+                                                     in control logic, passes, commit d1ff688
 Testbench on the netlist                             passes on the synthesized netlist from      not yet run
                                                      three random starts and from all ones,
                                                      outside the sign-off command
