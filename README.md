@@ -25,7 +25,7 @@ done yet. The run records in runs/ say what each run showed.
 | Placed timing window | WNS no worse than -0.42 ns at placement | +0.96 ns | 83ab9f3, r05 |
 | Hold at slow and fast | 0.05 ns uncertainty | not yet run (no clock tree) | |
 | ring_clk | 25 MHz, asynchronous to core_clk | every crossing has its scheme (crossings check passes on the synthesized netlist) | 5304808, r03 |
-| Scan shift | 20 MHz, eight chains | eight chains stitched by placement (7 of 884 to 885 core_clk flops, 1 of 615 ring_clk flops); shift timing not yet run | 83ab9f3, r05 |
+| Scan shift | 20 MHz, eight chains | eight chains stitched by placement (7 of 887 core_clk flops, 1 of 615 ring_clk flops); shift timing not yet run | 83ab9f3, r05 |
 | Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | early sign-off: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | d1ff688, r04 |
 | Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | d1ff688, r04 |
 | Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | d1ff688, r04 |
