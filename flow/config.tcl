@@ -51,7 +51,7 @@ set track_layers            {Metal1 Metal2 Metal3 Metal4 Metal5}
 # (bits 0 to 63 west, 64 to 127 east), orientation and space left below it.
 # Set A sits above its channel with pins south (R0), set B below it with pins
 # north (MX). The solver store at the foot faces south.
-set macro_channel     100.8
+set macro_channel     120.96
 set macro_back_gap    7.56
 set macro_halo        10.0
 set macro_slots {

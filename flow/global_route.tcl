@@ -139,5 +139,8 @@ puts [exec cat $build_dir/reports/channels.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+foreach clock {core_clk ring_clk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {fanout cap slew}
+}
 
 exit

@@ -38,25 +38,31 @@ proc clock_source {iterm} {
     return ""
 }
 
-# A first synchronizer stage takes its D from another clock domain or from a
-# tie cell (the reset synchronizer). A chain must not end on one.
+# A first synchronizer stage takes its D, through buffers at most, from an
+# input port or from a flop of another clock domain. A chain must not end on
+# one.
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
             continue
         }
-        set driver [$iterm getInst]
-        set clock  [$driver findITerm CLK]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            return 1
-        }
-        if {$clock ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source $clock] ne $domain} {
-            return 1
-        }
+        set clock [$driver findITerm CLK]
+        return [expr {$clock ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source $clock] ne $domain}]
     }
     return 0
 }

@@ -337,6 +337,35 @@ proc clock_source {iterm} {
     return ""
 }
 
+# A first synchronizer stage takes its D, through buffers at most, from an
+# input port or from a flop of another clock domain. A chain must not end on
+# one.
+proc first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        set clock [$driver findITerm CLK]
+        return [expr {$clock ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source $clock] ne $domain}]
+    }
+    return 0
+}
+
 # Scan inputs that a net reaches, looking through buffers
 proc scan_loads {net} {
     set loads {}
@@ -421,21 +450,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     }
 
     # The last flop must not be the first stage of a synchronizer
-    set ends_on_sync 0
-    if {$last ne ""} {
-        set d_net [[$last findITerm D] getNet]
-        foreach iterm [expr {$d_net eq "NULL" ? {} : [$d_net getITerms]}] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set driver [$iterm getInst]
-            if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                set ends_on_sync 1
-            } elseif {[$driver findITerm CLK] ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source [$driver findITerm CLK]] ne $domain} {
-                set ends_on_sync 1
-            }
-        }
-    }
+    set ends_on_sync [expr {$last ne "" && [first_stage $last $domain]}]
     result scan_chain [expr {$broken eq "" && $length > 0 && $wrong == 0 && !$ends_on_sync}] \
         "chain $k: $length $domain flops, $wrong of another clock, ends on a synchronizer $ends_on_sync $broken"
     if {$k != $ring_scan_chain} {
