@@ -11,7 +11,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Placement
 # -----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 # -----------------------------------------------------------------------------
 # Scan chains
