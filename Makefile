@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place groute check pictures ci FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route final gds check pictures ci FORCE
 all: place
 
 # =============================================================================
@@ -63,7 +63,10 @@ $(eval $(call stage,05_grid,flow/grid.tcl,,04_scan,$(BATCH)))
 $(eval $(call stage,06_global_place,flow/global_place.tcl,flow/stitch.tcl,05_grid,$(BATCH)))
 $(eval $(call stage,07_repair,flow/repair.tcl,,06_global_place,$(BATCH)))
 $(eval $(call stage,08_detail_place,flow/detail_place.tcl,,07_repair,$(BATCH)))
-$(eval $(call stage,09_global_route,flow/global_route.tcl,,08_detail_place,$(GUI)))
+$(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,,08_detail_place,$(BATCH)))
+$(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(GUI)))
+$(eval $(call stage,11_detail_route,flow/detail_route.tcl,,10_global_route,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,,11_detail_route,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -73,7 +76,36 @@ grid:         $(FLOW)/05_grid.odb
 global_place: $(FLOW)/06_global_place.odb
 repair:       $(FLOW)/07_repair.odb
 place:        $(FLOW)/08_detail_place.odb
-groute:       $(FLOW)/09_global_route.odb
+clock_tree:   $(FLOW)/09_clock_tree.odb
+groute:       $(FLOW)/10_global_route.odb
+route:        $(FLOW)/11_detail_route.odb
+final:        $(FLOW)/final.odb
+gds:          $(FLOW)/final.gds
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# KLayout streams the routed DEF with the kit's cell and SRAM layouts. Its
+# technology file is made at run time, with the LEF paths counted from the
+# DEF's folder, or the GDS would lose its vias with only a warning.
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LAYOUTS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(FLOW)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
+	    --reference-dir $(FLOW)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
+	klayout -zz -rd design_name=gentian_ec -rd in_def=$(FLOW)/final.def -rd in_files="$(LAYOUTS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
+	@if grep -qi "warning\|error" $(FLOW)/logs/gds.log; then grep -i "warning\|error" $(FLOW)/logs/gds.log | head; exit 1; fi
 
 # =============================================================================
 # Checks

@@ -16,9 +16,11 @@ set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_names  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-set slow_libs    [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach name $macro_names {
-    lappend slow_libs $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $kit/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib
 }
 
 # -----------------------------------------------------------------------------
@@ -121,3 +123,30 @@ set congestion_map_floor 70
 # -----------------------------------------------------------------------------
 
 set report_units {u_input u_fanout u_syndrome_row u_syndrome_diag u_syndrome_anti u_solver u_output u_ring u_mbist}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. The macros' clock pins hang on an earlier level after the
+# tree is built, so that they are clocked ahead of the register leaves.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  120
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_offset   0.5
+set macro_offset_window  0.1
+set setup_margin         0.10
+set hold_margin          0.10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set antenna_ratio_margin 30
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration  64
+set rcx_rules            $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

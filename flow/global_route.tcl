@@ -1,8 +1,10 @@
 # =============================================================================
-# global_route.tcl  Trial global route, overflow and channel track use
+# global_route.tcl  Global route, repair on its parasitics, antennas
 # =============================================================================
 
-set previous_stage 08_detail_place
+set previous_stage 09_clock_tree
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -18,10 +20,48 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_route -allow_congestion -verbose \
-    -congestion_report_file $build_dir/reports/congestion.rpt
-write_guides $build_dir/reports/route.guide
+    -congestion_report_file $build_dir/reports/congestion_first.rpt
 
-write_db $build_dir/09_global_route.odb
+estimate_parasitics -global_routing
+utl::report "Before repair on global-route parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# Long nets that detour round the macros are longer than placement estimated.
+# BIST paths into the macros are repaired with the functional ones, so the
+# BIST enables are left free here. Scan shift paths need no such step, since
+# the scan flops' SCD checks carry no condition on SCE in the kit's Liberty.
+unset_case_analysis [get_pins */A_BIST_EN]
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+set_case_analysis 0 [get_pins */A_BIST_EN]
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/global_route_antennas.rpt
+
+write_guides $build_dir/reports/route.guide
+write_db $build_dir/10_global_route.odb
 
 # -----------------------------------------------------------------------------
 # Congestion map
@@ -138,7 +178,12 @@ puts [exec cat $build_dir/reports/channels.rpt]
 
 estimate_parasitics -global_routing
 report_worst_slack -max
+report_worst_slack -min
 report_tns
+foreach corner $flow_corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout
 foreach clock {core_clk ring_clk} {
     report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {fanout cap slew}
 }

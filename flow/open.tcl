@@ -10,8 +10,22 @@ read_lef $cell_lef
 foreach name $macro_names {
     read_lef $kit/sg13g2_sram/lef/$name.lef
 }
-foreach lib $slow_libs {
-    read_liberty $lib
+# Placement times the slow corner alone. From the clock tree on, a stage sets
+# flow_corners to {slow fast} so that hold is repaired at both.
+if {![info exists flow_corners]} {
+    set flow_corners {slow}
+}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        foreach lib $corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $corner_libs($flow_corners) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists previous_stage]} {

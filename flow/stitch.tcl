@@ -120,6 +120,8 @@ set chain($ring_scan_chain) $ring_order
 # -----------------------------------------------------------------------------
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+file mkdir $build_dir/reports
+set chain_report [open $build_dir/reports/scan_chains.rpt w]
 for {set k 0} {$k < $scan_chain_count} {incr k} {
     set insts $chain($k)
     set domain [expr {$k == $ring_scan_chain ? "ring_clk" : "core_clk"}]
@@ -161,4 +163,11 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     odb::dbNet_destroy $old
 
     utl::report [format "Scan chain %d: %5d %s flops" $k [llength $insts] $domain]
+
+    # Flops in shift order, scan_in first
+    puts $chain_report "chain $k $domain [llength $insts]"
+    foreach inst $insts {
+        puts $chain_report "  [$inst getName]"
+    }
 }
+close $chain_report

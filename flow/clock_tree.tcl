@@ -1,0 +1,198 @@
+# =============================================================================
+# clock_tree.tcl  Clock trees, SRAM clock offset and repair
+# =============================================================================
+
+set previous_stage 08_detail_place
+set flow_corners   {slow fast}
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+# Late arrival of a rising clock edge at a pin, at the slow corner, in ns
+proc rise_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $pin_name]
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow } [$path tag]]} {
+            set time [expr {[$path arrival] * 1e9}]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        utl::error FLW 100 "no clock arrival at $pin_name"
+    }
+    return $latest
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# Each macro's A_CLK and A_BIST_CLK share one net. They are taken off core_clk
+# here and hung on an earlier level once the register tree is built.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        foreach name {A_CLK A_BIST_CLK} {
+            set iterm [$inst findITerm $name]
+            if {[[$iterm getNet] getName] ne "core_clk"} {
+                utl::error FLW 101 "[$inst getName]/$name is not on core_clk"
+            }
+            $iterm disconnect
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+
+# Port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock offset
+# -----------------------------------------------------------------------------
+
+# Mean register leaf arrival of core_clk at the slow corner
+set leaf_sum   0.0
+set leaf_count 0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set leaf_sum [expr {$leaf_sum + [rise_arrival [get_full_name $pin]]}]
+    incr leaf_count
+}
+if {$leaf_count == 0} {
+    utl::error FLW 102 "no core_clk register leaves"
+}
+set leaf_mean [expr {$leaf_sum / $leaf_count}]
+set macro_target [expr {$leaf_mean - $macro_clock_offset}]
+utl::report [format "core_clk register leaves: %d, mean arrival %.3f ns, SRAM target %.3f ns" \
+    $leaf_count $leaf_mean $macro_target]
+
+# Tree nets that can take one more load, with the arrival at their driver
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf*core_clk* [[$driver getInst] getName]]} {
+        continue
+    }
+    if {[llength [$net getITerms]] > $cts_cluster_size} {
+        continue
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lassign [$driver getAvgXY] -> x y
+    lappend tree_nets [list $net $name [rise_arrival $name] $x $y]
+}
+
+# One buffer at each macro's clock pins, fed from the tree net whose arrival
+# with the buffer's own delay comes nearest the target. The buffer's delay is
+# estimated, measured, and the choice made once more with the measured delay.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set report [open $build_dir/reports/macro_clock.rpt w]
+puts $report [format "%-52s %-40s %9s %9s %9s" Macro Source Arrival Offset Leaf]
+foreach inst $macros {
+    set pin [$inst findITerm A_CLK]
+    lassign [$pin getAvgXY] -> pin_x pin_y
+    set base [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "${base}_clock_buffer"]
+    set net    [odb::dbNet_create $block "${base}_clock"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$pin_x - 2 * $dbu}] [expr {$pin_y}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    [$inst findITerm A_BIST_CLK] connect $net
+
+    set estimate 0.15
+    set source ""
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set best ""
+        foreach entry $tree_nets {
+            lassign $entry tree_net name arrival x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set error [expr {abs($arrival + $estimate - $macro_target) + 0.0002 * $distance}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $tree_net $name $arrival]
+            }
+        }
+        lassign $best -> tree_net name arrival
+        if {$source ne ""} {
+            [$buffer findITerm A] disconnect
+        }
+        [$buffer findITerm A] connect $tree_net
+        set source $name
+        estimate_parasitics -placement
+        set measured [rise_arrival "[$inst getName]/A_CLK"]
+        set estimate [expr {$measured - $arrival}]
+        if {abs($measured - $macro_target) <= $macro_offset_window} {
+            break
+        }
+    }
+    puts $report [format "%-52s %-40s %9.3f %9.3f %9.3f" [$inst getName] $source $measured \
+        [expr {$leaf_mean - $measured}] $leaf_mean]
+}
+close $report
+puts [exec cat $build_dir/reports/macro_clock.rpt]
+
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# BIST paths into the macros are repaired with the functional ones, so the
+# BIST enables are left free here. Scan shift paths need no such step, since
+# the scan flops' SCD checks carry no condition on SCE in the kit's Liberty.
+unset_case_analysis [get_pins */A_BIST_EN]
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+set_case_analysis 0 [get_pins */A_BIST_EN]
+
+detailed_placement
+check_placement -verbose
+write_db $build_dir/09_clock_tree.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $flow_corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout

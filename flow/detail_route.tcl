@@ -1,0 +1,55 @@
+# =============================================================================
+# detail_route.tcl  Fill cells, detailed route and antenna rounds
+# =============================================================================
+
+set previous_stage 10_global_route
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Plain fill only, since the kit's decap cells break rule M1.b. The router
+# then sees every rail that the fill adds.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+set route_arguments [list \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/reports/route_drc.rpt \
+    -verbose 1]
+detailed_route {*}$route_arguments
+
+# A rerouted net can break an antenna rule again, so each round of diodes
+# is followed by another detailed route.
+set round 0
+while {[check_antennas -report_file $build_dir/reports/route_antennas_$round.rpt] > 0 && $round < 3} {
+    repair_antennas -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route {*}$route_arguments
+    incr round
+}
+check_antennas -report_file $build_dir/reports/route_antennas.rpt
+
+write_db $build_dir/11_detail_route.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
