@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route final gds check pictures ci FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci FORCE
 all: place
 
 # =============================================================================
@@ -66,7 +66,9 @@ $(eval $(call stage,08_detail_place,flow/detail_place.tcl,,07_repair,$(BATCH)))
 $(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,,08_detail_place,$(BATCH)))
 $(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(GUI)))
 $(eval $(call stage,11_detail_route,flow/detail_route.tcl,,10_global_route,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,,11_detail_route,$(BATCH)))
+$(eval $(call stage,12_antennas,flow/antennas.tcl,,11_detail_route,$(BATCH)))
+$(eval $(call stage,13_eco,flow/eco.tcl,,12_antennas,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,,13_eco,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -79,6 +81,8 @@ place:        $(FLOW)/08_detail_place.odb
 clock_tree:   $(FLOW)/09_clock_tree.odb
 groute:       $(FLOW)/10_global_route.odb
 route:        $(FLOW)/11_detail_route.odb
+antennas:     $(FLOW)/12_antennas.odb
+eco:          $(FLOW)/13_eco.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 
@@ -106,6 +110,23 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
 	@if grep -qi "warning\|error" $(FLOW)/logs/gds.log; then grep -i "warning\|error" $(FLOW)/logs/gds.log | head; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS := $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc \
+         $(FLOW)/views/gentian_ec.lef $(FLOW)/views/gentian_ec_slow.lib $(FLOW)/views/gentian_ec_fast.lib
+
+$(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
+
+$(FLOW)/views/gentian_ec_%.lib: $(FLOW)/final.odb flow/views.tcl
+	@mkdir -p $(FLOW)/views
+	VIEW_CORNER=$* openroad $(BATCH) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_$*.log; exit 1; }
+
+$(FLOW)/views/gentian_ec.lef: $(FLOW)/views/gentian_ec_slow.lib
+
+views: $(VIEWS)
 
 # =============================================================================
 # Checks

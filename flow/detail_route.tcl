@@ -1,5 +1,5 @@
 # =============================================================================
-# detail_route.tcl  Fill cells, detailed route and antenna rounds
+# detail_route.tcl  Fill cells and detailed route
 # =============================================================================
 
 set previous_stage 10_global_route
@@ -32,24 +32,6 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
-# A rerouted net can break an antenna rule again, so each round of diodes
-# is followed by another detailed route.
-set round 0
-while {[check_antennas -report_file $build_dir/reports/route_antennas_$round.rpt] > 0 && $round < 3} {
-    repair_antennas -ratio_margin $antenna_ratio_margin
-    global_connect
-    detailed_route {*}$route_arguments
-    incr round
-}
+write_db $build_dir/11_detail_route.odb
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
-write_db $build_dir/11_detail_route.odb
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns

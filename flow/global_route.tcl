@@ -19,7 +19,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-global_route -allow_congestion -verbose \
+
+# The last tracks of overflow at the row channels' mouths cost about a minute
+# an iteration and were not removed in 50, so the router stops after 10 and
+# the detailed router resolves what is left.
+set congestion_iterations 10
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $build_dir/reports/congestion_first.rpt
 
 estimate_parasitics -global_routing
@@ -56,8 +61,9 @@ set_case_analysis 0 [get_pins */A_BIST_EN]
 # Antennas
 # -----------------------------------------------------------------------------
 
-repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
-check_placement -verbose
+# Diodes are added after the detailed route. Here the incremental route that
+# repair_antennas runs stops on the row channels' congestion (GRT-0232), since
+# it does not allow any, so the faults are only counted.
 check_antennas -report_file $build_dir/reports/global_route_antennas.rpt
 
 write_guides $build_dir/reports/route.guide

@@ -2,8 +2,9 @@
 # gentian_ec.toml  Sign-off configuration of the flat block gentian_ec
 # =============================================================================
 
-include = "signoff/gentian_ec.limits.toml"
-design  = "design.json"
+include  = "signoff/gentian_ec.limits.toml"
+design   = "design.json"
+patience = 3                     # 4.7 mm2 of core, 50,000 cells and 14 macros
 
 [vars]
 flow = "build/flow"
@@ -122,6 +123,15 @@ reason = "asynchronous reset pins, each taken only by its own domain's reset syn
 # Sustained three-erasure decode, in which every macro and both sets are busy
 [power]
 workload = "test=decode_workload"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules are left out, as a release run leaves them out at this
+# size; they would add over an hour to every run on a die of 4.75 mm2.
+[decks]
+extra_rules = false
 
 # =============================================================================
 # Scan

@@ -1,0 +1,31 @@
+# =============================================================================
+# antennas.tcl  Antenna diodes and the detailed routes they need
+# =============================================================================
+
+set previous_stage 11_detail_route
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+file mkdir $build_dir/reports
+
+set route_arguments [list \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/reports/antenna_route_drc.rpt \
+    -verbose 1]
+
+# A rerouted net can break an antenna rule again, so each round of diodes
+# is followed by another detailed route.
+set round 0
+while {[check_antennas -report_file $build_dir/reports/antennas_$round.rpt] > 0 && $round < 3} {
+    repair_antennas -ratio_margin $antenna_ratio_margin
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_arguments
+    incr round
+}
+check_antennas -report_file $build_dir/reports/antennas.rpt
+
+write_db $build_dir/12_antennas.odb

@@ -1,0 +1,103 @@
+# =============================================================================
+# eco.tcl  Timing ECO on the routed database
+# =============================================================================
+
+set previous_stage 12_antennas
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+utl::report "Before the ECO, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Every cell's master and place before the repair, so that the nets whose
+# pins change or move can be rerouted afterwards
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Single-drive gates of the solver read mux that drive a detoured net are
+# buffered here, on extracted parasitics, where the repair at global route
+# only resized them.
+unset_case_analysis [get_pins */A_BIST_EN]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_pins */A_BIST_EN]
+
+# Only new and resized cells move in legalization
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+utl::report "[dict size $touched] nets rerouted after the repair"
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/reports/eco_route_drc.rpt \
+    -verbose 1
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+
+write_db $build_dir/13_eco.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+utl::report "After the ECO, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
