@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check signoff FORCE
 all: place
 
 # =============================================================================
@@ -135,6 +135,48 @@ views: $(VIEWS)
 # Floorplan and scan targets on the legal placement
 check: $(FLOW)/08_detail_place.odb
 	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_targets.log
+
+# -----------------------------------------------------------------------------
+# Own checks on the final netlist and layout
+# -----------------------------------------------------------------------------
+
+# The Makefile exports NETLIST as the synthesized netlist, so each simulation
+# is given the final one by name.
+SIM_NETLIST  ?= $(FLOW)/final.v
+SIGNOFF_OUT  ?= build/signoff/gentian_ec
+
+scan_sim: $(SIM_NETLIST)
+	NETLIST=$(SIM_NETLIST) scripts/scan_shift_sim
+
+bist_sim: $(SIM_NETLIST)
+	NETLIST=$(SIM_NETLIST) scripts/bist_sim
+
+four_state_sim: $(SIM_NETLIST)
+	NETLIST=$(SIM_NETLIST) scripts/four_state_sim
+
+netlist_sim: scan_sim bist_sim four_state_sim
+
+# Supply drop and strap current at 1.25 times peak, from the sign-off run's ir files
+grid_current:
+	GRID_OUT=build/grid_check scripts/grid_current $(SIGNOFF_OUT)
+
+clock_report: $(FLOW)/final.odb
+	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef openroad -exit -no_init scripts/clock_report.tcl \
+	    2>&1 | tee $(FLOW)/logs/clock_report.log
+
+final_check: $(FLOW)/final.odb
+	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_final.log
+
+# The whole sign-off: every result from a clean checkout to GDS and the views,
+# the sign-off command in full, and the own checks. Each check runs even when
+# an earlier one fails, and the target fails if any did.
+signoff: $(VIEWS)
+	@status=0; \
+	signoff run signoff/gentian_ec.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	for target in final_check clock_report grid_current scan_sim bist_sim four_state_sim; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # Small placed-layout picture committed in runs/
 pictures: $(FLOW)/08_detail_place.odb

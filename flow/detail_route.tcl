@@ -24,9 +24,8 @@ check_placement -verbose
 # Route
 # -----------------------------------------------------------------------------
 
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set route_arguments [list \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -droute_end_iter $route_end_iteration \
     -output_drc $build_dir/reports/route_drc.rpt \
     -verbose 1]

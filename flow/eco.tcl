@@ -10,6 +10,8 @@ source flow/open.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
+set eco_max_wire_length 600
+
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
@@ -36,9 +38,10 @@ global_route -start_incremental
 
 # Single-drive gates of the solver read mux that drive a detoured net are
 # buffered here, on extracted parasitics, where the repair at global route
-# only resized them.
+# only resized them. The wire length bound makes repair_design buffer such a
+# net even where the gate has no stronger variant.
 unset_case_analysis [get_pins */A_BIST_EN]
-repair_design
+repair_design -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_pins */A_BIST_EN]
@@ -82,9 +85,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 detailed_route \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -droute_end_iter $route_end_iteration \
     -output_drc $build_dir/reports/eco_route_drc.rpt \
     -verbose 1

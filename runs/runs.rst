@@ -4,19 +4,22 @@ Run table
 
 Each run that decided something is listed below with the furthest stage it
 reached. Timing is at the slow corner with 5% derates and 0.25 ns of
-uncertainty, with ideal clocks. A dash means that the run did not produce the
-figure.
+uncertainty, with ideal clocks up to placement and propagated clocks from the
+clock tree on. Hold is the worst of the slow and fast corners. A dash means
+that the run did not produce the figure.
 
-===  =======  ===========================  ========  =========  ====  ========  =====  ===================  ===================
-Run  Commit   Stage reached                WNS (ns)  TNS (ns)   Hold  Overflow  DRC    Area                 Record
-===  =======  ===========================  ========  =========  ====  ========  =====  ===================  ===================
-r01  ca17323  placement, ABC comparison    +0.95     0          -     -         -      619,272 um2 cells    r01_synthesis_script.rst
-r02  5304808  bench, 12 of 12 runs         -         -          -     -         -      -                    r02_bench_mbist.rst
-r03  5304808  crossings on the netlist     -         -          -     -         -      -                    r03_reset_crossing.rst
-r04  d1ff688  CI, detailed placement       -0.73     -0.73      -     -         -      54.41% utilization   r04_ci_clean_clone.rst
-r05  83ab9f3  trial global route           +0.96     0          -     267       -      54.43% utilization   r05_trial_place_route.rst
-r05  83ab9f3  (global-route parasitics)    -3.24     -292.66    -     267       -      -                    r05_trial_place_route.rst
-===  =======  ===========================  ========  =========  ====  ========  =====  ===================  ===================
+===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
+Run  Commit   Stage reached                WNS (ns)  TNS (ns)   Hold    Overflow  DRC    Area                 Record
+===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
+r01  ca17323  placement, ABC comparison    +0.95     0          -       -         -      619,272 um2 cells    r01_synthesis_script.rst
+r02  5304808  bench, 12 of 12 runs         -         -          -       -         -      -                    r02_bench_mbist.rst
+r03  5304808  crossings on the netlist     -         -          -       -         -      -                    r03_reset_crossing.rst
+r04  d1ff688  CI, detailed placement       -0.73     -0.73      -       -         -      54.41% utilization   r04_ci_clean_clone.rst
+r05  83ab9f3  trial global route           +0.96     0          -       267       -      54.43% utilization   r05_trial_place_route.rst
+r05  83ab9f3  (global-route parasitics)    -3.24     -292.66    -       267       -      -                    r05_trial_place_route.rst
+r06  1daea2e  trial global route           -2.94     -38.64     -       60        -      54.43% utilization   r06_wider_channels.rst
+r07  91d0aad  clock tree                   +1.00     0          +0.10   -         -      -                    r07_clock_tree_route.rst
+r07  91d0aad  global route with repair     -0.99     -4.37      +0.10   58        -      -                    r07_clock_tree_route.rst
+===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
 
-Hold and DRC need a clock tree and a routed database, which no run has made
-yet.
+DRC needs a routed database and a GDS.
