@@ -36,10 +36,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Single-drive gates of the solver read mux that drive a detoured net are
-# buffered here, on extracted parasitics, where the repair at global route
-# only resized them. The wire length bound makes repair_design buffer such a
-# net even where the gate has no stronger variant.
 unset_case_analysis [get_pins */A_BIST_EN]
 repair_design -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -74,22 +70,29 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "[dict size $touched] nets rerouted after the repair"
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -allow_congestion
 
+# Fill goes back in either way. The detailed route runs only where a net
+# changed, since a route of the whole block costs about ten minutes even for
+# no change.
+if {[dict size $touched] > 0} {
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $build_dir/reports/eco_route_drc.rpt \
-    -verbose 1
+if {[dict size $touched] > 0} {
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+    detailed_route \
+        -droute_end_iter $route_end_iteration \
+        -output_drc $build_dir/reports/eco_route_drc.rpt \
+        -verbose 1
+}
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 write_db $build_dir/13_eco.odb

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
 
+set max_wire_length 600
+
 # -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
@@ -38,12 +40,15 @@ report_tns
 # -----------------------------------------------------------------------------
 
 # Long nets that detour round the macros are longer than placement estimated.
+# Without a wire length bound repair_design only resized their drivers, and a
+# single-drive gate of the solver read mux (sg13g2_o21ai_1 has no stronger
+# variant) kept a 0.24 pF net with a 3.6 ns slew. The bound buffers such nets.
 # BIST paths into the macros are repaired with the functional ones, so the
 # BIST enables are left free here. Scan shift paths need no such step, since
 # the scan flops' SCD checks carry no condition on SCE in the kit's Liberty.
 unset_case_analysis [get_pins */A_BIST_EN]
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
