@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check signoff FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -177,6 +177,11 @@ signoff: $(VIEWS)
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Frozen outline, pin and tap definition, written once at RTL freeze and then
+# held by the target check
+pin_definition: $(FLOW)/08_detail_place.odb
+	CHECK_DB=$< openroad -exit -no_init scripts/pin_definition.tcl
 
 # Small placed-layout picture committed in runs/
 pictures: $(FLOW)/08_detail_place.odb

@@ -20,6 +20,21 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Entries of the first list that the second lacks
+proc struct_difference {first second} {
+    set present {}
+    foreach entry $second {
+        dict set present $entry 1
+    }
+    set missing {}
+    foreach entry $first {
+        if {![dict exists $present $entry]} {
+            lappend missing $entry
+        }
+    }
+    return $missing
+}
+
 set passed 0
 set failed 0
 proc result {name ok detail} {
@@ -51,9 +66,13 @@ set aspect [expr {[$die dx] / double([$die dy])}]
 result outline [expr {abs($aspect - $aspect_ratio) < 0.005 * $aspect_ratio}] \
     [format "die %.2f x %.2f um, aspect %.4f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
 
+# Fill cells are not counted
 set area 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [lsearch -exact $fill_cells [$master getName]] >= 0} {
+        continue
+    }
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
@@ -302,6 +321,58 @@ foreach net_name {VDD VSS} {
     }
     result tap_pins [expr {[llength $centres] == [llength $tap_fractions] && $bad == 0 && [llength $missing] == 0}] \
         "$net_name: [llength $centres] pins, $bad off TopMetal1 or the north edge, taps missed at $missing"
+}
+
+# -----------------------------------------------------------------------------
+# Frozen outline, pins and taps
+# -----------------------------------------------------------------------------
+
+# Every box of the definition written at RTL freeze, and no other, must be in
+# the layout, so that the block drops beside the hub without a pin moving.
+set definition_file constraints/gentian_ec.pins
+if {![file exists $definition_file]} {
+    result pin_definition 0 "$definition_file is missing"
+} else {
+    proc microns {box} {
+        global dbu
+        set values {}
+        foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            lappend values [format %.3f [expr {$value / double($dbu)}]]
+        }
+        return $values
+    }
+    set expected {}
+    set unparsed 0
+    set handle [open $definition_file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        switch -- [lindex $line 0] {
+            die - core {
+                lappend expected [list [lindex $line 0] {*}[lrange $line 1 4]]
+            }
+            pin - tap {
+                lappend expected [list [lindex $line 1] [lindex $line 2] {*}[lrange $line 3 6]]
+            }
+            default {
+                incr unparsed
+            }
+        }
+    }
+    close $handle
+    set actual [list [list die {*}[microns $die]] [list core {*}[microns $core]]]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend actual [list [$bterm getName] [[$box getTechLayer] getName] {*}[microns $box]]
+            }
+        }
+    }
+    set moved   [llength [struct_difference $expected $actual]]
+    set added   [llength [struct_difference $actual $expected]]
+    result pin_definition [expr {$unparsed == 0 && $moved == 0 && $added == 0 && [llength $expected] > 2}] \
+        "[llength $expected] boxes defined, $moved missing or moved, $added not defined, $unparsed lines unparsed"
 }
 
 # -----------------------------------------------------------------------------
