@@ -64,11 +64,12 @@ $(eval $(call stage,06_global_place,flow/global_place.tcl,flow/stitch.tcl,05_gri
 $(eval $(call stage,07_repair,flow/repair.tcl,,06_global_place,$(BATCH)))
 $(eval $(call stage,08_detail_place,flow/detail_place.tcl,,07_repair,$(BATCH)))
 $(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,,08_detail_place,$(BATCH)))
-$(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(GUI)))
-$(eval $(call stage,11_detail_route,flow/detail_route.tcl,,10_global_route,$(BATCH)))
-$(eval $(call stage,12_antennas,flow/antennas.tcl,,11_detail_route,$(BATCH)))
-$(eval $(call stage,13_eco,flow/eco.tcl,,12_antennas,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,,13_eco,$(BATCH)))
+$(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(BATCH)))
+$(eval $(call stage,11_route_repair,flow/route_repair.tcl,,10_global_route,$(GUI)))
+$(eval $(call stage,12_detail_route,flow/detail_route.tcl,,11_route_repair,$(BATCH)))
+$(eval $(call stage,13_antennas,flow/antennas.tcl,,12_detail_route,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,,13_antennas,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,,14_eco,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -79,10 +80,10 @@ global_place: $(FLOW)/06_global_place.odb
 repair:       $(FLOW)/07_repair.odb
 place:        $(FLOW)/08_detail_place.odb
 clock_tree:   $(FLOW)/09_clock_tree.odb
-groute:       $(FLOW)/10_global_route.odb
-route:        $(FLOW)/11_detail_route.odb
-antennas:     $(FLOW)/12_antennas.odb
-eco:          $(FLOW)/13_eco.odb
+groute:       $(FLOW)/11_route_repair.odb
+route:        $(FLOW)/12_detail_route.odb
+antennas:     $(FLOW)/13_antennas.odb
+eco:          $(FLOW)/14_eco.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 

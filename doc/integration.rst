@@ -35,9 +35,11 @@ Position      Pin
 291           out_ready
 ============  ================================================
 
-The flow places the south pins on Metal4 at a pitch of 8.64 um, centred on the
-south edge (commit 4a6a12d). Once the layer and the pitch are fixed at RTL
-freeze, they never move.
+The south pins are on Metal4 at a pitch of 8.64 um, centred on the south edge.
+Every pin box, the die and core outline and the ten supply taps are fixed in
+the pin definition, constraints/gentian_ec.pins, written at RTL freeze by
+scripts/pin_definition.tcl. The target check holds every later layout to that
+file, so no pin moves.
 
 1.2 West and north edges
 ------------------------
@@ -54,9 +56,9 @@ north  10      VDD and VSS, five of each on TopMetal1
 =====  ======  ======================================================================
 
 The west pins lie below the west macro column, with the ring pins nearest the
-south-west corner, where the ring logic sits. The flow places them on Metal3 at
-a pitch of 1.68 um, the lowest 20.16 um above the south edge of the die (commit
-4a6a12d). Their order is fixed with the south pins at RTL freeze.
+south-west corner, where the ring logic sits. They are on Metal3 at a pitch of
+1.68 um, the lowest 20.16 um above the south edge of the die, and are fixed in
+the same pin definition.
 
 
 2. Supply

@@ -2,7 +2,7 @@
 # antennas.tcl  Antenna diodes and the detailed routes they need
 # =============================================================================
 
-set previous_stage 11_detail_route
+set previous_stage 12_detail_route
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -27,4 +27,4 @@ while {[check_antennas -report_file $build_dir/reports/antennas_$round.rpt] > 0 
 }
 check_antennas -report_file $build_dir/reports/antennas.rpt
 
-write_db $build_dir/12_antennas.odb
+write_db $build_dir/13_antennas.odb

@@ -2,7 +2,7 @@
 # detail_route.tcl  Fill cells and detailed route
 # =============================================================================
 
-set previous_stage 10_global_route
+set previous_stage 11_route_repair
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -31,6 +31,6 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
-write_db $build_dir/11_detail_route.odb
+write_db $build_dir/12_detail_route.odb
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 

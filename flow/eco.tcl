@@ -2,7 +2,7 @@
 # eco.tcl  Timing ECO on the routed database
 # =============================================================================
 
-set previous_stage 12_antennas
+set previous_stage 13_antennas
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -95,7 +95,7 @@ if {[dict size $touched] > 0} {
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
-write_db $build_dir/13_eco.odb
+write_db $build_dir/14_eco.odb
 
 # -----------------------------------------------------------------------------
 # Reports

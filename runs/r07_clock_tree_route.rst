@@ -97,7 +97,27 @@ Metal3 tracks and 84 to 86% of their Metal5 tracks at the mouth.
 What followed
 =============
 
-The ECO stage after detailed routing runs repair_design and repair_timing on
-extracted parasitics, which buffers the detoured solver read nets. The
-antenna faults are repaired after detailed routing. The overflow is left to the
-detailed router.
+The repair on global-route parasitics now bounds the wire length at 600 um,
+so that repair_design buffers every detoured net, and it runs in a session of
+its own on the stored route (stage 11_route_repair). In the session that had
+just routed, the bounded repair had not ended after 30 minutes, because each
+inserted buffer was routed again at once. In a session of its own it took
+about 8 minutes. The figures of that repair, on the same global route, are
+compared below with those of this run.
+
+=================================  ===================  ===================
+Figure                             repair unbounded     wire bound 600 um
+=================================  ===================  ===================
+buffers in long nets               0                    2,337 in 1,100 nets
+hold buffers                       123                  231
+WNS, setup                         -0.99 ns             +0.76 ns
+TNS, setup                         -4.37 ns             0
+hold, worst of slow and fast       +0.10 ns             +0.10 ns
+max slew and capacitance           2 misses             none
+antenna faults (check_antennas)    325 nets, 452 pins   292 nets, 302 pins
+=================================  ===================  ===================
+
+The split long nets cross the row channels' mouths in more pieces, so the
+channel report counts 355 to 368 net pieces on Metal3 there, against 293
+tracks. The detailed route is the next judge of that. The antenna faults are
+repaired after detailed routing.
