@@ -20,6 +20,7 @@ r05  83ab9f3  (global-route parasitics)    -3.24     -292.66    -       267     
 r06  1daea2e  trial global route           -2.94     -38.64     -       60        -      54.43% utilization   r06_wider_channels.rst
 r07  91d0aad  clock tree                   +1.00     0          +0.10   -         -      -                    r07_clock_tree_route.rst
 r07  91d0aad  global route with repair     -0.99     -4.37      +0.10   58        -      -                    r07_clock_tree_route.rst
+r08  21396ff  global route, bounded repair  +0.76     0          +0.10   58        -      -                    r07_clock_tree_route.rst
 ===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
 
 DRC needs a routed database and a GDS.

@@ -13,19 +13,26 @@ fed only from five supply taps per rail on its north edge.
 The picture shows the placed block (run r05): two SRAM columns flush with the west and east
 edges, the centre logic column, and the stream pins along the south edge.
 
-**The block is not signed off.** The design is placed and has had a trial global route,
-which still overflows. Clock tree, detailed routing, GDS and the whole sign-off run are not
-done yet. The run records in runs/ say what each run showed.
+**The block is not signed off.** The flow runs from synthesis through the clock trees and a
+global route with repair, in which setup and hold are met at both corners (run r08). The
+detailed route, the GDS and the whole sign-off run are not yet complete. The run records in
+runs/ say what each run showed.
+
+RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3, which no report has
+asked to change since. The outline, the 348 signal pins and the ten supply taps are fixed in
+constraints/gentian_ec.pins (commit 9592053), and the target check holds every layout to it.
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | placed WNS +0.96 ns, TNS 0 (ideal clocks); routed timing not yet run | 83ab9f3, r05 |
-| Placed timing window | WNS no worse than -0.42 ns at placement | +0.96 ns | 83ab9f3, r05 |
-| Hold at slow and fast | 0.05 ns uncertainty | not yet run (no clock tree) | |
+| core_clk | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | WNS +0.76 ns, TNS 0 at global route with propagated clocks; extracted timing not yet run | 21396ff, r08 |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.10 ns (repair margin) at global route, worst of both corners | 21396ff, r08 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.41 to 0.58 ns at placement after the tree | 729c360, r07 |
 | ring_clk | 25 MHz, asynchronous to core_clk | every crossing has its scheme (crossings check passes on the synthesized netlist) | 5304808, r03 |
-| Scan shift | 20 MHz, eight chains | eight chains stitched by placement (7 of 887 core_clk flops, 1 of 615 ring_clk flops); shift timing not yet run | 83ab9f3, r05 |
+| Scan shift | 20 MHz, eight chains | 7 chains of 887 core_clk flops and 1 of 615 ring_clk flops; scan_shift_sim passes on the clock-tree netlist | 3946914 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the clock-tree netlist, and fails with one stuck bit | 3946914 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the clock-tree netlist | 3946914 |
 | Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | early sign-off: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | d1ff688, r04 |
 | Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | d1ff688, r04 |
 | Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | d1ff688, r04 |
@@ -34,14 +41,14 @@ done yet. The run records in runs/ say what each run showed.
 | Coverage | 90% of lines and branches | passes | d1ff688, r04 |
 | Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30, 15 of 20 | d1ff688, r04 |
 | Size | about 31,000 cells planned (62,000 in the limits) | 42,282 synthesized, of which 6,549 tie cells; 6,824 flops | 83ab9f3, r05 |
-| Outline | 3:2, long edge south, 54% utilization | core 2,649.6 x 1,757.7 um, 54.43% after repair | 83ab9f3, r05 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes (292 south in order at 8.64 um, 56 west) | 83ab9f3, r05 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | 83ab9f3, r05 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 83ab9f3, r05 |
-| Global route | no overflow before detailed routing | missed: 267 overflow (170 on Metal5); WNS -3.24 ns with global-route parasitics before repair | 83ab9f3, r05 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | not yet run | |
-| Strap and via current | under 70% of the LEF's DC limit | not yet run | |
-| DRC, LVS, antennas | clean | not yet run (no routed database or GDS) | |
+| Outline | 3:2, long edge south, 54% utilization | core 2,649.6 x 1,757.7 um, 54.43% after placement repair | 1daea2e, r06 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes (292 south in order at 8.64 um, 56 west, every box as in the pin definition) | 9592053 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | 9592053 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 9592053 |
+| Global route | no overflow before detailed routing | missed: 58 gcell tracks of overflow at the row channels' mouths (Metal5 35, Metal3 16) | 91d0aad, r07 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | not yet run (needs the routed database) | |
+| Strap and via current | under 70% of the LEF's DC limit | not yet run (needs the routed database) | |
+| DRC, LVS, antennas | clean | not yet run; 292 antenna nets counted at global route, before repair | 21396ff, r08 |
 
 Items that are not met yet stand in signoff/pending with their figures.
 
@@ -61,8 +68,15 @@ floorplan and scan targets. Other targets:
 |---|---|
 | make synth | build/synth/gentian_ec.v and the cell count by unit |
 | make place | build/flow/08_detail_place.odb |
-| make groute | build/flow/09_global_route.odb, congestion and channel reports |
-| make check | the floorplan and scan target check |
+| make clock_tree | build/flow/09_clock_tree.odb and the SRAM clock offset report |
+| make groute | build/flow/11_route_repair.odb, congestion and channel reports |
+| make route, make antennas, make eco | detailed route, antenna diodes, ECO on extracted parasitics |
+| make final, make gds, make views | routed database, GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| make signoff | every result from a clean checkout, the sign-off command in full and every own check |
+| make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
+| make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
+| make grid_current | supply drop and strap current at 1.25 times peak from the sign-off run |
+| make clock_report | SRAM clock offset, skew and insertion delay at both corners |
 | python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
 | tests/solver/run | solver unit bench against the model |
 
@@ -74,7 +88,7 @@ changes.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench (twelve runs) |
+| tb/ | top-level testbench (twelve runs) and the netlist benches for scan, BIST and four-state reset |
 | model/ | Python reference model and solver schedule |
 | tests/ | vectors written by the model (cases/) and the solver unit bench |
 | constraints/ | SDC by clock and interface, one file per mode (func, shift, mbist) |
@@ -90,10 +104,10 @@ changes.
 |---|---|
 | signoff 1.6d | the project's sign-off; only SIGNOFF PASS is signed off |
 | Yosys 0.69 with read_slang | synthesis |
-| OpenROAD 26Q2 | floorplan to global route |
+| OpenROAD 26Q2 | floorplan to GDS-ready database, views |
 | Verilator 5.046 | testbench (signoff builds it) and unit benches |
-| Icarus Verilog 13 | four-state checks |
-| KLayout 0.30 | pictures |
+| Icarus Verilog 13 | four-state, scan shift and BIST simulations |
+| KLayout 0.30 | GDS, pictures |
 | Python 3, make, Tcl with tcllib | model, scripts, flow |
 | IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
 
