@@ -67,9 +67,13 @@ $(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,,08_detail_place,$(BATCH))
 $(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(BATCH)))
 $(eval $(call stage,11_route_repair,flow/route_repair.tcl,,10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,,11_route_repair,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,,12_detail_route,$(BATCH)))
+
+# Antenna diodes and the ECO on extracted parasitics follow a clean detailed
+# route. While the route ends with violations, the final database is taken
+# from the detailed route, and these stages stand apart.
 $(eval $(call stage,13_antennas,flow/antennas.tcl,,12_detail_route,$(BATCH)))
 $(eval $(call stage,14_eco,flow/eco.tcl,,13_antennas,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,,14_eco,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
