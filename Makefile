@@ -108,13 +108,15 @@ LAYOUTS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(FLOW)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
-	    --reference-dir $(FLOW)
+	    --reference-dir $(FLOW) --map-files $(PLATFORM)/sg13g2.map
 
+# The SRAM LEFs also describe the macros' bit-cell kit cells (RM_IHPSG13_1P_BITKIT_*),
+# which the layout never places and the kit's SRAM GDS does not hold on its own.
 $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
-	klayout -zz -rd design_name=gentian_ec -rd in_def=$(FLOW)/final.def -rd in_files="$(LAYOUTS)" \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=gentian_ec -rd in_def=$(FLOW)/final.def -rd in_files="$(LAYOUTS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
-	@if grep -qi "warning\|error" $(FLOW)/logs/gds.log; then grep -i "warning\|error" $(FLOW)/logs/gds.log | head; exit 1; fi
+	@if grep -v "Matches GDS_ALLOW_EMPTY" $(FLOW)/logs/gds.log | grep -qi "warning\|error"; then grep -i "warning\|error" $(FLOW)/logs/gds.log | grep -v GDS_ALLOW_EMPTY | head; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -188,10 +190,12 @@ signoff: $(VIEWS)
 pin_definition: $(FLOW)/08_detail_place.odb
 	CHECK_DB=$< openroad -exit -no_init scripts/pin_definition.tcl
 
-# Small placed-layout picture committed in runs/
-pictures: $(FLOW)/08_detail_place.odb
+# Small routed-layout and congestion pictures committed in runs/
+pictures: $(FLOW)/final.odb
 	PICTURE_DB=$< PICTURE_PNG=$(FLOW)/layout_full.png openroad $(BATCH) scripts/pictures.tcl > $(FLOW)/logs/pictures.log 2>&1
 	python3 scripts/shrink_png.py $(FLOW)/layout_full.png runs/layout.png 2
+	cp $(FLOW)/congestion.png $(FLOW)/congestion_full.png
+	python3 scripts/shrink_png.py $(FLOW)/congestion_full.png runs/congestion.png 2
 
 # Bench with coverage and mutants, the flow to a legal placement with its own checks, the early
 # sign-off run on that placement and the target check

@@ -155,7 +155,7 @@ gap. The first beats of two successive tiles are then 2 x 256 x N cycles apart,
 which is 8,704 cycles for encode and for three-erasure decode. The last beat of
 a tile must be returned within 8,704 cycles of its last accepted beat, so the
 set that the tile used is free before the tile after next starts. The measured
-figures are kept in the Gentian-EC Design Specification, section 13.
+figures are kept in the Gentian-EC Design Specification, section 14.
 
 While out_ready is low the output buffer fills, then the solver waits, and at
 the next tile boundary in_ready stays low until a set is free. No beat is lost

@@ -363,8 +363,35 @@ core_clk   8.333 ns                  50 ns                     everything but th
 ring_clk   40 ns                     50 ns                     ring node, register file, status copies
 =========  ========================  ========================  ==========================================
 
-core_clk is a quarter of the stripe buffer's 480 MT/s DDR rate. Clock gates are
-sg13g2_slgcp_1 cells behind the gentian_clock_gate wrapper.
+core_clk is a quarter of the stripe buffer's 480 MT/s DDR rate. The design
+uses no clock gate. The gentian_clock_gate wrapper (an sg13g2_slgcp_1 enabled
+in test by test_mode or scan_en) is kept in the source for later use and is
+not instantiated, so synthesis drops it.
+
+6.1.1 Clock trees
+^^^^^^^^^^^^^^^^^
+
+Each clock has its own tree, built after placement within the library's fanout
+limit of 8, so every leaf buffer drives at most 8 registers. The SRAM clock
+pins (A_CLK and A_BIST_CLK share one net in each wrapper) are taken off the
+tree before it is built. Each macro then gets its own sg13g2_buf_8 at its clock
+pins, fed from the core_clk tree net whose arrival comes nearest 0.5 ns (slow
+corner) ahead of the mean register arrival. The macros are then clocked about
+0.5 ns ahead of the registers that load their read data, which gives the read
+path its slack and covers part of the macros' input hold. The trees of run r07
+are listed below.
+
+=========  ==================  ==========  ===================  ==========================
+Clock      Register leaves     Buffers     Buffers on a path    Mean leaf arrival, slow
+=========  ==================  ==========  ===================  ==========================
+core_clk   6,209               1,165       17 to 18             2.69 ns
+ring_clk   615                 109         6 to 7               about 1.0 ns
+=========  ==================  ==========  ===================  ==========================
+
+The SDC is read again once the trees are built, so that the port budgets count
+from the mean clock arrival. scripts/clock_report.tcl reports the macro clock
+offset, the skew and the insertion delay at both corners on the routed
+database.
 
 6.2 Crossings
 -------------
@@ -504,6 +531,12 @@ Core outline        3:2 die with margins of 10.08    2,649.6 x 1,757.7 um
 ==================  ===============================  ======================
 
 The long edge is south.
+
+The outline is fixed at RTL freeze. The die (2,669.76 x 1,780.38 um), the core
+(2,649.6 x 1,757.7 um), every signal pin box and the ten supply taps are
+written to the pin definition, constraints/gentian_ec.pins, by
+scripts/pin_definition.tcl, and the target check holds every later layout to
+that file.
 
 9.2 Macro columns
 -----------------
@@ -738,7 +771,19 @@ The tile throughput is the same at every depth, but solve_cycles is not. Depth
 (about 12,100 um^2), not the 300 cells of the estimate.
 
 
-13. Results
+13. RTL freeze
+==============
+
+RTL freeze is declared at commit 21396ff, on the RTL of commit 83ab9f3. The
+last RTL change, at commit 83ab9f3, split the zero-erasure check's 128-bit
+reduction over a register stage after the placed design had missed setup by
+0.73 ns (run r04). The runs since then (r05 to r08) asked for no RTL change:
+the long solver read nets that missed setup at global route were buffered by
+the repair on global-route parasitics. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+
+14. Results
 ===========
 
 The targets and the measured results are listed below. A result is entered only
