@@ -164,15 +164,15 @@ four_state_sim: $(SIM_NETLIST)
 netlist_sim: scan_sim bist_sim four_state_sim
 
 # Supply drop and strap current at 1.25 times peak, from the sign-off run's ir files
-grid_current:
-	GRID_OUT=build/grid_check scripts/grid_current $(SIGNOFF_OUT)
+grid_current: $(FLOW)/final.odb
+	GRID_OUT=build/grid_check GRID_ODB=$(FLOW)/final.odb scripts/grid_current $(SIGNOFF_OUT)
 
 clock_report: $(FLOW)/final.odb
 	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef openroad -exit -no_init scripts/clock_report.tcl \
 	    2>&1 | tee $(FLOW)/logs/clock_report.log
 
 final_check: $(FLOW)/final.odb
-	CHECK_DB=$< openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_final.log
+	CHECK_DB=$< CHECK_ROUTED=1 openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_final.log
 
 # The whole sign-off: every result from a clean checkout to GDS and the views,
 # the sign-off command in full, and the own checks. Each check runs even when

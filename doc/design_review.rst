@@ -26,17 +26,17 @@ below.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      trial global route,       trial route run. Routing is
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  overflow and track use    not yet shown, with Metal3 use
-      each. The west gap must carry about             of every bank each. Every channel     per channel               of 76 to 90% per channel and a
-      790 wires, about 170% of a routable             opens into a centre column of about                             maximum map of 98 to 106%
-      70%.                                            1,100 um and carries about 220 wires                            (section 2).
+R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r09: global-route
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow 58 at the row
+      each. The west gap must carry about             of every bank each. Every channel     channel, then the         channels' mouths, detailed
+      790 wires, about 170% of a routable             opens into a centre column of about   detailed route            route stopped with 1,549
+      70%.                                            1,100 um and carries about 220 wires                            violations (section 2).
                                                       against about 470 tracks.
-R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            not yet run, needs the routed
-      average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload      database and its power
-      peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and     analysis
-      about 112 mW of macros and 172 mW in            north band, checked against the       current density at 1.25
-      all, and the first-cut grid exceeds             Metal5 maximum density.               times that power
+R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            run r09: 110.6 mW from the
+      average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload      workload, drop 8.67 mV (VDD)
+      peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and     and 8.75 mV (VSS), 10.9 mV at
+      about 112 mW of macros and 172 mW in            north band, checked against the       current density at 1.25   1.25 times, under 24 mV.
+      all, and the first-cut grid exceeds             Metal5 maximum density.               times that power          Current density: section 2.
       its TopMetal1 and Metal5 budgets.
 R3    A zero-erasure decode of a valid      serious   A tile is consistent when the row     test=check                pass
       tile is reported as bad, because                syndromes are zero and word k equals
@@ -128,8 +128,22 @@ R16   The MISR of a fault-free macro ends   minor     No change. BIST_DONE shows
 ====  ====================================  ========  ====================================  ========================  ==============================
 
 
-2. Trial global route
-=====================
+2. Routing and supply runs
+==========================
+
+Run r09 (commit a7f7a6c) took the design through a detailed route to GDS and a
+whole sign-off run. The global route after the clock tree and its repair left
+58 gcell tracks of overflow at the row channels' mouths, and the detailed route
+was stopped after four passes with 1,549 violations there, so case R1 stays open
+until a clean detailed route. The power of the sustained three-erasure decode
+window is 110.6 mW, below the estimate of 172 mW, and the static drop at that
+power is 8.67 mV on VDD and 8.75 mV on VSS, fed only from the ten tap pins.
+Scaled to 1.25 times that power, the drop is 10.8 and 10.9 mV, within the
+24 mV of case R2. Strap and via current against 70% of the LEF's limits is
+checked by scripts/grid_current on the same run.
+
+2.1 Trial global route
+----------------------
 
 The bit-slice channels in the trial global route of the placed design are listed
 below. Each channel lies between the set A and set B macros of one bank half,

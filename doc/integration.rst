@@ -156,8 +156,9 @@ after the release has passed.
 Scan shift uses eight chains through scan_in[7:0] and scan_out[7:0] at 20 MHz,
 with test_mode and scan_en at 1. Chain 7 holds the ring_clk flops and chains 0
 to 6 the core_clk flops, so no chain mixes clocks. The SRAMs are held deselected
-during shift. Chain lengths are known only from scan stitching on the final
-database, which is not yet built.
+during shift. On the routed database chains 0 to 6 hold 887 flops each and
+chain 7 holds 615, and scripts/scan_shift_sim shifts a pattern through all
+eight on the final netlist (run r09).
 
 Memory BIST of all 14 SRAM macros is started and read through the register ring
 (Gentian-EC Interface Specification, section 6), so it needs no test pin.
@@ -166,53 +167,51 @@ Memory BIST of all 14 SRAM macros is started and read through the register ring
 7. Views
 ========
 
-Every view is built by make from a clean checkout and the installed tools. The
-flow has been run through detailed placement and a trial global route. The
-routed database, and with it every view, is not yet built. The views delivered
-are listed below.
+Every view is built by make from a clean checkout and the installed tools
+(make views). The views are listed below. They come from the first routed
+database (run r09), which is not signed off, so they serve integration trials
+only.
 
-===========  ==========================================================  ===============
-View         Content                                                     State
-===========  ==========================================================  ===============
-GDS          routed layout of gentian_ec                                 not yet built
-LEF          abstract with pins, supply taps and routing obstructions    not yet built
-Liberty      timing model of the block at the slow and fast corners      not yet built
-Netlist      gate-level Verilog after scan insertion                     not yet built
-SPEF         extracted parasitics of the routed block                    not yet built
-SDC          constraints for the func, shift and mbist modes             not yet built
-===========  ==========================================================  ===============
+===========  ==========================================================  ================================
+View         Content                                                     File
+===========  ==========================================================  ================================
+GDS          routed layout of gentian_ec                                 build/flow/final.gds
+LEF          abstract with pins, supply taps and routing obstructions    build/flow/views/gentian_ec.lef
+Liberty      timing model of the block, slow and fast, one run each      build/flow/views/gentian_ec_*.lib
+Netlist      gate-level Verilog after scan insertion, without fill       build/flow/final.v
+SPEF         extracted parasitics of the routed block, the flow's rules  build/flow/final.spef
+SDC          constraints as read by the flow (functional mode)           build/flow/final.sdc
+Pins         outline, pin boxes and supply taps, fixed at RTL freeze     constraints/gentian_ec.pins
+===========  ==========================================================  ================================
+
+The mode files constraints/func.sdc, shift.sdc and mbist.sdc are the
+constraints by mode. The IR and current-density report at 1.25 times peak is
+written by make grid_current (build/grid_check/grid_current.rpt), with its map
+in runs/ir_drop.png.
 
 
 8. Sign-off state
 =================
 
-The block is not signed off. The routed database, the GDS and the views are not
-yet built, so no check has yet been run on the final database. The state of each
-check is listed below, with the runs made so far on the RTL, the synthesized
-netlist or the placed design.
+The block is not signed off. The sign-off command has run in full on the first
+routed database (run r09). Its results and those of the project's own checks
+are listed below.
 
-===================================================  ==========================================  ====================
-Check                                                Runs so far                                 On final database
-===================================================  ==========================================  ====================
-Testbench on the RTL                                 12 of 12 runs pass, commit 5304808 and      not yet run
-                                                     later
-Throughput goals, tile_cycles and solve_cycles       pass (Gentian-EC Design Specification,      not yet run
-                                                     section 13)
-Coverage of lines and branches                       90% or more, passes                         not yet run
-Mutants                                              26 of 30 caught (26 needed) and 15 of 20    not yet run
-                                                     in control logic, passes, commit d1ff688
-Testbench on the netlist                             passes on the synthesized netlist from      not yet run
-                                                     three random starts and from all ones,
-                                                     outside the sign-off command
-Equivalence of RTL and netlist                       not yet run                                 not yet run
-Clock-domain crossings                               reset crossing passes on the synthesized    not yet run
-                                                     netlist, commit 5304808
-Setup and hold, every mode, slow and fast corners    setup on the placed design only             not yet run
-                                                     (Gentian-EC Design Specification,
-                                                     section 9.4)
-Port budgets, slew, capacitance and fanout           not yet run                                 not yet run
-Static IR drop and current density at 1.25 x peak    not yet run                                 not yet run
-DRC and LVS                                          not yet run                                 not yet run
-Scan shift simulation through every chain            not yet run                                 not yet run
-Memory BIST simulation                               test=mbist passes on the RTL                not yet run
-===================================================  ==========================================  ====================
+===================================================  ==============================================
+Check                                                Result on the routed database, run r09
+===================================================  ==============================================
+Testbench on the RTL, coverage, mutants              pass
+Testbench on the synthesized and final netlists      pass
+Equivalence of RTL and netlist                       pass (scan_en held at 0)
+Clock-domain crossings                               pass
+Setup, func and mbist at slow                        missed, -3.84 ns on 213 endpoints
+Setup, shift, and hold in every mode and corner      pass, worst hold +0.068 ns
+Port budgets, constraints and exceptions             pass
+Slew and capacitance                                 missed at 45 SRAM inputs and 70 A_DOUT pins
+Clock-pin slew                                       missed at one pin, 415 ps at typical
+Power, static IR drop                                pass, 110.6 mW, 0.72% and 0.73% against 1.6%
+Drop and current at 1.25 x peak (own script)         drop passes; current missed at 2 Metal1 links
+Routing, antennas                                    missed, 1,472 markers, 426 shorts, 424 nets
+DRC and LVS                                          missed, 285 markers, 165 shorts
+Scan shift, memory BIST, four-state simulations      pass on the final netlist
+===================================================  ==============================================

@@ -378,15 +378,16 @@ tree before it is built. Each macro then gets its own sg13g2_buf_8 at its clock
 pins, fed from the core_clk tree net whose arrival comes nearest 0.5 ns (slow
 corner) ahead of the mean register arrival. The macros are then clocked about
 0.5 ns ahead of the registers that load their read data, which gives the read
-path its slack and covers part of the macros' input hold. The trees of run r07
-are listed below.
+path its slack and covers part of the macros' input hold. The trees are listed
+below, with their structure from run r07 and their routed arrivals from run r09
+at the slow corner.
 
-=========  ==================  ==========  ===================  ==========================
-Clock      Register leaves     Buffers     Buffers on a path    Mean leaf arrival, slow
-=========  ==================  ==========  ===================  ==========================
-core_clk   6,209               1,165       17 to 18             2.69 ns
-ring_clk   615                 109         6 to 7               about 1.0 ns
-=========  ==================  ==========  ===================  ==========================
+=========  ===============  =========  =================  ==============  ==========
+Clock      Register leaves  Buffers    Buffers on a path  Mean arrival    Skew
+=========  ===============  =========  =================  ==============  ==========
+core_clk   6,209            1,165      17 to 18           3.04 ns         0.85 ns
+ring_clk   615              109        6 to 7             1.20 ns         0.31 ns
+=========  ===============  =========  =================  ==============  ==========
 
 The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock
@@ -573,24 +574,27 @@ in the south-west corner under the ring pins. The west edge is free for pins
 only below the west macro column. The channels in the trial global route are
 reported in the Gentian-EC Design Review, section 2.
 
-9.4 Placement
--------------
+9.4 Placement and routing
+-------------------------
 
-The flow has been run through detailed placement at commit 4a6a12d. The
-placed figures are listed below.
+The placed and routed figures of the flow are listed below, at the slow corner
+with 5% derates and 0.25 ns of setup uncertainty.
 
-=====================================  ==========================================
-Figure                                 Value
-=====================================  ==========================================
-Utilization after repair               53.75% (target 54%)
-Setup WNS at the slow corner           +0.53 ns
-Setup TNS at the slow corner           0 ns
-Timing conditions                      ideal clocks, 5% derates, 0.25 ns setup
-                                       uncertainty
-=====================================  ==========================================
+=====================================  ==========================================  ==============
+Figure                                 Value                                       Run
+=====================================  ==========================================  ==============
+Utilization after placement repair     54.43% (target 54%)                         r06
+Placed setup WNS, ideal clocks         +0.99 ns                                    r06
+Global-route overflow                  58 gcell tracks at the row channels'        r07
+                                       mouths
+Setup WNS at global route, after       +0.76 ns, hold +0.10 ns                     r08
+repair
+Detailed-route violations              1,549 after four passes, stopped            r09
+=====================================  ==========================================  ==============
 
-Clock tree synthesis, detailed routing and the macro clock offset are not yet
-run.
+The row channels' mouths are the one place where the buses of a channel, the
+solver's read nets from the other families and the BIST bus all turn, and they
+need more Metal3 than they hold. They decide the next floorplan change.
 
 
 10. Power grid
@@ -788,8 +792,8 @@ a report, a review or a failing test.
 
 The targets and the measured results are listed below. A result is entered only
 from a run of the testbench, the model, the flow or the sign-off command. The
-bench figures come from the sign-off bench run at commit 5304808, in which all
-12 bench runs pass.
+figures come from the sign-off command's run in full on the routed database of
+commit a7f7a6c (run r09).
 
 =====================================================  ====================  ===============================
 Figure                                                 Target                Result
@@ -799,14 +803,17 @@ tile_cycles, sustained three-erasure decode            8,704 cycles at most  8,7
 solve_cycles, sustained encode                         8,704 cycles at most  2,018
 solve_cycles, sustained three-erasure decode           8,704 cycles at most  2,306
 Worst-case solve over 680 data triples, model and RTL  8,704 cycles at most  pass, section 5.2
-Setup slack at the slow corner, every mode             0 ns or more          placement only, section 9.4
-Hold slack at the slow and fast corners, every mode    0 ns or more          not yet run
-Utilization after repair                               54%                   placement only, section 9.4
-Peak power, sustained decode window                    172 mW estimate       not yet run
-Static IR drop per rail at the workload's power        1.6% or less          not yet run
-Strap and via current at 1.25 times peak               70% of limit or less  not yet run
-Macro clock offset, slow corner                        about 0.5 ns          not yet run
-DRC and LVS                                            clean                 not yet run
+Setup slack at the slow corner, func and mbist         0 ns or more          -3.84 ns, missed
+Setup slack at the slow corner, shift                  0 ns or more          pass
+Hold slack at the slow and fast corners, every mode    0 ns or more          +0.068 ns
+Utilization after placement repair                     54%                   54.43%
+Power, sustained decode window                         172 mW estimate       110.6 mW
+Static IR drop per rail at the workload's power        1.6% or less          0.72% (VDD), 0.73% (VSS)
+Static IR drop per rail at 1.25 times peak             24 mV or less         10.84 mV, 10.93 mV
+Strap and via current at 1.25 times peak               70% of limit or less  19.4% at most; 2 Metal1 pin
+                                                                             links at 84.5%, missed
+Macro clock offset, slow corner                        about 0.5 ns          0.37 to 0.60 ns
+DRC and LVS                                            clean                 285 markers, 165 shorts, missed
 =====================================================  ====================  ===============================
 
 solve_cycles runs from a tile's last accepted beat to its last returned beat.

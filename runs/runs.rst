@@ -21,6 +21,9 @@ r06  1daea2e  trial global route           -2.94     -38.64     -       60      
 r07  91d0aad  clock tree                   +1.00     0          +0.10   -         -      -                    r07_clock_tree_route.rst
 r07  91d0aad  global route with repair     -0.99     -4.37      +0.10   58        -      -                    r07_clock_tree_route.rst
 r08  21396ff  global route, bounded repair  +0.76     0          +0.10   58        -      -                    r07_clock_tree_route.rst
+r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3     +0.068  58        285    56.38% (routed)      r09_first_routed.rst
 ===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
 
-DRC needs a routed database and a GDS.
+From run r09 on, WNS, TNS and hold are the sign-off command's, on its own
+extraction at the slow and fast corners in every mode, and DRC is the kit's
+KLayout deck's marker count on the GDS.

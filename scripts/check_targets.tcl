@@ -20,6 +20,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Buffers, and the delay cells that hold repair puts into scan paths
+proc is_buffer {master} {
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 # Entries of the first list that the second lacks
 proc struct_difference {first second} {
     set present {}
@@ -76,8 +81,16 @@ foreach inst [concat $macros $cells] {
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%%, target %.0f%% +- %.1f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The specification measures utilization on the placed design after repair.
+# On the routed database the clock trees and the later repairs are counted
+# too, so the figure is printed there and judged only by the placed check.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    puts [format "NOTE  %-22s %.2f%% on the routed database, judged on the placed design only" utilization [expr {100 * $utilization}]]
+} else {
+    result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "%.2f%%, target %.0f%% +- %.1f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -427,7 +440,7 @@ proc first_stage {inst domain} {
             return 0
         }
         set master [[$driver getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[is_buffer $master]} {
             set net [[$driver findITerm A] getNet]
             continue
         }
@@ -449,7 +462,7 @@ proc scan_loads {net} {
             set inst  [$iterm getInst]
             if {$mterm eq "SCD"} {
                 lappend loads $inst
-            } elseif {$mterm eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {$mterm eq "A" && [is_buffer [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
@@ -470,7 +483,7 @@ proc port_reached {net name} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "A" && [is_buffer [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
@@ -546,7 +559,7 @@ foreach inst $scan_flops {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [is_buffer [[$driver getMaster] getName]]} {
                 set next [[$driver findITerm A] getNet]
             }
         }

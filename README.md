@@ -8,15 +8,16 @@ Storage Node Failures"), so that any three of the 20 columns can be recovered. B
 is built in IHP SG13G2 at 120 MHz as one flat level, gentian_ec, with 14 SRAM macros, and is
 fed only from five supply taps per rail on its north edge.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed block (run r05): two SRAM columns flush with the west and east
+The picture shows the routed block (run r09): two SRAM columns flush with the west and east
 edges, the centre logic column, and the stream pins along the south edge.
 
-**The block is not signed off.** The flow runs from synthesis through the clock trees and a
-global route with repair, in which setup and hold are met at both corners (run r08). The
-detailed route, the GDS and the whole sign-off run are not yet complete. The run records in
-runs/ say what each run showed.
+**The block is not signed off.** The flow runs from synthesis to a routed database and GDS,
+and the sign-off command has run on it in full (run r09, verdict in runs/r09_first_routed.rst).
+The detailed route was stopped with violations at the row channels' mouths, so routing, DRC,
+LVS and antennas are open, and setup misses by 3.84 ns on the zero-erasure check's reduction.
+Every miss stands in signoff/pending with its figure.
 
 RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3, which no report has
 asked to change since. The outline, the 348 signal pins and the ten supply taps are fixed in
@@ -24,33 +25,40 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Targets and results
 
+Figures of run r09 are the sign-off command's, on the routed database of commit a7f7a6c.
+
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns), setup at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | WNS +0.76 ns, TNS 0 at global route with propagated clocks; extracted timing not yet run | 21396ff, r08 |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.10 ns (repair margin) at global route, worst of both corners | 21396ff, r08 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.41 to 0.58 ns at placement after the tree | 729c360, r07 |
-| ring_clk | 25 MHz, asynchronous to core_clk | every crossing has its scheme (crossings check passes on the synthesized netlist) | 5304808, r03 |
-| Scan shift | 20 MHz, eight chains | 7 chains of 887 core_clk flops and 1 of 615 ring_clk flops; scan_shift_sim passes on the clock-tree netlist | 3946914 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the clock-tree netlist, and fails with one stuck bit | 3946914 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the clock-tree netlist | 3946914 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | early sign-off: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | d1ff688, r04 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | d1ff688, r04 |
-| Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | d1ff688, r04 |
-| Beat to syndrome write | at most 7 cycles | 6 cycles, asserted in the RTL | d1ff688, r04 |
-| Testbench | twelve runs pass on the RTL | 12 of 12 | d1ff688, r04 |
-| Coverage | 90% of lines and branches | passes | d1ff688, r04 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30, 15 of 20 | d1ff688, r04 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,282 synthesized, of which 6,549 tie cells; 6,824 flops | 83ab9f3, r05 |
-| Outline | 3:2, long edge south, 54% utilization | core 2,649.6 x 1,757.7 um, 54.43% after placement repair | 1daea2e, r06 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes (292 south in order at 8.64 um, 56 west, every box as in the pin definition) | 9592053 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | 9592053 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 9592053 |
-| Global route | no overflow before detailed routing | missed: 58 gcell tracks of overflow at the row channels' mouths (Metal5 35, Metal3 16) | 91d0aad, r07 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | not yet run (needs the routed database) | |
-| Strap and via current | under 70% of the LEF's DC limit | not yet run (needs the routed database) | |
-| DRC, LVS, antennas | clean | not yet run; 292 antenna nets counted at global route, before repair | 21396ff, r08 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -3.84 ns, 213 of 15,764 endpoints in func and mbist (zero-erasure check); shift passes | a7f7a6c, r09 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.068 ns worst | a7f7a6c, r09 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.37 to 0.60 ns (scripts/clock_report.tcl) | a7f7a6c, r09 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical | missed at one pin: 415 ps; core_clk skew 0.85 ns at slow | a7f7a6c, r09 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings pass on the routed netlist | a7f7a6c, r09 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 887 core_clk flops, 1 of 615 ring_clk flops | a7f7a6c, r09 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, and fails with one stuck bit | a7f7a6c, r09 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | a7f7a6c, r09 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | a7f7a6c, r09 |
+| Slew, capacitance, fanout | Liberty's limits | missed: 45 SRAM input pins over their slew limit, 70 A_DOUT pins over 64 fF | a7f7a6c, r09 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | a7f7a6c, r09 |
+| Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | a7f7a6c, r09 |
+| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | a7f7a6c, r09 |
+| Coverage | 90% of lines and branches | passes | a7f7a6c, r09 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes | a7f7a6c, r09 |
+| Equivalence | netlist against RTL | equiv and rtl pass | a7f7a6c, r09 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,268 synthesized (sign-off count, tie cells included); 6,824 flops | a7f7a6c, r09 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.43% placed, 56.38% routed | a7f7a6c, r09 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | a7f7a6c, r09 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | a7f7a6c, r09 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | a7f7a6c, r09 |
+| Power | peak window of the sustained three-erasure decode | 110.6 mW (estimate 172 mW) | a7f7a6c, r09 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.84 mV (VDD), 10.93 mV (VSS); sign-off ir passes at 0.72% and 0.73% against 1.6% | a7f7a6c, r09 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | straps and vias at most 19.4%; missed at 2 Metal1 pin links (84.5%), 14 Via4 segments unmatched | a7f7a6c, r09 |
+| Routing | no router violation, no short | missed: 1,472 markers, 426 shorts; the route was stopped after four passes | a7f7a6c, r09 |
+| Antennas | clean | missed: 424 nets, no diode placed yet | a7f7a6c, r09 |
+| DRC | clean, kit's KLayout deck | missed: 285 markers (M2.b 244) | a7f7a6c, r09 |
+| LVS | clean | missed: 165 shorts; opens, ports and devices pass | a7f7a6c, r09 |
 
-Items that are not met yet stand in signoff/pending with their figures.
+Items that are not met stand in signoff/pending with their figures.
 
 ## Use
 
