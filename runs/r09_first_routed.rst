@@ -107,7 +107,25 @@ database and the GDS in 1,524 s on 14 cores. Its checks by result are listed
 below. The first run also failed the checks whose pending rows no longer had a
 miss under them (gatesim, equiv, rtl, structure, placement, macros, grid,
 power, ir, corners, parasitics and record), so the rows were removed and the
-run repeated with the misses below listed.
+run repeated with the misses below listed. The repeated run ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gentian_ec (not signed off): 22 passed; open: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its slack by mode and corner is listed below, in ns.
+
+=======  ====================  ====================  ====================
+Mode     Setup slow, fast      Hold slow             Hold fast
+=======  ====================  ====================  ====================
+func     -3.837, +3.024        +0.220                +0.068
+mbist    -3.837, +3.024        +0.220                +0.068
+shift    +3.413, +6.295        +0.220                +0.068
+=======  ====================  ====================  ====================
+
+The mean clock latency is 3.17 ns, the clock skew 0.92 ns and the port skew
+0.53 ns. Of the 110.6 mW, the macros take 44.4 mW and the clock 22.8 mW.
 
 ==========================  ======================================================================
 Result                      Checks, with the figures of the misses

@@ -14,7 +14,8 @@ The picture shows the routed block (run r09): two SRAM columns flush with the we
 edges, the centre logic column, and the stream pins along the south edge.
 
 **The block is not signed off.** The flow runs from synthesis to a routed database and GDS,
-and the sign-off command has run on it in full (run r09, verdict in runs/r09_first_routed.rst).
+and the sign-off command has run on it in full: SIGNOFF OPEN, 22 checks passed, with routing,
+antenna, drc, lvs, slack, clocks and electrical open (run r09, runs/r09_first_routed.rst).
 The detailed route was stopped with violations at the row channels' mouths, so routing, DRC,
 LVS and antennas are open, and setup misses by 3.84 ns on the zero-erasure check's reduction.
 Every miss stands in signoff/pending with its figure.
