@@ -3,7 +3,6 @@
   "files": [
     "rtl/gentian_sync.sv",
     "rtl/gentian_reset_sync.sv",
-    "rtl/gentian_clock_gate.sv",
     "rtl/gentian_bist_collar.sv",
     "rtl/gentian_sram_256x64.sv",
     "rtl/gentian_sram_512x64.sv",

@@ -96,10 +96,10 @@ u_mbist            gentian_mbist          memory BIST controller
 =================  =====================  ==========================================================
 
 The syndrome module takes a parameter FAMILY (0 row, 1 diagonal, 2
-anti-diagonal). SRAMs, clock gates and synchronizers are used only through
-their wrappers (gentian_sram_256x64, gentian_sram_512x64, gentian_clock_gate,
-gentian_sync, gentian_reset_sync). The BIST collars sit inside the SRAM
-wrappers.
+anti-diagonal). SRAMs and synchronizers are used only through their
+wrappers (gentian_sram_256x64, gentian_sram_512x64, gentian_sync,
+gentian_reset_sync). The design has no clock gates. The BIST collars sit
+inside the SRAM wrappers.
 
 3.2 Addressing
 --------------
@@ -364,9 +364,7 @@ ring_clk   40 ns                     50 ns                     ring node, regist
 =========  ========================  ========================  ==========================================
 
 core_clk is a quarter of the stripe buffer's 480 MT/s DDR rate. The design
-uses no clock gate. The gentian_clock_gate wrapper (an sg13g2_slgcp_1 enabled
-in test by test_mode or scan_en) is kept in the source for later use and is
-not instantiated, so synthesis drops it.
+has no clock gates, so every register is clocked straight from the tree.
 
 6.1.1 Clock trees
 ^^^^^^^^^^^^^^^^^
