@@ -80,9 +80,11 @@ load_ff   = 20
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/gentian_sram_fault_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/gentian_sram_fault_model.sv"]
 
 # =============================================================================
 # Crossings
