@@ -679,6 +679,20 @@ TopVia1              0.98 mA per cut
 Via1 to Via4         0.28 mA per cut
 ===================  =============
 
+Cut layers are judged per cut. The SG13G2 Process Specification, section 2.15
+(Maximum Current Densities), gives the limits of Via1 to Via4 (0.4 mA) and
+TopVia1 (1.4 mA) per via, and the technology LEF repeats them. The SG13G2
+Layout Rules allow one cut size per via layer (0.19 um, and 0.42 um for
+TopVia1), so the LEF's cut values are read per cut and never per um^2 of cut
+area. Those limits hold for 11 years at 105 C, and the document gives no
+derating to the 125 C of the slow corner, so the 70% figure is taken as it
+stands at 125 C as well.
+
+scripts/grid_current judges a Metal1 segment that lies on cell pin shapes alone
+at the lesser of the solver's current and its cells' own current. The drop
+solver joins every pin shape of a cell at one node, so it can route rail
+current through a cell's supply stub that the followpin carries in the metal.
+
 
 11. Timing budgets
 ==================

@@ -87,18 +87,20 @@ for net_name in ("VDD", "VSS"):
                 sys.exit(1)
             (cut_layer, boxes), = cuts.items()
             cut_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) / len(boxes)
+            sides = [box[2] - box[0] for box in boxes] + [box[3] - box[1] for box in boxes]
             low = "\t".join(str(value) for value in metals[bottom])
             high = "\t".join(str(value) for value in metals[top])
             rows.append(f"via\t{net_name}\t{cut_layer}\t{bottom}\t{top}\t{low}\t{high}\t{len(boxes)}\t{cut_area}"
-                        f"\t{via.getName()}")
+                        f"\t{min(sides)}\t{max(sides)}\t{via.getName()}")
 
 # Cell and macro supply pins
 for net_name in ("VDD", "VSS"):
     for iterm in block.findNet(net_name).getITerms():
         for layer, box in iterm.getGeometries():
             if layer is not None and layer.getType() == "ROUTING":
-                rows.append(f"wire\t{net_name}\t{layer.getName()}\t{rectangle(box)}\t"
-                            + ("macro" if iterm.getInst().getMaster().isBlock() else "cell"))
+                instance = iterm.getInst()
+                kind = "macro" if instance.getMaster().isBlock() else "cell"
+                rows.append(f"wire\t{net_name}\t{layer.getName()}\t{rectangle(box)}\t{kind}\t{instance.getName()}")
 
 shapes = os.environ.get("GRID_SHAPES")
 if shapes:
