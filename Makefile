@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -40,8 +40,10 @@ synth: $(NETLIST)
 # Physical stages
 # =============================================================================
 
-# Each stage is rebuilt when the hash of its inputs changes. The previous
-# stage's stamp is one of those inputs, so a change ripples down the chain.
+# Each stage is rebuilt when the hash of its inputs changes: its script, the
+# settings it reads, the kit and design settings, the constraints and the
+# previous stage's stamp, so a change ripples down the chain from the first
+# stage that reads it.
 # Arguments: stage, script, further inputs, previous stage, OpenROAD flags
 define stage
 $(FLOW)/$(1).hash: FORCE $(if $(4),$(FLOW)/$(4).hash,$(NETLIST))
@@ -55,25 +57,26 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).hash $(if $(4),$(FLOW)/$(4).odb)
 	@echo "$(1): $$$$(cat $(FLOW)/logs/$(1).time)"
 endef
 
-$(eval $(call stage,01_floorplan,flow/floorplan.tcl,,,$(BATCH)))
-$(eval $(call stage,02_macros,flow/macros.tcl,,01_floorplan,$(BATCH)))
-$(eval $(call stage,03_pins,flow/pins.tcl,,02_macros,$(BATCH)))
-$(eval $(call stage,04_scan,flow/scan.tcl,,03_pins,$(BATCH)))
-$(eval $(call stage,05_grid,flow/grid.tcl,,04_scan,$(BATCH)))
-$(eval $(call stage,06_global_place,flow/global_place.tcl,flow/stitch.tcl,05_grid,$(BATCH)))
-$(eval $(call stage,07_repair,flow/repair.tcl,,06_global_place,$(BATCH)))
-$(eval $(call stage,08_detail_place,flow/detail_place.tcl,,07_repair,$(BATCH)))
-$(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,,08_detail_place,$(BATCH)))
-$(eval $(call stage,10_global_route,flow/global_route.tcl,,09_clock_tree,$(BATCH)))
-$(eval $(call stage,11_route_repair,flow/route_repair.tcl,,10_global_route,$(GUI)))
-$(eval $(call stage,12_detail_route,flow/detail_route.tcl,,11_route_repair,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,,12_detail_route,$(BATCH)))
+FLOORPLAN_SETTINGS := flow/settings/floorplan.tcl
+PLACE_SETTINGS     := flow/settings/place.tcl
+CLOCK_SETTINGS     := flow/settings/clock.tcl
+ROUTE_SETTINGS     := flow/settings/route.tcl
 
-# Antenna diodes and the ECO on extracted parasitics follow a clean detailed
-# route. While the route ends with violations, the final database is taken
-# from the detailed route, and these stages stand apart.
-$(eval $(call stage,13_antennas,flow/antennas.tcl,,12_detail_route,$(BATCH)))
-$(eval $(call stage,14_eco,flow/eco.tcl,,13_antennas,$(BATCH)))
+$(eval $(call stage,01_floorplan,flow/floorplan.tcl,$(FLOORPLAN_SETTINGS),,$(BATCH)))
+$(eval $(call stage,02_macros,flow/macros.tcl,$(FLOORPLAN_SETTINGS),01_floorplan,$(BATCH)))
+$(eval $(call stage,03_pins,flow/pins.tcl,$(FLOORPLAN_SETTINGS),02_macros,$(BATCH)))
+$(eval $(call stage,04_scan,flow/scan.tcl,,03_pins,$(BATCH)))
+$(eval $(call stage,05_grid,flow/grid.tcl,$(FLOORPLAN_SETTINGS),04_scan,$(BATCH)))
+$(eval $(call stage,06_global_place,flow/global_place.tcl,flow/channels.tcl flow/stitch.tcl $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS),05_grid,$(BATCH)))
+$(eval $(call stage,07_repair,flow/repair.tcl,$(PLACE_SETTINGS),06_global_place,$(BATCH)))
+$(eval $(call stage,08_detail_place,flow/detail_place.tcl,$(PLACE_SETTINGS),07_repair,$(BATCH)))
+$(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,$(CLOCK_SETTINGS),08_detail_place,$(BATCH)))
+$(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),09_clock_tree,$(BATCH)))
+$(eval $(call stage,11_route_repair,flow/route_repair.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
+$(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
+$(eval $(call stage,13_antennas,flow/antennas.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,$(ROUTE_SETTINGS),14_eco,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -122,18 +125,65 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS := $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc \
-         $(FLOW)/views/gentian_ec.lef $(FLOW)/views/gentian_ec_slow.lib $(FLOW)/views/gentian_ec_fast.lib
+# The views come from the final database and its extraction, each in an
+# OpenROAD session of its own on at most VIEW_THREADS threads. A copy of a
+# final database in another folder is taken as it stands, without its stages:
+#     make views FLOW=build/copy -o build/copy/final.odb
+VIEW_DIR     := $(FLOW)/views
+VIEW_THREADS ?= 4
+VIEW_MODES   := func shift mbist
+VIEW_OPEN    := flow/view_open.tcl flow/config.tcl
+
+VIEWS := $(FLOW)/final.gds \
+         $(VIEW_DIR)/gentian_ec.lef $(VIEW_DIR)/gentian_ec.v $(VIEW_DIR)/gentian_ec_physical.v \
+         $(VIEW_DIR)/gentian_ec.spef $(VIEW_DIR)/gentian_ec_slow.lib $(VIEW_DIR)/gentian_ec_fast.lib \
+         $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/gentian_ec_$(mode).sdc)
 
 $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
 
-$(FLOW)/views/gentian_ec_%.lib: $(FLOW)/final.odb flow/views.tcl
-	@mkdir -p $(FLOW)/views
-	VIEW_CORNER=$* openroad $(BATCH) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_$*.log; exit 1; }
+# Arguments: session name, script, further environment
+define view_session
+@mkdir -p $(VIEW_DIR) $(FLOW)/logs
+@echo "views $(1): $(2)"
+@$(3) FLOW_BUILD=$(FLOW) VIEW_THREADS=$(VIEW_THREADS) /usr/bin/time -f "%e s, %M kB" -o $(FLOW)/logs/views_$(1).time \
+    openroad $(BATCH) $(2) > $(FLOW)/logs/views_$(1).log 2>&1 || { tail -n 20 $(FLOW)/logs/views_$(1).log; exit 1; }
+@echo "views $(1): $$(cat $(FLOW)/logs/views_$(1).time)"
+endef
 
-$(FLOW)/views/gentian_ec.lef: $(FLOW)/views/gentian_ec_slow.lib
+$(VIEW_DIR)/gentian_ec.lef $(VIEW_DIR)/gentian_ec.v $(VIEW_DIR)/gentian_ec_physical.v &: \
+        $(FLOW)/final.odb flow/view_layout.tcl $(VIEW_OPEN)
+	$(call view_session,layout,flow/view_layout.tcl,)
+
+# The rules file holds one corner model, so its one extraction serves both corners
+$(VIEW_DIR)/gentian_ec.spef: $(FLOW)/final.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# Each mode's session also writes the copy without set_driving_cell that the
+# timing views read
+$(VIEW_DIR)/gentian_ec_%.sdc $(FLOW)/view_model_%.sdc: $(FLOW)/final.odb $(FLOW)/final.spef constraints/%.sdc \
+        $(wildcard constraints/*.sdc) flow/view_sdc.tcl scripts/sdc_flatten.tcl $(VIEW_OPEN) $(ROUTE_SETTINGS)
+	$(call view_session,sdc_$*,flow/view_sdc.tcl,VIEW_MODE=$*)
+
+# The timing views model the functional mode
+$(VIEW_DIR)/gentian_ec_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/view_model_func.sdc \
+        flow/views.tcl $(VIEW_OPEN) $(ROUTE_SETTINGS)
+	$(call view_session,lib_$*,flow/views.tcl,VIEW_CORNER=$* VIEW_MODE=func)
 
 views: $(VIEWS)
+
+# Each view read back once: the abstract in OpenROAD against the pin
+# definition, the Liberty, netlists and constraints in OpenSTA. Every check
+# runs even when an earlier one fails.
+.PHONY: views_check
+views_check: $(VIEWS)
+	@status=0; \
+	VIEW_DIR=$(VIEW_DIR) openroad $(BATCH) scripts/check_abstract.tcl 2>&1 | tee $(FLOW)/logs/views_check_abstract.log || status=1; \
+	for check in liberty netlist physical_netlist spef $(addprefix sdc_,$(VIEW_MODES)); do \
+	    VIEW_CHECK=$$check VIEW_DIR=$(VIEW_DIR) FLOW_BUILD=$(FLOW) sta -no_init -no_splash -exit scripts/check_views.tcl 2>&1 \
+	        | tee $(FLOW)/logs/views_check_$$check.out || status=1; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Checks
@@ -170,6 +220,11 @@ grid_current: $(FLOW)/final.odb
 clock_report: $(FLOW)/final.odb
 	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef openroad -exit -no_init scripts/clock_report.tcl \
 	    2>&1 | tee $(FLOW)/logs/clock_report.log
+
+# Nets across each channel's mouth by class, against its tracks
+channel_report: $(FLOW)/11_route_repair.odb
+	CHANNEL_DB=$< CHANNEL_OUT=channel_report openroad -exit -no_init scripts/channel_nets.tcl \
+	    2>&1 | tee $(FLOW)/logs/channel_report.log
 
 final_check: $(FLOW)/final.odb
 	CHECK_DB=$< CHECK_ROUTED=1 openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_final.log

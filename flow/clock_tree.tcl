@@ -5,6 +5,7 @@
 set previous_stage 08_detail_place
 set flow_corners   {slow fast}
 source flow/open.tcl
+source flow/settings/clock.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -4,6 +4,7 @@
 
 set previous_stage 07_repair
 source flow/open.tcl
+source flow/settings/place.tcl
 
 detailed_placement
 optimize_mirroring

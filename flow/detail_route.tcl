@@ -6,9 +6,24 @@ set previous_stage 11_route_repair
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Clean global route
+# -----------------------------------------------------------------------------
+
+set overflow_file [open $build_dir/reports/overflow.txt]
+if {![regexp {^overflow (\d+)} [read $overflow_file] -> overflow]} {
+    utl::error FLW 120 "no overflow figure from the global route"
+}
+close $overflow_file
+if {$overflow > 0} {
+    utl::error FLW 121 "global route has $overflow tracks of overflow"
+}
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -24,21 +39,12 @@ check_placement -verbose
 # Route
 # -----------------------------------------------------------------------------
 
-# The row channels' mouths need more Metal3 than they have, so the router's
-# violations fell only from 16,488 to 14,479 between its second and third
-# iterations, each taking 15 to 20 minutes. The route stops after three
-# iterations with what is left, and on 14 threads, since nothing else runs
-# beside it.
-set first_route_iterations 3
-set_thread_count 14
-
+set_thread_count $route_threads
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set route_arguments [list \
-    -droute_end_iter $first_route_iterations \
+detailed_route \
+    -droute_end_iter $route_end_iteration \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -verbose 1]
-detailed_route {*}$route_arguments
+    -verbose 1
 
 write_db $build_dir/12_detail_route.odb
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
-

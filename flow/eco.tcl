@@ -6,6 +6,9 @@ set previous_stage 13_antennas
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/clock.tcl
+source flow/settings/route.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -87,6 +90,7 @@ global_connect
 check_placement -verbose
 
 if {[dict size $touched] > 0} {
+    set_thread_count $route_threads
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
     detailed_route \
         -droute_end_iter $route_end_iteration \

@@ -2,10 +2,11 @@
 # final.tcl  Routed database, netlist, DEF, SDC and parasitics
 # =============================================================================
 
-set previous_stage 12_detail_route
+set previous_stage 14_eco
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/settings/route.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports

@@ -4,6 +4,8 @@
 
 set previous_stage 05_grid
 source flow/open.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -11,7 +13,26 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Placement
 # -----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -routability_driven
+# Timing-driven placement stays off with the fences: its buffering of a net
+# that runs between fences stopped with RSZ-2008 (wire step options empty).
+# Routability-driven placement stays off too, since its inflation over the
+# macro columns cannot remove demand that only a route round the macros
+# meets. Placement repair and the repairs after the tree take over. With the
+# fences the placer diverged below an overflow of 0.17 and fell back to a
+# clustered snapshot, so it stops at 0.15 and detailed placement spreads the
+# rest.
+source flow/channels.tcl
+global_placement -density $place_density -overflow $place_overflow
+
+# The fences have done their work once the channel logic is placed. Kept,
+# they would push every later repair and hold buffer of a channel net out
+# of the channel.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -6,6 +6,8 @@ set previous_stage 09_clock_tree
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -20,10 +22,37 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# The last tracks of overflow at the row channels' mouths cost about a minute
-# an iteration and were not removed in 50, so the router stops after 10 and
-# the detailed router resolves what is left.
-set congestion_iterations 10
+# Clock trunks at double width and spacing
+# The nets between clock buffers carry no register load, so their wider
+# rule costs few tracks. It halves their resistance and keeps neighbours
+# from coupling onto them. Leaf nets keep the default rule, since they end
+# on pins in the densest rows.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set trunk 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            incr loads
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+    }
+    if {$trunk && $loads > 0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_count
+    }
+}
+utl::report "$trunk_count clock trunk nets at double width and spacing"
+
+# Each extra iteration takes about 25 s here, and a route that has not
+# cleared its overflow in 30 did not clear it in 50 either.
+set congestion_iterations 30
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $build_dir/reports/congestion_first.rpt
 

@@ -4,6 +4,7 @@
 
 set previous_stage 01_floorplan
 source flow/open.tcl
+source flow/settings/floorplan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

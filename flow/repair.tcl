@@ -4,6 +4,7 @@
 
 set previous_stage 06_global_place
 source flow/open.tcl
+source flow/settings/place.tcl
 
 estimate_parasitics -placement
 

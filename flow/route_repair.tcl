@@ -6,6 +6,9 @@ set previous_stage 10_global_route
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/clock.tcl
+source flow/settings/route.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -50,12 +53,31 @@ global_route -end_incremental -allow_congestion
 set_case_analysis 0 [get_pins */A_BIST_EN]
 
 # -----------------------------------------------------------------------------
+# Final global route
+# -----------------------------------------------------------------------------
+
+# The incremental routes print no usage table, so the repaired placement is
+# routed once more in full. Its overflow is written for the detailed route
+# stage, which does not start on an overflowed route.
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_file $build_dir/reports/congestion.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    utl::error FLW 92 "no overflow total in the global route's report"
+}
+set overflow_file [open $build_dir/reports/overflow.txt w]
+puts $overflow_file "overflow $overflow"
+close $overflow_file
+utl::report "global route overflow after repair: $overflow"
+
+# -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
 
-# Diodes are added after the detailed route. Here the incremental route that
-# repair_antennas runs stops on the row channels' congestion (GRT-0232), since
-# it does not allow any, so the faults are only counted.
+# Diodes go in on the global route, where their incremental route is cheap.
+# The detailed route's own changes are checked again after it.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
 check_antennas -report_file $build_dir/reports/global_route_antennas.rpt
 
 write_guides $build_dir/reports/route.guide
@@ -78,98 +100,6 @@ set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     -resolution [expr {[$die dx] / double($dbu) / 1600}] $build_dir/congestion.png
 
-set heat_file [open $build_dir/reports/congestion.csv]
-set heat [lrange [split [read $heat_file] "\n"] 1 end]
-close $heat_file
-
-# -----------------------------------------------------------------------------
-# Track use in each channel
-# -----------------------------------------------------------------------------
-
-# A channel lies between two macros of a column that face their pins into it.
-# Its use is the number of nets whose guides cross the channel's mouth on
-# each horizontal layer, against the tracks of that layer in its height.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
-set channels {}
-foreach upper $macros {
-    foreach lower $macros {
-        set ub [$upper getBBox]
-        set lb [$lower getBBox]
-        if {[$ub xMin] != [$lb xMin] || [$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
-            continue
-        }
-        set gap [expr {([$ub yMin] - [$lb yMax]) / double($dbu)}]
-        if {$gap > 0 && $gap < 2 * $macro_channel} {
-            set west [expr {[$ub xMin] < [[$block getDieArea] xCenter]}]
-            set mouth [expr {$west ? [$ub xMax] : [$ub xMin]}]
-            lappend channels [list [$upper getName] $mouth [$ub xMin] [$ub xMax] [$lb yMax] [$ub yMin]]
-        }
-    }
-}
-
-set horizontal {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_signal_layer] getRoutingLevel]} {
-        lappend horizontal [$layer getName]
-    }
-}
-
-set guide_file [open $build_dir/reports/route.guide]
-set guides [split [read $guide_file] "\n"]
-close $guide_file
-
-set report [open $build_dir/reports/channels.rpt w]
-puts $report [format "%-40s %-9s %6s %6s %6s %9s %9s" Channel Layer Nets Tracks Use "Mean map" "Max map"]
-foreach channel $channels {
-    lassign $channel name mouth left right bottom top
-    foreach layer $horizontal {
-        set crossing($layer) {}
-    }
-    set net ""
-    foreach line $guides {
-        if {[llength $line] == 1 && $line ne "(" && $line ne ")"} {
-            set net $line
-        } elseif {[llength $line] == 5} {
-            lassign $line x1 y1 x2 y2 layer
-            if {[info exists crossing($layer)] && $x1 < $mouth && $x2 > $mouth && $y2 > $bottom && $y1 < $top} {
-                lappend crossing($layer) $net
-            }
-        }
-    }
-    set cells 0
-    set sum   0.0
-    set worst 0.0
-    foreach line $heat {
-        if {[scan $line "%f,%f,%f,%f,%f" x0 y0 x1 y1 value] != 5} {
-            continue
-        }
-        set x [expr {($x0 + $x1) / 2.0 * $dbu}]
-        set y [expr {($y0 + $y1) / 2.0 * $dbu}]
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-            incr cells
-            set sum   [expr {$sum + $value}]
-            set worst [expr {max($worst, $value)}]
-        }
-    }
-    if {$cells == 0} {
-        utl::error FLW 90 "no congestion data over the channel below $name"
-    }
-    foreach layer $horizontal {
-        set pitch  [[[ord::get_db_tech] findLayer $layer] getPitchY]
-        set tracks [expr {($top - $bottom) / $pitch}]
-        set nets   [llength [lsort -unique $crossing($layer)]]
-        puts $report [format "%-40s %-9s %6d %6d %5.0f%% %8.0f%% %8.0f%%" $name $layer $nets $tracks \
-            [expr {100.0 * $nets / $tracks}] [expr {$sum / $cells}] $worst]
-    }
-}
-close $report
-puts [exec cat $build_dir/reports/channels.rpt]
-
 # -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
@@ -182,6 +112,35 @@ foreach corner $flow_corners {
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Load on the macros' read data and slew at their inputs, worst per macro,
+# at the first corner. The bit-slice fences put the read registers and the
+# address and write data registers right at these pins.
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set scene [sta::cmd_scene]
+set pin_report [open $build_dir/reports/macro_pins.rpt w]
+puts $pin_report [format "%-52s %14s %14s %14s" Macro "A_DOUT load" "A_ADDR slew" "A_DIN slew"]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set load 0.0
+    foreach pin [get_pins $name/A_DOUT*] {
+        set load [expr {max($load, [[get_nets -of_objects $pin] capacitance $scene max])}]
+    }
+    puts $pin_report [format "%-52s %11.1f fF %11.3f ns %11.3f ns" $name [expr {$load * 1e15}] \
+        [worst_slew [get_pins $name/A_ADDR*]] [worst_slew [get_pins $name/A_DIN*]]]
+}
+close $pin_report
+puts [exec cat $build_dir/reports/macro_pins.rpt]
+
 foreach clock {core_clk ring_clk} {
     report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {fanout cap slew}
 }

@@ -3,6 +3,9 @@
 # =============================================================================
 
 source flow/config.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -286,8 +289,13 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-result routing_layers [expr {$max_signal_layer eq "TopMetal1" && [$block getMaxRoutingLayer] == $top_level && $on_top2 == 0}] \
-    "top signal layer $max_signal_layer (level [$block getMaxRoutingLayer]), $on_top2 shapes on TopMetal2"
+# Signals may use Metal1 to TopMetal1, and the flow keeps them inside that
+set bottom_level [[$tech findLayer $min_signal_layer] getRoutingLevel]
+set envelope_bottom [[$tech findLayer Metal1] getRoutingLevel]
+set envelope_top    [[$tech findLayer TopMetal1] getRoutingLevel]
+result routing_layers [expr {$bottom_level >= $envelope_bottom && $top_level <= $envelope_top \
+        && [$block getMaxRoutingLayer] == $top_level && $on_top2 == 0}] \
+    "signal layers $min_signal_layer to $max_signal_layer (block top level [$block getMaxRoutingLayer]), $on_top2 shapes on TopMetal2"
 
 # -----------------------------------------------------------------------------
 # Supply taps

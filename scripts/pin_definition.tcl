@@ -7,6 +7,7 @@
 # every later layout to.
 
 source flow/config.tcl
+source flow/settings/floorplan.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

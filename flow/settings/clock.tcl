@@ -1,0 +1,21 @@
+# =============================================================================
+# clock.tcl  Clock tree and repair margin settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. The macros' clock pins hang on an earlier level after the
+# tree is built, so that they are clocked ahead of the register leaves.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  120
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_offset   0.5
+set macro_offset_window  0.1
+set setup_margin         0.10
+set hold_margin          0.10
