@@ -2,216 +2,419 @@
 Gentian-EC Integration Notes
 ============================
 
-Gentian-EC is delivered as one hard block, gentian_ec, placed flat and routed on
-Metal1 to TopMetal1. It sits beside the DMA hub, with both 128-bit streams on its
-south edge in the hub's order, its clock, reset, ring and test pins on the west
-edge, and its supply taps on the north edge. TopMetal2 belongs to the chip. The
-die is a 3:2 rectangle with the long edge south, and its core outline was fixed
-from the first synthesis of the whole RTL (Gentian-EC Design Specification,
-section 9.1). The behaviour at every pin is given in the Gentian-EC Interface
-Specification.
+Gentian-EC is delivered as one hard block, gentian_ec, holding 14 SRAM macros
+and 42,268 synthesized cells (run r09), placed flat and routed on Metal1 to
+TopMetal1. It abuts the DMA hub with both 128-bit streams on its south edge in
+the hub's order. The clocks, resets, register ring and test pins are on the west
+edge, and the supply enters through ten taps on the north edge. TopMetal2 over
+the block belongs to the chip. The behaviour at every pin is given in the
+Gentian-EC Interface Specification, and the budgets behind the figures below in
+the Gentian-EC Design Specification.
+
+The block is not signed off. The sign-off command has run in full on the first
+routed database (run r09) and ended SIGNOFF OPEN, with 22 checks passed and the
+routing, antenna, drc, lvs, slack, clocks and electrical checks open. Setup at
+the slow corner misses by 3.84 ns in modes func and mbist. Every measured figure
+below is from run r09, and the views serve integration trials only.
 
 
-1. Pins
-=======
+1. Outline and pins
+===================
 
-1.1 South edge
---------------
+1.1 Outline
+-----------
 
-The stream pins are placed along the south edge from west to east in the order
-listed below, which is the hub's order. Input and output bit k are adjacent, and
-bit 0 is at the west end.
+The outline was sized from the first synthesis of the whole RTL for 54%
+utilization (Gentian-EC Design Specification, section 9.1) and is fixed at RTL
+freeze. Its figures are listed below. Boxes here and in the rest of this
+document are xmin ymin xmax ymax in um from the south-west corner of the die.
 
-============  ================================================
-Position      Pin
-============  ================================================
-2k            in_data[k], k = 0 to 127
-2k + 1        out_data[k], k = 0 to 127
-256 + 2k      in_tag[k], k = 0 to 15
-257 + 2k      out_tag[k], k = 0 to 15
-288           in_valid
-289           out_valid
-290           in_ready
-291           out_ready
-============  ================================================
+==============  =====================================================
+Item            Value
+==============  =====================================================
+Die             0.00 0.00 2669.76 1780.38, 2,669.76 x 1,780.38 um
+Core            10.08 11.34 2659.68 1769.04, 2,649.6 x 1,757.7 um
+Core margins    10.08 um west and east, 11.34 um south and north
+Shape           3:2, long edge south
+Block layers    Metal1 to TopMetal1, obstructed in the abstract
+Chip layer      TopMetal2, free over the whole block
+==============  =====================================================
 
-The south pins are on Metal4 at a pitch of 8.64 um, centred on the south edge.
-Every pin box, the die and core outline and the ten supply taps are fixed in
-the pin definition, constraints/gentian_ec.pins, written at RTL freeze by
-scripts/pin_definition.tcl. The target check holds every later layout to that
+The die, the core, every signal pin box and the ten supply taps are written to
+constraints/gentian_ec.pins by scripts/pin_definition.tcl, which read the
+placed database once at RTL freeze. Those two files are the full definition of
+the outline and the pins. The target check holds every later layout to the pin
 file, so no pin moves.
 
-1.2 West and north edges
-------------------------
+1.2 Pin order
+-------------
 
-The other pins are listed below by edge.
+The 292 stream pins lie on the south edge on Metal4 at a pitch of 8.64 um,
+centred on the edge, from west to east in the hub's order. Input and output
+bit k are neighbours and bit 0 is at the west end. The tags follow the data,
+and in_valid, out_valid, in_ready and out_ready close the row at the east end.
+Each south pin is 0.20 um wide and 0.72 um deep.
 
-=====  ======  ======================================================================
-Edge   Count   Pins
-=====  ======  ======================================================================
-west   56      core_clk, core_rst_n, ring_clk, ring_rst_n, test_mode, scan_en,
-               scan_in[7:0], scan_out[7:0], ring_in_valid, ring_in_data[15:0],
-               ring_out_valid, ring_out_data[15:0]
-north  10      VDD and VSS, five of each on TopMetal1
-=====  ======  ======================================================================
+The other 56 signal pins lie on the west edge on Metal3 at a pitch of 1.68 um,
+below the west macro column. Counted from the south they hold the ring pins,
+next to the ring unit in the south-west corner, then the scan pins, test_mode,
+the resets and the clocks. Each west pin is 0.72 um deep and 0.20 um wide.
 
-The west pins lie below the west macro column, with the ring pins nearest the
-south-west corner, where the ring logic sits. They are on Metal3 at a pitch of
-1.68 um, the lowest 20.16 um above the south edge of the die, and are fixed in
-the same pin definition.
+Every pin group is listed below. Order is the position in the hub's order along
+the south edge, counted from 0 at the west end, or the position along the west
+edge, counted from 0 at the south end. A single pin has its box under first
+pin.
+
+================  ====  =====  =========  ================================  ================================  =========
+Group             Pins  Edge   Layer      First pin                         Last pin                          Order
+================  ====  =====  =========  ================================  ================================  =========
+in_data[k]        128   south  Metal4     [0] 77.66 0.00 77.86 0.72         [127] 2272.22 0.00 2272.42 0.72   2k
+out_data[k]       128   south  Metal4     [0] 86.30 0.00 86.50 0.72         [127] 2280.86 0.00 2281.06 0.72   2k + 1
+in_tag[k]         16    south  Metal4     [0] 2289.50 0.00 2289.70 0.72     [15] 2548.70 0.00 2548.90 0.72    256 + 2k
+out_tag[k]        16    south  Metal4     [0] 2298.14 0.00 2298.34 0.72     [15] 2557.34 0.00 2557.54 0.72    257 + 2k
+in_valid          1     south  Metal4     2565.98 0.00 2566.18 0.72                                           288
+out_valid         1     south  Metal4     2574.62 0.00 2574.82 0.72                                           289
+in_ready          1     south  Metal4     2583.26 0.00 2583.46 0.72                                           290
+out_ready         1     south  Metal4     2591.90 0.00 2592.10 0.72                                           291
+ring_out_data[k]  16    west   Metal3     [0] 0.00 70.46 0.72 70.66         [15] 0.00 20.06 0.72 20.26        30 - 2k
+ring_in_data[k]   16    west   Metal3     [0] 0.00 72.14 0.72 72.34         [15] 0.00 21.74 0.72 21.94        31 - 2k
+ring_out_valid    1     west   Metal3     0.00 73.82 0.72 74.02                                               32
+ring_in_valid     1     west   Metal3     0.00 75.50 0.72 75.70                                               33
+scan_out[k]       8     west   Metal3     [0] 0.00 100.70 0.72 100.90       [7] 0.00 77.18 0.72 77.38         48 - 2k
+scan_in[k]        8     west   Metal3     [0] 0.00 102.38 0.72 102.58       [7] 0.00 78.86 0.72 79.06         49 - 2k
+scan_en           1     west   Metal3     0.00 104.06 0.72 104.26                                             50
+test_mode         1     west   Metal3     0.00 105.74 0.72 105.94                                             51
+ring_rst_n        1     west   Metal3     0.00 107.42 0.72 107.62                                             52
+ring_clk          1     west   Metal3     0.00 109.10 0.72 109.30                                             53
+core_rst_n        1     west   Metal3     0.00 110.78 0.72 110.98                                             54
+core_clk          1     west   Metal3     0.00 112.46 0.72 112.66                                             55
+VDD               5     north  TopMetal1  232.28 1770.38 248.28 1780.38     2368.28 1770.38 2384.28 1780.38   section 2
+VSS               5     north  TopMetal1  285.68 1770.38 301.68 1780.38     2421.68 1770.38 2437.68 1780.38   section 2
+================  ====  =====  =========  ================================  ================================  =========
 
 
 2. Supply
 =========
 
-The chip's TopMetal2 distribution drops onto the block at five taps per rail,
-on the north edge at 10, 30, 50, 70 and 90% of the die width. Each tap holds a
-VDD pin and a VSS pin on TopMetal1 side by side, with VDD to the west. These ten
+2.1 Taps
+--------
+
+The chip's TopMetal2 distribution lands on five taps per rail on the north
+edge, at about 10, 30, 50, 70 and 90% of the die width. Each tap is a pair of
+TopMetal1 pins of 16 x 10 um at the die edge, VDD to the west of VSS. These ten
 pins are the block's only supply pins, and every SRAM's VDD!, VDDARRAY! and VSS!
-is joined to them inside the block.
+is joined to them inside the block. The tap boxes are listed below.
 
-The block's drop limit is 24 mV per rail (2% of 1.2 V) at 1.25 times peak power,
-counted from its tap pins. The chip's drop down to the taps is outside that
-budget and adds to it, so the chip must keep its own share. The estimated draw
-at 1.25 times peak is about 180 mA per rail and 36 mA per tap. These figures
-rest on typical-corner SRAM energies and are estimates until the power analysis
-of the sustained decode workload is run (Gentian-EC Design Specification,
-section 10).
+===  ========  ================================  ================================
+Tap  Position  VDD                               VSS
+===  ========  ================================  ================================
+1    10%       232.28 1770.38 248.28 1780.38     285.68 1770.38 301.68 1780.38
+2    30%       766.28 1770.38 782.28 1780.38     819.68 1770.38 835.68 1780.38
+3    50%       1300.28 1770.38 1316.28 1780.38   1353.68 1770.38 1369.68 1780.38
+4    70%       1834.28 1770.38 1850.28 1780.38   1887.68 1770.38 1903.68 1780.38
+5    90%       2368.28 1770.38 2384.28 1780.38   2421.68 1770.38 2437.68 1780.38
+===  ========  ================================  ================================
+
+2.2 Drop
+--------
+
+The block's drop limit is 24 mV per rail (2% of 1.2 V) at 1.25 times peak
+power (Gentian-EC Design Specification, section 10.3), counted from the tap
+pins. The chip's drop from its supply down to the taps is not part of that
+figure and adds to it, so the chip must budget its own drop on top of the 24 mV
+of the block.
+
+The drop of run r09 is listed below. The sign-off command's ir check gives it at
+the workload's own power, against its limit of 1.6%. scripts/grid_current reads
+the ir check's files and scales them to 1.25 times, from the 111.0 mW of the ir
+run to 138.8 mW.
+
+====  ======================  =================  =====  ======
+Rail  Workload power          1.25 times peak    Limit  Result
+====  ======================  =================  =====  ======
+VDD   8.67 mV (0.72%)         10.84 mV           24 mV  pass
+VSS   8.75 mV (0.73%)         10.93 mV           24 mV  pass
+====  ======================  =================  =====  ======
+
+The block thus uses less than half of its 24 mV at run r09. grid_current
+reports the drop per rail and the current per layer, but not the current
+through each tap, so no per-tap current is given.
+
+2.3 Current density
+-------------------
+
+Current must stay under 70% of the DC limits of the technology LEF at 1.25
+times peak power (Gentian-EC Design Specification, section 10.4). A wire is
+judged per segment in mA per um of drawn width. A via is judged per cut,
+because the SG13G2 Process Specification, section 2.15, gives the cut limits
+in mA per via and the layout rules allow one cut size per via layer. The worst
+use on every supply layer, from grid_current on the ir files of run r09, is
+listed below in percent of the LEF's value.
+
+============  ==============  ===============  ======================  ======
+Layer         LEF limit       Limit (70%)      Worst at 1.25 times     Result
+============  ==============  ===============  ======================  ======
+TopMetal1     15 mA/um        10.5 mA/um       12.22%                  pass
+TopVia1       1.4 mA per cut  0.98 mA per cut  3.32%                   pass
+Metal5        2 mA/um         1.4 mA/um        18.99%                  pass
+Metal4        2 mA/um         1.4 mA/um        19.41%                  pass
+Via1 to Via4  0.4 mA per cut  0.28 mA per cut  10.59%                  pass
+Metal1        1 mA/um         0.7 mA/um        49.94%                  pass
+============  ==============  ===============  ======================  ======
+
+A Metal1 segment that lies on cell pin shapes alone is judged at its cells' own
+current. The drop solver joins every pin shape of a cell at one node, so it can
+route rail current through a supply stub that the followpin carries in the
+metal. grid_current passes on run r09.
 
 
-3. Clocks and port timing
-=========================
+3. Clocks
+=========
 
-The block has two clocks, listed below. They are asynchronous to each other.
+The block has two clocks, which are asynchronous to each other. They are
+listed below with their frequencies by mode.
 
-=========  ===========  ===========  =======================================================
-Clock      Functional   Scan shift   Source
-=========  ===========  ===========  =======================================================
-core_clk   120 MHz      20 MHz       the DMA hub's stream clock, a quarter of the stripe
-                                     buffer's 480 MT/s
-ring_clk   25 MHz       20 MHz       the chip's register ring clock
-=========  ===========  ===========  =======================================================
+=========  ==================  ==============  ===================================================
+Clock      func and mbist      shift           Source
+=========  ==================  ==============  ===================================================
+core_clk   120 MHz (8.333 ns)  20 MHz (50 ns)  stream clock shared with the DMA hub, a quarter of
+                                               the stripe buffer's 480 MT/s
+ring_clk   25 MHz (40 ns)      20 MHz (50 ns)  the chip's register ring clock
+=========  ==================  ==============  ===================================================
 
-Memory BIST also runs at 120 MHz on core_clk. The block is timed with 250 ps of
-setup and 50 ps of hold uncertainty on each clock, and the chip's clock must fit
-within them at the block's clock pins.
+Every clock is timed with 0.25 ns of setup and 0.05 ns of hold uncertainty and
+5% derates on cells and nets, and the jitter of the chip's clocks at the
+block's pins must stay within that uncertainty. The two crossings are bounded
+by set_max_delay 8.0 ns and have no hold check, and no clock group is declared.
+The design has no clock gates.
 
-The port budgets that the block assumes are listed below. Each delay is the
-share of the period taken outside the block, on either side of the pin.
+Each clock has its own tree inside the block. The SRAM clock pins are fed from
+an earlier level of the core_clk tree, so that the macros are clocked about
+0.5 ns ahead of the registers that take their read data. scripts/clock_report.tcl
+reports the insertion delay, the skew and this offset on the routed database
+and its extraction at both corners. Its figures of run r09 are listed below,
+with the insertion delay taken as the mean clock arrival at the registers.
 
-===================================  ======================  =====================  ========
-Ports                                Clock                   Delay outside, each    Load
-                                                             way
-===================================  ======================  =====================  ========
-in_*, out_*                          core_clk                3.3 ns                 10 fF
-ring_in_*, ring_out_*                ring_clk                18 ns                  20 fF
-scan_in, scan_out (shift)            shift clock             20 ns                  20 fF
-===================================  ======================  =====================  ========
+=========  ======  ===============  ================  ========  ==================
+Clock      Corner  Insertion delay  Register range    Skew      SRAM clock offset
+=========  ======  ===============  ================  ========  ==================
+core_clk   slow    3.036 ns         2.674 to 3.522    0.849 ns  0.37 to 0.60 ns
+core_clk   fast    1.352 ns         1.187 to 1.603    0.416 ns  not recorded
+ring_clk   slow    1.203 ns         1.058 to 1.363    0.305 ns  no SRAM
+ring_clk   fast    0.523 ns         0.456 to 0.614    0.158 ns  no SRAM
+=========  ======  ===============  ================  ========  ==================
 
-Every input is assumed to be driven by an sg13g2_buf_4. The hub abuts the block,
-so its stream registers must meet the 3.3 ns with the abutted wire only.
-test_mode and scan_en are static in functional operation and must be 0.
-
-
-4. Reset sequencing
-===================
-
-Both resets are active low and may fall and rise at any time. Each is
-synchronized inside the block, so both clocks must run while either reset is
-low. At power-up both resets are held low for at least their minimum lengths
-(Gentian-EC Interface Specification, section 7.1) and may be released in either
-order.
-
-After the core reset is released, the block clears its banks and takes its
-configuration from the ring by itself. The hub needs no sequencing of its own,
-because in_ready rises only when the block can take a tile. The ring sender must
-send no flit before the third ring_clk edge after ring_rst_n rises. A reset of
-the ring alone leaves the stream running on the core's own copy of the
-configuration, and the ring's host must then write CONTROL again if it had
-changed it. The behaviour of each reset is given in the same section.
-
-In scan shift the reset pins must be held high and test_mode at 1.
+The offset at the slow corner must lie within 0.35 to 0.65 ns, and the report
+fails outside that window. The core_clk skew at the slow corner (0.16 ns with
+placement estimates) grew where the clock nets were detoured at the congested
+channel mouths. One clock pin has 415 ps of slew at the typical corner against
+150 ps, which keeps the clocks check open.
 
 
-5. Register ring
-================
+4. Port timing
+==============
 
-The block is one node of the chip's daisy-chained register ring. The chip
-connects ring_out_valid and ring_out_data to the next node's inputs and
-ring_in_valid and ring_in_data to the previous node's outputs. A request leaves
-the ring at this block when its hop count reaches zero here, so a request for
-this block is sent with a hop count equal to the number of nodes ahead of it on
-the ring. Every node on the way decrements the count. The block replaces the
-request with its response frame, which then travels on unchanged, and it passes
-every other frame with one ring_clk cycle of delay per flit.
+Each port budget is the share of the period taken outside the block, on either
+side of the pin. The budgets are bound per mode by the specification's limits
+and are listed below with the time they leave inside the block (Gentian-EC
+Design Specification, section 11).
 
-While ring_rst_n is low the block drops every flit and sends none, so the ring
-is open at this node. Traffic for the other nodes must wait until the hold-off
-after the release has passed.
+======================================  ========  ============  ============  =====  ========
+Ports                                   Clock     Outside, max  Outside, min  Load   Inside
+======================================  ========  ============  ============  =====  ========
+in_valid, in_data, in_tag, out_ready    core_clk  3.3 ns        0 ns                 4.78 ns
+in_ready, out_valid, out_data, out_tag  core_clk  3.3 ns        0 ns          10 fF  4.78 ns
+ring_in_valid, ring_in_data             ring_clk  18 ns         0 ns                 21.75 ns
+ring_out_valid, ring_out_data           ring_clk  18 ns         0 ns          20 fF  21.75 ns
+scan_in, scan_out, scan_en in shift     both      20 ns         0 ns          20 fF  29.75 ns
+======================================  ========  ============  ============  =====  ========
+
+Every input is taken as driven by an sg13g2_buf_4. Chains 0 to 6 and scan_en
+are timed on core_clk and chain 7 on ring_clk. In shift the stream and ring
+ports keep their budgets, and outside shift each scan port keeps the budget of
+its chain's clock (3.3 or 18 ns). out_ready is the one stream input that does
+not go straight into a register, because it drives the output register's load
+enable and the output buffer's read pointer in the same cycle. The hub abuts the
+block, so its stream registers must meet the 3.3 ns with the abutted wire only.
+
+The reset pins are referenced to their own clocks only to give the timer a start
+point, and each is bounded to 8.0 ns from the pin with no hold check. test_mode
+and scan_en are static in functional operation and must be 0.
+
+The port delays are set with at_mean_arrival. Each delay is referenced to the
+clock pin of the register whose arrival lies nearest the mean register arrival
+of its clock at both corners (-reference_pin), so the 3.3 ns count from the
+block's insertion delay of section 3 and not from its clock pin. The chip must
+therefore clock the hub's stream registers in phase with that arrival. The
+sign-off command gives a port skew of 0.53 ns at run r09, the spread of the
+clock arrivals at the port registers, and that spread lies inside the timing of
+the block. On the same database its own extraction gives 3.17 ns of mean clock
+latency and 0.92 ns of skew.
+
+
+5. Resets
+=========
+
+Both resets are active low and may fall at any time. Each is synchronized in
+its own domain by a chain of three flops, so both clocks must run while either
+reset is low, and the logic takes its first clock at the third edge that
+samples the pin high. The minimum low times and the effect of each reset alone
+are listed below (Gentian-EC Interface Specification, section 7).
+
+==========  ========================  ========  ============================================================
+Reset       Minimum low time          At speed  Alone
+==========  ========================  ========  ============================================================
+ring_rst_n  4 ring_clk periods        160 ns    Returns the ring node and register file to their reset
+                                                values (CONTROL 0x0001, status words zero until refreshed).
+                                                Flits are dropped while it is low, so the ring is open at
+                                                this node. The stream runs on in the core's own copy of
+                                                CONTROL, and a command that had not reached the core is
+                                                lost.
+core_rst_n  8 core_clk periods plus   226.7 ns  Discards every tile in the block and holds in_ready and
+            4 ring_clk periods                  out_valid low. After release the core clears both bank sets
+                                                (272 cycles) and takes CONTROL again from the ring, and
+                                                in_ready rises when both are done. The ring keeps answering
+                                                frames.
+==========  ========================  ========  ============================================================
+
+The resets may be asserted and released together or in either order. The ring
+sender must send no flit before the third ring_clk edge that samples ring_rst_n
+high (Gentian-EC Interface Specification, section 3.3). After a ring reset alone
+the ring's host must write CONTROL again if it had changed it, because the
+register file then differs from the core's copy. The core reset is the longer so
+that the ring side sees the request of an open handshake drop. With test_mode
+at 1 the synchronizers are bypassed and each pin acts directly on its domain.
 
 
 6. Test access
 ==============
 
-Scan shift uses eight chains through scan_in[7:0] and scan_out[7:0] at 20 MHz,
-with test_mode and scan_en at 1. Chain 7 holds the ring_clk flops and chains 0
-to 6 the core_clk flops, so no chain mixes clocks. The SRAMs are held deselected
-during shift. On the routed database chains 0 to 6 hold 887 flops each and
-chain 7 holds 615, and scripts/scan_shift_sim shifts a pattern through all
-eight on the final netlist (run r09).
+Test access uses two static pins and the register ring. The settings of the
+three modes are listed below (Gentian-EC Interface Specification, section 9).
 
-Memory BIST of all 14 SRAM macros is started and read through the register ring
-(Gentian-EC Interface Specification, section 6), so it needs no test pin.
+=====  =========  =======  ============  ==========================================
+Mode   test_mode  scan_en  Resets        Clocks
+=====  =========  =======  ============  ==========================================
+func   0          0        synchronized  core_clk 120 MHz, ring_clk 25 MHz
+shift  1          1        held high     both at 20 MHz
+mbist  0          0        synchronized  core_clk 120 MHz, started through the ring
+=====  =========  =======  ============  ==========================================
+
+Scan shift runs eight chains through scan_in[7:0] and scan_out[7:0]. No chain
+mixes clocks or ends on the first stage of a synchronizer, and the SRAMs are
+held deselected during shift. scan_out is tied low in the RTL and carries the
+chains only in the netlist after scan insertion, where it is defined in shift
+alone. The chains of the routed database are listed below (run r09).
+
+======  ========  ==========  ==============================
+Chain   Clock     Flops each  Pins
+======  ========  ==========  ==============================
+0 to 6  core_clk  887         scan_in[6:0], scan_out[6:0]
+7       ring_clk  615         scan_in[7], scan_out[7]
+======  ========  ==========  ==============================
+
+scripts/scan_shift_sim shifts a pattern through all eight chains of the final
+netlist in 1,838 shift cycles and passes (run r09).
+
+Memory BIST needs no test pin. It is started by COMMAND.BIST_START on the
+register ring and read back from BIST_FAIL, BIST_FAIL_ADDRESS0 to 13 and
+BIST_SIGNATURE0 to 13 (Gentian-EC Interface Specification, section 6). It runs
+March C- on the 14 macros in two groups of seven at 120 MHz, so that its draw
+stays below the functional peak, and in_ready stays low from the start until
+the bank clear after it has ended. A run takes 10,533 core_clk cycles (87.8 us)
+to BIST_DONE in the core, and BIST_DONE then reaches the register file through
+the status refresh. scripts/bist_sim passes on the final netlist for all 14
+macros and fails with one stuck bit (run r09).
 
 
-7. Views
+7. Power
 ========
 
-Every view is built by make from a clean checkout and the installed tools
-(make views). The views are listed below. They come from the first routed
-database (run r09), which is not signed off, so they serve integration trials
-only.
+The power is computed by the sign-off command from the activity of the
+testbench's sustained three-erasure decode run, windowed on its steady state.
+That workload keeps every macro and both bank sets busy and sets the peak
+(Gentian-EC Design Specification, section 10.2). The figures are listed below.
 
-===========  ==========================================================  ================================
-View         Content                                                     File
-===========  ==========================================================  ================================
-GDS          routed layout of gentian_ec                                 build/flow/final.gds
-LEF          abstract with pins, supply taps and routing obstructions    build/flow/views/gentian_ec.lef
-Liberty      timing model of the block, slow and fast, one run each      build/flow/views/gentian_ec_*.lib
-Netlist      gate-level Verilog after scan insertion, without fill       build/flow/final.v
-SPEF         extracted parasitics of the routed block, the flow's rules  build/flow/final.spef
-SDC          constraints as read by the flow (functional mode)           build/flow/final.sdc
-Pins         outline, pin boxes and supply taps, fixed at RTL freeze     constraints/gentian_ec.pins
-===========  ==========================================================  ================================
+========================  ========  ==============================================
+Figure                    Value     Source
+========================  ========  ==============================================
+Sustained decode window   110.6 mW  sign-off power check, run r09
+SRAM macros               44.4 mW   same run, typical-corner SRAM energies
+Clock network             22.8 mW   same run
+Other cells               43.4 mW   same run, by difference
+ir check run              111.0 mW  ir log of run r09
+ir check at 1.25 times    138.8 mW  grid_current on run r09, for drop and current
+Planning estimate         172 mW    typical SRAM energies per access, by hand
+========================  ========  ==============================================
 
-The mode files constraints/func.sdc, shift.sdc and mbist.sdc are the
-constraints by mode. The IR and current-density report at 1.25 times peak is
-written by make grid_current (build/grid_check/grid_current.rpt), with its map
-in runs/ir_drop.png.
+The SRAM energies are those of the kit's typical-corner Liberty (1.2 V, 25 C),
+so every power figure is an estimate, and so are the drop and current figures
+of section 2, which rest on it.
 
 
-8. Sign-off state
+8. Hand-off views
 =================
 
-The block is not signed off. The sign-off command has run in full on the first
-routed database (run r09). Its results and those of the project's own checks
+make views writes the files listed below from build/flow/final.odb and its
+extraction, each view in an OpenROAD session of its own, and make views_check
+reads every view back. Built from the routed database of run r09, they serve
+integration trials only. No run record holds a views_check result yet.
+
+=========================================  ==================================================================
+File                                       Content
+=========================================  ==================================================================
+build/flow/final.gds                       layout, streamed with the kit's layer map and the kit's SRAM and
+                                           cell layouts
+build/flow/views/gentian_ec.lef            abstract with the size, the 348 signal pins (Metal3 west, Metal4
+                                           south), VDD and VSS with five TopMetal1 taps each, and
+                                           obstructions on Metal1 to TopMetal1
+build/flow/views/gentian_ec_slow.lib       timing model at slow_1p08V_125C, mode func
+build/flow/views/gentian_ec_fast.lib       timing model at fast_1p32V_m40C, mode func
+build/flow/views/gentian_ec_physical.v     final netlist with the physical-only cells (fill, antenna diodes),
+                                           as in the DEF streamed to GDS
+build/flow/views/gentian_ec.v              the same netlist without them, for simulation
+build/flow/views/gentian_ec.spef           OpenRCX extraction with the platform's rules file
+build/flow/views/gentian_ec_func.sdc       constraints of mode func as timed
+build/flow/views/gentian_ec_shift.sdc      constraints of mode shift as timed
+build/flow/views/gentian_ec_mbist.sdc      constraints of mode mbist as timed
+build/grid_check/grid_current.rpt          drop per rail and current per layer at 1.25 times (make grid_current)
+build/grid_check/grid_drop.png             drop map of both rails at 1.25 times, also in runs/ir_drop.png
+build/netlist_sim/scan, bist, four_state   scan shift, memory BIST and four-state simulations on the final
+                                           netlist (make netlist_sim)
+=========================================  ==================================================================
+
+Both timing models come from the routed database and its extraction. They are
+written one corner per session from the func constraints without
+set_driving_cell, because write_timing_model would count the clock port's
+driving cell into every arc. The comment attribute of each library names its
+corner, constraints and extraction. The rules file holds one corner model
+(nominal RC), so one SPEF serves both corners. Each constraint file is
+self-contained, with the budgets and the reason of every exception, and
+at_mean_arrival is replaced by a fixed -reference_pin for each clock.
+
+
+9. Estimates
+============
+
+The figures that rest on an estimated model, and the models behind the others,
 are listed below.
 
-===================================================  ==============================================
-Check                                                Result on the routed database, run r09
-===================================================  ==============================================
-Testbench on the RTL, coverage, mutants              pass
-Testbench on the synthesized and final netlists      pass
-Equivalence of RTL and netlist                       pass (scan_en held at 0)
-Clock-domain crossings                               pass
-Setup, func and mbist at slow                        missed, -3.84 ns on 213 endpoints
-Setup, shift, and hold in every mode and corner      pass, worst hold +0.068 ns
-Port budgets, constraints and exceptions             pass
-Slew and capacitance                                 missed at 45 SRAM inputs and 70 A_DOUT pins
-Clock-pin slew                                       missed at one pin, 415 ps at typical
-Power, static IR drop                                pass, 110.6 mW, 0.72% and 0.73% against 1.6%
-Drop and current at 1.25 x peak (own script)         drop passes; current missed at 2 Metal1 links
-Routing, antennas                                    missed, 1,472 markers, 426 shorts, 424 nets
-DRC and LVS                                          missed, 285 markers, 165 shorts
-Scan shift, memory BIST, four-state simulations      pass on the final netlist
-===================================================  ==============================================
+=============================  ==========================================================  ===========
+Figure                         Basis                                                       Standing
+=============================  ==========================================================  ===========
+Power (section 7)              typical-corner SRAM energies, from the typical view of an   estimate
+                               SRAM Liberty that also has slow and fast views
+Drop and current (section 2)   that power at 1.25 times, and the SRAMs as their LEF        estimate
+                               abstracts, so the drop stops at each macro's supply pins
+Current per tap                not reported by grid_current                                not given
+Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r09
+Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r09
+                               only fast SRAM view
+Liberty views                  nominal RC extraction, which gave -3.16 ns of setup at      optimistic
+                               slow against -3.84 ns from the sign-off command's max RC
+                               at 1.12 times nominal
+Outline, pins and taps         the pin definition                                          fixed
+=============================  ==========================================================  ===========
+
+The setup, hold and clock figures use the SRAMs' slow and fast Liberty views and
+rest on no typical-only model.
