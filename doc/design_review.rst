@@ -26,12 +26,12 @@ below.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r09: global-route
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow 58 at the row
-      each. The west gap must carry about             of every bank each. Every channel     channel, then the         channels' mouths, detailed
-      790 wires, about 170% of a routable             opens into a centre column of about   detailed route            route stopped with 1,549
-      70%.                                            1,100 um and carries about 220 wires                            violations (section 2).
-                                                      against about 470 tracks.
+R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r11: 222 tracks of
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow, most of it under
+      each. The west gap must carry about             of every bank each. Every channel     channel, then the         the two TopMetal1 straps at
+      790 wires, about 170% of a routable             opens into a centre column of about   detailed route            the mouths; no detailed
+      70%.                                            1,100 um and carries about 220 wires                            route since run r09
+                                                      against about 470 tracks.                                       (section 2.2).
 R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            run r09: 110.6 mW from the
       average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload      workload, drop 8.67 mV (VDD)
       peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and     and 8.75 mV (VSS), 10.9 mV at
@@ -173,6 +173,26 @@ and detailed routing, which is not yet run, decides it. The trial route of run
 r05 (commit 83ab9f3) ended with a total overflow of 267 gcell edges, 170 of
 them on Metal5, at the channel mouths and along the row channels, so case R1
 stays open until a global route without overflow.
+
+
+2.2 Bit-slice fences
+--------------------
+
+Run r11 (commit a2cfb42) holds the channels' logic and the south corners' logic
+in exclusive regions during global placement (Gentian-EC Design Specification,
+section 9.3), which the channel report of run r09 called for: a third of the
+row pairs' bit-slice registers had been placed outside their channels, and
+solver logic inside them. With the fences, every mouth carries 283 to 347 nets
+(scripts/channel_nets.tcl on the short route of run r11), against 437 to 467 at
+the row mouths of run r09, and the A_DOUT load falls to at most 30.4 fF. The
+global route still ends with 222 tracks of overflow, 161 of them under the two
+TopMetal1 straps that run just inside the macro columns' inner edges, where
+the straps' via stacks block Metal2 to Metal5 in every row. Moving those two
+straps off the mouths changes the grid, so it is a floorplan change for this
+review before it is made, and case R1 stays open.
+
+The fences do not change the floorplan of the plan. Signals are now routed on
+Metal2 to TopMetal1, inside the specification's Metal1 to TopMetal1.
 
 
 3. Found sound

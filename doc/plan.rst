@@ -387,6 +387,25 @@ core_clk   6,209            1,165      17 to 18           3.04 ns         0.85 n
 ring_clk   615              109        6 to 7             1.20 ns         0.31 ns
 =========  ===============  =========  =================  ==============  ==========
 
+The offset is set by the macros' input hold, not by the read path. At the slow
+corner an SRAM samples A_DIN up to 1.05 ns and A_ADDR up to 0.85 ns after its
+clock, and the registers that drive them sit at the pins, so their data changes
+about 0.35 ns (one clock-to-output) after the register leaves' edge. Clocked
+0.5 ns early, a macro input needs about 0.2 ns more and the 0.1 ns hold margin,
+one sg13g2_dlygate4sd3_1. Clocked with the leaves it would need about 0.7 ns,
+two or three. The read path alone would leave about 1.0 ns without the offset
+(8.083 ns against 7.07 ns). Run r11 inserted 1,137 delay cells after the tree,
+760 of them at A_DIN, 102 at A_ADDR and 116 at A_BIST_ADDR, against a worst
+hold of -0.417 ns before repair.
+
+The core_clk tree's skew target at the slow corner is 0.4 ns, about 5% of the
+period. The tree gave 0.16 ns on placement estimates (run r07), and the target
+leaves room for the routed wires of 17 to 18 buffer levels. The routed skew
+of run r09, 0.85 ns, misses it, because its clock nets detoured at the
+congested mouths. The trunks between clock buffers are routed at double width
+and spacing from run r11 on, and every clock pin must stay under 150 ps at the
+typical corner.
+
 The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock
 offset, the skew and the insertion delay at both corners on the routed
@@ -572,6 +591,21 @@ in the south-west corner under the ring pins. The west edge is free for pins
 only below the west macro column. The channels in the trial global route are
 reported in the Gentian-EC Design Review, section 2.
 
+Global placement holds this arrangement with exclusive regions, which
+flow/channels.tcl builds by query from the macros. A channel's region spans the
+gap between its two macros' keep-outs and holds the cells on the macros' own
+signal nets, the registers of their wrappers, every cell whose loads all lie in
+the channel (forward mux, XOR, write data and address registers, collar logic)
+and every cell whose inputs all come from it (the solver read mux). A south
+corner's region spans the store's width from the core's south edge to the
+store's keep-out and holds the store's own logic, the stream registers under
+the corner's pins and, in the west, the ring unit. Every other cell is kept
+out of the regions, so the solver's datapath is placed in the centre column
+against each macro column and its buses reach the channels through their
+mouths. A register that drives the store and the banks' write muxes belongs to
+no region. The regions are removed once global placement is done, so that the
+repair and hold buffers added later stay beside the pins they serve.
+
 9.4 Placement and routing
 -------------------------
 
@@ -588,11 +622,16 @@ Global-route overflow                  58 gcell tracks at the row channels'     
 Setup WNS at global route, after       +0.76 ns, hold +0.10 ns                     r08
 repair
 Detailed-route violations              1,549 after four passes, stopped            r09
+Utilization with bit-slice fences      54.51%                                      r11
+Global-route overflow with fences      222 gcell tracks, 161 of them under the     r11
+                                       two TopMetal1 straps at the mouths
 =====================================  ==========================================  ==============
 
-The row channels' mouths are the one place where the buses of a channel, the
-solver's read nets from the other families and the BIST bus all turn, and they
-need more Metal3 than they hold. They decide the next floorplan change.
+Every bus that leaves a channel turns at its mouth, and the two TopMetal1
+straps that run just inside the macro columns' inner edges (VDD at 766.28 um,
+VSS at 1,887.68 um) drop a via stack to the Metal1 rails in every row there.
+The stacks block Metal2 to Metal5 across the mouths, so the grid's strap
+positions near the mouths decide the next change.
 
 
 10. Power grid
@@ -716,8 +755,13 @@ Crossings                             maximum delay       8.0 ns
 
 Port delays are set with at_mean_arrival. The limits file of the specification
 binds the periods, uncertainty and port budgets per mode. Every timing exception
-carries a written reason in the constraints. Signal routing stays on Metal1 to
-TopMetal1.
+carries a written reason in the constraints.
+
+Signals are routed on Metal2 to TopMetal1, inside the specification's Metal1 to
+TopMetal1. Metal1 is left to the cells' pin access between the followpins.
+TopMetal1 is kept, because it is the only vertical layer over the SRAMs, which
+block Metal1 to Metal4, and the solver's buses and the clock trunks that cross
+a macro column need it. TopMetal2 belongs to the chip.
 
 
 12. Size

@@ -22,8 +22,13 @@ r07  91d0aad  clock tree                   +1.00     0          +0.10   -       
 r07  91d0aad  global route with repair     -0.99     -4.37      +0.10   58        -      -                    r07_clock_tree_route.rst
 r08  21396ff  global route, bounded repair  +0.76     0          +0.10   58        -      -                    r07_clock_tree_route.rst
 r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3     +0.068  58        285    56.38% (routed)      r09_first_routed.rst
+r10  1e14dda  bench, coverage, mutants      -         -          -       -         -      -                    r10_mutant_survivors.rst
+r11  a2cfb42  short global route, fences    +0.14     0          +0.10   222       -      54.51% utilization   r11_bit_slice_fences.rst
 ===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
 
-From run r09 on, WNS, TNS and hold are the sign-off command's, on its own
+For run r09, WNS, TNS and hold are the sign-off command's, on its own
 extraction at the slow and fast corners in every mode, and DRC is the kit's
-KLayout deck's marker count on the GDS.
+KLayout deck's marker count on the GDS. For run r11 they are the flow's after
+the clock tree with placement estimates, and the overflow is that of a global
+route of twelve congestion iterations, since the flow's own route stage did
+not clear its overflow and was stopped.

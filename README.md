@@ -20,6 +20,15 @@ The detailed route was stopped with violations at the row channels' mouths, so r
 LVS and antennas are open, and setup misses by 3.84 ns on the zero-erasure check's reduction.
 Every miss stands in signoff/pending with its figure.
 
+Since run r09 the flow holds each channel's bit-slice logic and each south
+corner's logic in exclusive regions during placement, routes signals on Metal2 to
+TopMetal1, and chains antenna diodes and the ECO into the final database (commit
+a2cfb42). Its global route after the clock tree still ends with 222 tracks of
+overflow, most of it under the two TopMetal1 straps that cross the channels'
+mouths (run r11, runs/r11_bit_slice_fences.rst), so no detailed route has been
+started on it. The routed figures below are those of run r09, made by the earlier
+flow.
+
 RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3, which no report has
 asked to change since. The outline, the 348 signal pins and the ten supply taps are fixed in
 constraints/gentian_ec.pins (commit 9592053), and the target check holds every layout to it.
@@ -33,7 +42,7 @@ Figures of run r09 are the sign-off command's, on the routed database of commit 
 | core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -3.84 ns, 213 of 15,764 endpoints in func and mbist (zero-erasure check); shift passes | a7f7a6c, r09 |
 | Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.068 ns worst | a7f7a6c, r09 |
 | SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.37 to 0.60 ns (scripts/clock_report.tcl) | a7f7a6c, r09 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical | missed at one pin: 415 ps; core_clk skew 0.85 ns at slow | a7f7a6c, r09 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | missed at one pin: 415 ps; core_clk skew 0.85 ns at slow | a7f7a6c, r09 |
 | ring_clk | 25 MHz, asynchronous to core_clk | crossings pass on the routed netlist | a7f7a6c, r09 |
 | Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 887 core_clk flops, 1 of 615 ring_clk flops | a7f7a6c, r09 |
 | Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, and fails with one stuck bit | a7f7a6c, r09 |
@@ -44,16 +53,17 @@ Figures of run r09 are the sign-off command's, on the routed database of commit 
 | Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | a7f7a6c, r09 |
 | Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | a7f7a6c, r09 |
 | Coverage | 90% of lines and branches | passes | a7f7a6c, r09 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes | a7f7a6c, r09 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 26 of 30 (5 more proved equivalent) and 18 of 20; the six survivors are equivalent (runs/r10_mutant_survivors.rst) | 1e14dda, r10 |
 | Equivalence | netlist against RTL | equiv and rtl pass | a7f7a6c, r09 |
 | Size | about 31,000 cells planned (62,000 in the limits) | 42,268 synthesized (sign-off count, tie cells included); 6,824 flops | a7f7a6c, r09 |
 | Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.43% placed, 56.38% routed | a7f7a6c, r09 |
 | Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | a7f7a6c, r09 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2 | a7f7a6c, r09 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 from commit a2cfb42 | a7f7a6c, r09; a2cfb42, r11 |
+| Global route | no overflow before the detailed route | missed: 222 gcell tracks after 12 iterations, 161 of them under the two TopMetal1 straps at the mouths | a2cfb42, r11 |
 | Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | a7f7a6c, r09 |
 | Power | peak window of the sustained three-erasure decode | 110.6 mW (estimate 172 mW) | a7f7a6c, r09 |
 | Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.84 mV (VDD), 10.93 mV (VSS); sign-off ir passes at 0.72% and 0.73% against 1.6% | a7f7a6c, r09 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | straps and vias at most 19.4%; missed at 2 Metal1 pin links (84.5%), 14 Via4 segments unmatched | a7f7a6c, r09 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 49.9%, Metal4 19.4%, Metal5 19.0%, TopMetal1 12.2%, Via1 to Via4 10.6% and TopVia1 3.3% per cut | 3330678 on the data of r09 |
 | Routing | no router violation, no short | missed: 1,472 markers, 426 shorts; the route was stopped after four passes | a7f7a6c, r09 |
 | Antennas | clean | missed: 424 nets, no diode placed yet | a7f7a6c, r09 |
 | DRC | clean, kit's KLayout deck | missed: 285 markers (M2.b 244) | a7f7a6c, r09 |
@@ -78,9 +88,11 @@ floorplan and scan targets. Other targets:
 | make synth | build/synth/gentian_ec.v and the cell count by unit |
 | make place | build/flow/08_detail_place.odb |
 | make clock_tree | build/flow/09_clock_tree.odb and the SRAM clock offset report |
-| make groute | build/flow/11_route_repair.odb, congestion and channel reports |
+| make groute | build/flow/11_route_repair.odb, congestion map, overflow and macro pin reports |
+| make channel_report | nets across each channel's mouth by class against its tracks |
 | make route, make antennas, make eco | detailed route, antenna diodes, ECO on extracted parasitics |
-| make final, make gds, make views | routed database, GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| make final, make gds, make views | routed database, GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF, SDC per mode |
+| make views_check | each view read back once |
 | make signoff | every result from a clean checkout, the sign-off command in full and every own check |
 | make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
