@@ -27,8 +27,8 @@ below.
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
 R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r11: 222 tracks of
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow, most of it under
-      each. The west gap must carry about             of every bank each. Every channel     channel, then the         the two TopMetal1 straps at
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow, most of it in the
+      each. The west gap must carry about             of every bank each. Every channel     channel, then the         gcell column just inside
       790 wires, about 170% of a routable             opens into a centre column of about   detailed route            the mouths; no detailed
       70%.                                            1,100 um and carries about 220 wires                            route since run r09
                                                       against about 470 tracks.                                       (section 2.2).
@@ -185,11 +185,34 @@ row pairs' bit-slice registers had been placed outside their channels, and
 solver logic inside them. With the fences, every mouth carries 283 to 347 nets
 (scripts/channel_nets.tcl on the short route of run r11), against 437 to 467 at
 the row mouths of run r09, and the A_DOUT load falls to at most 30.4 fF. The
-global route still ends with 222 tracks of overflow, 161 of them under the two
-TopMetal1 straps that run just inside the macro columns' inner edges, where
-the straps' via stacks block Metal2 to Metal5 in every row. Moving those two
-straps off the mouths changes the grid, so it is a floorplan change for this
-review before it is made, and case R1 stays open.
+global route still ends with 222 tracks of overflow, 161 of them in the gcell
+column just inside each macro column's inner edge, full across every row and
+anti-diagonal channel's height. Removing the via stacks of the TopMetal1 strap
+that runs there did not relieve it, so the mouths' traffic against their
+tracks limits the route, and case R1 stays open.
+
+Channels of 143.64 um in place of 120.96 um were reviewed as a floorplan change
+against the requirements and the changed specification, and tried on a global
+route (run r11). The route was worse (287 tracks), so the change was not made.
+The review's cases that hold for the present floorplan are listed below.
+
+====  ====================================  ========  ====================================  ========================  ==============================
+Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
+====  ====================================  ========  ====================================  ========================  ==============================
+R17   Section 9.3 named the ring unit as a  moderate  The corner holds only the ring and    placed database of run    fixed in the specification,
+      member of the west corner's region              test pins' registers, and the rest    r11                       and in the flow from commit
+      in one paragraph and placed it in               of u_ring is kept out.                                          a2cfb42
+      the centre column in another. The
+      whole unit would fill 71% of the
+      corner.
+R18   The region rules pull each u_fanout   minor     The specification now states where    placed database of run    open: stated, not checked
+      stage-2 register whose loads lie in             both end up. A list of member         r11
+      one channel into that channel, and              instance paths held by the target
+      keep the output buffer entries of               check would fix the arrangement.
+      the corners' stream bits out of the
+      corners, which section 9.3 did not
+      say.
+====  ====================================  ========  ====================================  ========================  ==============================
 
 The fences do not change the floorplan of the plan. Signals are now routed on
 Metal2 to TopMetal1, inside the specification's Metal1 to TopMetal1.

@@ -564,30 +564,43 @@ columns, flush with the west and east core edges. The west column holds bits 0
 to 63 of every bank and the solver's low macro, and the east column bits 64 to
 127 and the solver's high macro. From north to south a column holds the
 diagonal pair, the anti-diagonal pair, the row pair and the solver macro. In
-each pair, set A is placed above and set B below a bit-slice channel of about
-100 um, so that both face their pins into it. Bit k of both macros lies at the
+each pair, set A is placed above and set B below a bit-slice channel of
+120.96 um (32 rows), so that both face their pins into it. Bit k of both macros lies at the
 same x, and its read registers, forward mux, XOR, write data register and BIST
 collar sit under their own pins. The solver macro at the foot faces its pins
 south. Orientations are R0, MX, MY and R180, and no macro is rotated by 90
 degrees.
 
-A column is 2 x 483.5 (two diagonal pairs with their channels) + 338.4 (the row
-pair) + 118.8 (the solver macro) = 1,424 um, about 1,470 um with the gaps,
-which leaves about 290 um at the south corners. The two columns take
+A column is 2 x (2 x 191.34 + 120.96) (the diagonal pairs with their channels)
++ (2 x 118.78 + 120.96) (the row pair) + 118.78 (the solver macro) plus three
+back gaps of 7.56 um, 1,507 um, or 1,518 um on the row grid. That leaves
+238 um below the solver macro at the south corners. The two columns take
 2 x 784.5 um of the width and leave a centre column of about 1,080 um.
+
+With the bit-slice logic fenced into the channels, a mouth carries 283 to 347
+nets (run r11): 64 beat bits in, about 64 read bits out, the solver write bits,
+about 70 control wires and about 60 BIST bus and result wires. A gcell of 7.2 um
+holds 20 to 24 horizontal tracks on Metal3 and Metal5 after the router's
+reserve, so a channel offers about 374 tracks at its mouth, and the global
+route fills every gcell across the mouth to its capacity. Wider channels
+(143.64 um) did not relieve it in a trial (run r11), because the narrower
+corners then overflowed at their own exit.
 
 9.3 Channels and logic
 ----------------------
 
 Every channel opens on its inner end into the centre column, so no bus crosses a
-macro between a channel and the logic. A channel carries at most 64 beat bits
-in, 64 read bits out, 64 solver write bits in and about 30 control wires, about
-220 wires against about 470 horizontal tracks on Metal3 and Metal5 in 100 um.
+macro between a channel and the logic. A channel carries 64 beat bits in, 64
+read bits out, 64 solver write bits in, its control wires and the BIST bus and
+results, whose measured count sets the channel's width (section 9.2).
+
 The centre column holds the fan-out registers (each branch ends at its channel's
 mouth), the solver's sequencer and XOR network (bits 0 to 63 against the west
 column, 64 to 127 against the east), u_mbist and the crossings. u_input and
-u_output are bit-sliced along the south edge under their pins, and u_ring sits
-in the south-west corner under the ring pins. The west edge is free for pins
+u_output are bit-sliced along the south edge under their pins. The ring pins'
+registers sit in the south-west corner under the pins, and the rest of u_ring
+at the south-west of the centre column, since most of its nets run to the
+core's logic. The west edge is free for pins
 only below the west macro column. The channels in the trial global route are
 reported in the Gentian-EC Design Review, section 2.
 
@@ -598,13 +611,18 @@ signal nets, the registers of their wrappers, every cell whose loads all lie in
 the channel (forward mux, XOR, write data and address registers, collar logic)
 and every cell whose inputs all come from it (the solver read mux). A south
 corner's region spans the store's width from the core's south edge to the
-store's keep-out and holds the store's own logic, the stream registers under
-the corner's pins and, in the west, the ring unit. Every other cell is kept
+store's keep-out and holds the store's own logic and the registers of the
+pins on the corner's edges (stream bits and, in the west, the ring and test
+pins). Every other cell is kept
 out of the regions, so the solver's datapath is placed in the centre column
 against each macro column and its buses reach the channels through their
 mouths. A register that drives the store and the banks' write muxes belongs to
-no region. The regions are removed once global placement is done, so that the
-repair and hold buffers added later stay beside the pins they serve.
+no region. A corner's region grows only three levels of logic from its pins, so
+the output buffer entries of the corner's stream bits stay in the centre
+column, and the fan-out registers whose loads all lie in one channel are
+placed in that channel. The regions are removed once global placement is done,
+so that the repair and hold buffers added later stay beside the pins they
+serve.
 
 9.4 Placement and routing
 -------------------------
@@ -623,15 +641,17 @@ Setup WNS at global route, after       +0.76 ns, hold +0.10 ns                  
 repair
 Detailed-route violations              1,549 after four passes, stopped            r09
 Utilization with bit-slice fences      54.51%                                      r11
-Global-route overflow with fences      222 gcell tracks, 161 of them under the     r11
-                                       two TopMetal1 straps at the mouths
+Global-route overflow with fences      222 gcell tracks, 161 of them in the gcell  r11
+                                       column just inside the mouths
 =====================================  ==========================================  ==============
 
-Every bus that leaves a channel turns at its mouth, and the two TopMetal1
-straps that run just inside the macro columns' inner edges (VDD at 766.28 um,
-VSS at 1,887.68 um) drop a via stack to the Metal1 rails in every row there.
-The stacks block Metal2 to Metal5 across the mouths, so the grid's strap
-positions near the mouths decide the next change.
+Every bus that leaves a channel turns at its mouth. The overflow lies in the
+gcell column just inside each macro column's inner edge, over the whole height
+of each channel, and the two TopMetal1 straps there (VDD at 766.28 um, VSS at
+1,887.68 um) take 2 to 4 of its tracks with their via stacks. A trial with
+those stacks removed in the channel rows left the overflow as it was (run r11),
+so the mouths' track count against their traffic, not the stacks, limits the
+route.
 
 
 10. Power grid

@@ -38,6 +38,9 @@ r11f    As r11e with the placer stopped at an overflow of 0.15 (commit a2cfb42, 
         flow's settings from then on).
 r11g    As r11f with a Metal3 adjustment of 0.3, on the flow's global route stage.
 r11h    As r11f with Metal1 a signal layer again (adjustment 0.8).
+r11i    As r11f with the via stacks of the two TopMetal1 straps at the mouths removed
+        in the channel rows (a trial on r11f's database, not a flow change).
+r11j    As r11f with channels of 143.64 um (38 rows) in place of 120.96 um.
 ======  ====================================================================================
 
 Results
@@ -59,6 +62,8 @@ r11e    3           7,775     720,960    27%        everywhere: the placer diver
 r11f    3           177       654,756    15%        row and anti-diagonal mouths
 r11f    12          222       687,372    6%         the two TopMetal1 straps at the mouths
 r11h    12          223       690,625    5%         the two TopMetal1 straps at the mouths
+r11i    12          255       691,367    6%         the two TopMetal1 straps at the mouths
+r11j    12          287       691,543    5%         west corner's exit and the mouths
 ======  ==========  ========  =========  =========  ==========================================
 
 The flow's own global route stage (30 congestion iterations) ran on r11f and
@@ -104,13 +109,19 @@ mouths of the row and anti-diagonal channels only.
 
 Twelve iterations leave more overflow than three, so the router does not
 converge at the mouths. Of the 222 tracks of r11f after twelve iterations, 109
-lie between x = 760 and 780 um and 52 between 1,880 and 1,900 um. These are the
-VDD strap at 766.28 to 782.28 um and the VSS strap at 1,887.68 to 1,903.68 um,
-the two TopMetal1 straps that run just inside the west and east macro columns'
-inner edges, over every channel's mouth. Their via stacks to the Metal1 rails,
-one in every row, block Metal2 to Metal5 at each rail, and every bus that turns
-out of a channel has to cross them. Metal1 as a signal layer again (r11h) gives
-the same overflow, so the limit is the stacks, not the track count.
+lie between x = 760 and 780 um and 52 between 1,880 and 1,900 um, the gcell
+columns just inside the west and east macro columns' inner edges, over the
+whole height of each row and anti-diagonal channel. Every gcell there holds 20
+to 24 tracks and carries 21 to 26 nets, so the mouths are full across their
+height rather than blocked at one spot. The VDD strap at 766.28 to 782.28 um
+and the VSS strap at 1,887.68 to 1,903.68 um run in those gcells, and their via
+stacks take 2 to 4 of the tracks. Removing those stacks in the channel rows
+(r11i) gave 255, no better, so the stacks are not what limits the route.
+Metal1 as a signal layer again (r11h) gave 223. Channels of 143.64 um (r11j)
+gave 287: the mouths still overflowed, and the west corner, now 170 um tall,
+overflowed at its east exit. The fault is the mouths' traffic against their
+tracks, which the plan's first count of about 220 wires underestimated by a
+third.
 
 The per-macro pin figures of r11f, at the clock tree with placement estimates,
 are listed below. They are not comparable with the routed figures of run r09
@@ -130,12 +141,11 @@ What followed
 
 The flow of commit a2cfb42 keeps r11f's arrangement, which is the best of the
 series and the one that follows the plan's floorplan. No detailed route was
-started, because no global route was clean. The next change is to the grid:
-the two straps at the mouths are placed so that a channel's buses cross no
-via stack on their way into the centre column (the taps stay, and the north
-Metal5 band feeds straps that are not under a tap), checked against the drop
-and current limits before it is routed. That change moves supply straps, so it
-is reviewed as a floorplan change before it is made.
+started, because no global route was clean. What is left at the mouths is the
+traffic itself: the BIST results (fail flag, fail address and signature of each
+collar, 52 wires a channel) and the read data that leave a channel beside its
+read mux are the classes over the plan's count, and reducing them is an RTL
+change that this record now gives the reason for.
 
 Not run: route repair, the detailed route, the antenna and ECO stages and the
 sign-off command on any r11 database. The routed figures of the README are

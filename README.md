@@ -24,8 +24,8 @@ Since run r09 the flow holds each channel's bit-slice logic and each south
 corner's logic in exclusive regions during placement, routes signals on Metal2 to
 TopMetal1, and chains antenna diodes and the ECO into the final database (commit
 a2cfb42). Its global route after the clock tree still ends with 222 tracks of
-overflow, most of it under the two TopMetal1 straps that cross the channels'
-mouths (run r11, runs/r11_bit_slice_fences.rst), so no detailed route has been
+overflow, most of it in the gcells just inside the channels' mouths, which are full
+across their height (run r11, runs/r11_bit_slice_fences.rst), so no detailed route has been
 started on it. The routed figures below are those of run r09, made by the earlier
 flow.
 
@@ -59,7 +59,7 @@ Figures of run r09 are the sign-off command's, on the routed database of commit 
 | Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.43% placed, 56.38% routed | a7f7a6c, r09 |
 | Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | a7f7a6c, r09 |
 | Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 from commit a2cfb42 | a7f7a6c, r09; a2cfb42, r11 |
-| Global route | no overflow before the detailed route | missed: 222 gcell tracks after 12 iterations, 161 of them under the two TopMetal1 straps at the mouths | a2cfb42, r11 |
+| Global route | no overflow before the detailed route | missed: 222 gcell tracks after 12 iterations, 161 of them in the gcell columns just inside the channels' mouths | a2cfb42, r11 |
 | Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | a7f7a6c, r09 |
 | Power | peak window of the sustained three-erasure decode | 110.6 mW (estimate 172 mW) | a7f7a6c, r09 |
 | Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.84 mV (VDD), 10.93 mV (VSS); sign-off ir passes at 0.72% and 0.73% against 1.6% | a7f7a6c, r09 |
