@@ -41,6 +41,8 @@ r11h    As r11f with Metal1 a signal layer again (adjustment 0.8).
 r11i    As r11f with the via stacks of the two TopMetal1 straps at the mouths removed
         in the channel rows (a trial on r11f's database, not a flow change).
 r11j    As r11f with channels of 143.64 um (38 rows) in place of 120.96 um.
+r11k    As r11f with the channel fences ending 40 um short of the mouth and a placement
+        blockage over those 40 um, to keep the mouth clear of cells.
 ======  ====================================================================================
 
 Results
@@ -64,6 +66,7 @@ r11f    12          222       687,372    6%         the two TopMetal1 straps at 
 r11h    12          223       690,625    5%         the two TopMetal1 straps at the mouths
 r11i    12          255       691,367    6%         the two TopMetal1 straps at the mouths
 r11j    12          287       691,543    5%         west corner's exit and the mouths
+r11k    12          8,134     803,143    -          everywhere: the placer diverged
 ======  ==========  ========  =========  =========  ==========================================
 
 The flow's own global route stage (30 congestion iterations) ran on r11f and
@@ -146,6 +149,13 @@ traffic itself: the BIST results (fail flag, fail address and signature of each
 collar, 52 wires a channel) and the read data that leave a channel beside its
 read mux are the classes over the plan's count, and reducing them is an RTL
 change that this record now gives the reason for.
+
+The placer diverged once more in r11k, although it stops at an overflow of 0.15
+(it fell back to iteration 265 at 0.249), so that trial says nothing about the
+clear strip. Placement with the fences is therefore not robust: it converged
+in r11f and in the clean-clone CI run of commit bb5075d (placed WNS -1.39 ns
+before repair there), and diverged in r11e and r11k. This is listed as a
+weakness of the flow.
 
 Not run: route repair, the detailed route, the antenna and ECO stages and the
 sign-off command on any r11 database. The routed figures of the README are
