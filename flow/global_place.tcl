@@ -18,11 +18,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Routability-driven placement stays off too, since its inflation over the
 # macro columns cannot remove demand that only a route round the macros
 # meets. Placement repair and the repairs after the tree take over. With the
-# fences the placer diverged below an overflow of 0.17 and fell back to a
-# clustered snapshot, so it stops at 0.15 and detailed placement spreads the
-# rest.
+# fences the placer diverged below an overflow of 0.25 and fell back to a
+# clustered snapshot. A slower growth of the density penalty keeps it stable,
+# and it stops at 0.15, leaving the rest to detailed placement.
 source flow/channels.tcl
-global_placement -density $place_density -overflow $place_overflow
+global_placement -density $place_density -overflow $place_overflow -max_phi_coef $place_max_phi
 
 # The fences have done their work once the channel logic is placed. Kept,
 # they would push every later repair and hold buffer of a channel net out

@@ -43,6 +43,9 @@ r11i    As r11f with the via stacks of the two TopMetal1 straps at the mouths re
 r11j    As r11f with channels of 143.64 um (38 rows) in place of 120.96 um.
 r11k    As r11f with the channel fences ending 40 um short of the mouth and a placement
         blockage over those 40 um, to keep the mouth clear of cells.
+r11l    As r11f with the placer's maximum density penalty coefficient at 1.02 in place of
+        the default 1.05 (commit of this record).
+r11m    As r11k with the coefficient at 1.02.
 ======  ====================================================================================
 
 Results
@@ -67,6 +70,8 @@ r11h    12          223       690,625    5%         the two TopMetal1 straps at 
 r11i    12          255       691,367    6%         the two TopMetal1 straps at the mouths
 r11j    12          287       691,543    5%         west corner's exit and the mouths
 r11k    12          8,134     803,143    -          everywhere: the placer diverged
+r11l    12          227       644,596    6%         the gcell columns inside the mouths
+r11m    12          679       686,730    9%         the mouths, Metal5
 ======  ==========  ========  =========  =========  ==========================================
 
 The flow's own global route stage (30 congestion iterations) ran on r11f and
@@ -152,10 +157,15 @@ change that this record now gives the reason for.
 
 The placer diverged once more in r11k, although it stops at an overflow of 0.15
 (it fell back to iteration 265 at 0.249), so that trial says nothing about the
-clear strip. Placement with the fences is therefore not robust: it converged
-in r11f and in the clean-clone CI run of commit bb5075d (placed WNS -1.39 ns
-before repair there), and diverged in r11e and r11k. This is listed as a
-weakness of the flow.
+clear strip by itself. A divergence of the placer's Nesterov steps comes from
+a density penalty that grows too fast, so r11l and r11m lower its maximum
+growth per iteration from 1.05 to 1.02. Both converged, in about 1,320
+iterations against about 390, with no fallback. r11l routes as r11f did (227
+tracks after 12 iterations) with 6% less demand, a placed WNS of -0.19 ns
+before repair (-1.08 ns in r11f) and +0.15 ns after the tree. r11m, placed
+cleanly, shows that a clear strip at the mouths makes the route worse (679),
+because the cells it moves out then send their nets across the mouth as well.
+The flow takes the coefficient of r11l.
 
 Not run: route repair, the detailed route, the antenna and ECO stages and the
 sign-off command on any r11 database. The routed figures of the README are

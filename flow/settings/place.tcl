@@ -8,6 +8,7 @@
 
 set place_density        0.60
 set place_overflow       0.15
+set place_max_phi        1.02
 set scan_chain_count     8
 set ring_scan_chain      7
 set scan_stripe_height   20.0

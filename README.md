@@ -27,8 +27,9 @@ a2cfb42). Its global route after the clock tree still ends with 222 tracks of
 overflow, most of it in the gcells just inside the channels' mouths, which are full
 across their height (run r11, runs/r11_bit_slice_fences.rst), so no detailed route has been
 started on it. The routed figures below are those of run r09, made by the earlier
-flow. Global placement with the fences is not robust: it diverged in two of the
-trials of run r11 and fell back to a clustered snapshot.
+flow. Global placement with the fences diverged in two of the trials of run r11;
+a slower growth of its density penalty keeps it stable from the last commit of
+that run on.
 
 RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3, which no report has
 asked to change since. The outline, the 348 signal pins and the ten supply taps are fixed in
