@@ -44,7 +44,7 @@ r11j    As r11f with channels of 143.64 um (38 rows) in place of 120.96 um.
 r11k    As r11f with the channel fences ending 40 um short of the mouth and a placement
         blockage over those 40 um, to keep the mouth clear of cells.
 r11l    As r11f with the placer's maximum density penalty coefficient at 1.02 in place of
-        the default 1.05 (commit of this record).
+        the default 1.05 (commit 5f2fbde).
 r11m    As r11k with the coefficient at 1.02.
 ======  ====================================================================================
 
