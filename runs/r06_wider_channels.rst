@@ -1,6 +1,6 @@
-==================================================
+========================================================
 Run r06: wider channels and routability-driven placement
-==================================================
+========================================================
 
 Run r05 left 267 gcell tracks of overflow at the channel mouths. Two changes
 followed. Commit cd80e42 widened each macro channel from 100.8 to 121 um, and

@@ -52,16 +52,16 @@ Global route
 
 The route stage needed three attempts.
 
-===  ==========================================  ===========================================
-Try  Setting                                     Outcome
-===  ==========================================  ===========================================
-1    50 overflow iterations (default)            58 tracks left after 50 iterations, and 50
-                                                 more after the router lifted a clock net's
-                                                 rule; stopped after 55 minutes
-2    10 iterations, repair_antennas after repair repair_antennas' own incremental route
-                                                 stopped: GRT-0232, congestion too high
-3    10 iterations, diodes after detailed route  passed in 347 s
-===  ==========================================  ===========================================
+===  ============================================  ===========================================
+Try  Setting                                       Outcome
+===  ============================================  ===========================================
+1    50 overflow iterations (default)              58 tracks left after 50 iterations, and 50
+                                                   more after the router lifted a clock net's
+                                                   rule; stopped after 55 minutes
+2    10 iterations, repair_antennas after repair   repair_antennas' own incremental route
+                                                   stopped: GRT-0232, congestion too high
+3    10 iterations, diodes after detailed route    passed in 347 s
+===  ============================================  ===========================================
 
 The third attempt's figures before and after the repair on global-route
 parasitics are compared below.

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run r09: first detailed route, GDS and sign-off run
-==================================================
+===================================================
 
 The flow ran from synthesis to GDS on commit a7f7a6c (make final, make gds),
 with eight threads up to the global route and fourteen in the detailed route.

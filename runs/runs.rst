@@ -8,23 +8,24 @@ uncertainty, with ideal clocks up to placement and propagated clocks from the
 clock tree on. Hold is the worst of the slow and fast corners. A dash means
 that the run did not produce the figure.
 
-===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
-Run  Commit   Stage reached                WNS (ns)  TNS (ns)   Hold    Overflow  DRC    Area                 Record
-===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
-r01  ca17323  placement, ABC comparison    +0.95     0          -       -         -      619,272 um2 cells    r01_synthesis_script.rst
-r02  5304808  bench, 12 of 12 runs         -         -          -       -         -      -                    r02_bench_mbist.rst
-r03  5304808  crossings on the netlist     -         -          -       -         -      -                    r03_reset_crossing.rst
-r04  d1ff688  CI, detailed placement       -0.73     -0.73      -       -         -      54.41% utilization   r04_ci_clean_clone.rst
-r05  83ab9f3  trial global route           +0.96     0          -       267       -      54.43% utilization   r05_trial_place_route.rst
-r05  83ab9f3  (global-route parasitics)    -3.24     -292.66    -       267       -      -                    r05_trial_place_route.rst
-r06  1daea2e  trial global route           -2.94     -38.64     -       60        -      54.43% utilization   r06_wider_channels.rst
-r07  91d0aad  clock tree                   +1.00     0          +0.10   -         -      -                    r07_clock_tree_route.rst
-r07  91d0aad  global route with repair     -0.99     -4.37      +0.10   58        -      -                    r07_clock_tree_route.rst
-r08  21396ff  global route, bounded repair  +0.76     0          +0.10   58        -      -                    r07_clock_tree_route.rst
-r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3     +0.068  58        285    56.38% (routed)      r09_first_routed.rst
-r10  1e14dda  bench, coverage, mutants      -         -          -       -         -      -                    r10_mutant_survivors.rst
-r11  a2cfb42  short global route, fences    +0.14     0          +0.10   222       -      54.51% utilization   r11_bit_slice_fences.rst
-===  =======  ===========================  ========  =========  ======  ========  =====  ===================  ===================
+===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
+Run  Commit   Stage reached                 WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area                Record
+===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
+r01  ca17323  placement, ABC comparison     +0.95     0         -       -         -    619,272 um2 cells   r01_synthesis_script.rst
+r02  5304808  bench, 12 of 12 runs          -         -         -       -         -    -                   r02_bench_mbist.rst
+r03  5304808  crossings on the netlist      -         -         -       -         -    -                   r03_reset_crossing.rst
+r04  d1ff688  CI, detailed placement        -0.73     -0.73     -       -         -    54.41% utilization  r04_ci_clean_clone.rst
+r05  83ab9f3  trial global route            +0.96     0         -       267       -    54.43% utilization  r05_trial_place_route.rst
+r05  83ab9f3  (global-route parasitics)     -3.24     -292.66   -       267       -    -                   r05_trial_place_route.rst
+r06  1daea2e  trial global route            -2.94     -38.64    -       60        -    54.43% utilization  r06_wider_channels.rst
+r07  91d0aad  clock tree                    +1.00     0         +0.10   -         -    -                   r07_clock_tree_route.rst
+r07  91d0aad  global route with repair      -0.99     -4.37     +0.10   58        -    -                   r07_clock_tree_route.rst
+r08  21396ff  global route, bounded repair  +0.76     0         +0.10   58        -    -                   r07_clock_tree_route.rst
+r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3    +0.068  58        285  56.38% (routed)     r09_first_routed.rst
+r10  1e14dda  bench, coverage, mutants      -         -         -       -         -    -                   r10_mutant_survivors.rst
+r11  a2cfb42  short global route, fences    +0.14     0         +0.10   222       -    54.51% utilization  r11_bit_slice_fences.rst
+r11  5f2fbde  short global route, stable    +0.15     0         +0.10   227       -    54.47% utilization  r11_bit_slice_fences.rst
+===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
 extraction at the slow and fast corners in every mode, and DRC is the kit's
