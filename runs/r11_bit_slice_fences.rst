@@ -167,6 +167,27 @@ cleanly, shows that a clear strip at the mouths makes the route worse (679),
 because the cells it moves out then send their nets across the mouth as well.
 The flow takes the coefficient of r11l.
 
+make channel_report on the twelve-iteration route of r11l gives the nets across
+each mouth listed below, traced to the registers at their ends. Read data,
+control and the BIST wires are the classes over the plan's count.
+
+=========  ====  ====  ==============  =====  ====  =======  =====
+Mouth      Nets  Beat  Read to solver  Write  BIST  Control  Clock
+=========  ====  ====  ==============  =====  ====  =======  =====
+row low    361   60    89              41     74    69       9
+anti low   371   63    75              38     84    76       13
+diag low   334   55    71              39     76    79       4
+row high   324   54    86              33     74    57       8
+anti high  342   59    71              41     78    63       10
+diag high  317   57    76              40     77    54       5
+=========  ====  ====  ==============  =====  ====  =======  =====
+
+Each class counts a net by the registers at its ends, buffered segments
+included, and the plan's counts are 64 beat, 64 read, 64 write and about 30
+control wires. The Metal3 and Metal5 tracks
+across a mouth number 294 each before the router's reserve, and the route fills
+the gcells there to their capacity.
+
 Not run: route repair, the detailed route, the antenna and ECO stages and the
 sign-off command on any r11 database. The routed figures of the README are
 still those of run r09.
