@@ -404,7 +404,8 @@ leaves room for the routed wires of 17 to 18 buffer levels. The routed skew
 of run r09, 0.85 ns, misses it, because its clock nets detoured at the
 congested mouths. The trunks between clock buffers are routed at double width
 and spacing from run r11 on, and every clock pin must stay under 150 ps at the
-typical corner.
+typical corner. scripts/clock_report.tcl fails when the core_clk skew at the
+slow corner exceeds 0.4 ns.
 
 The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock

@@ -37,6 +37,10 @@ set window {0.35 0.65}
 if {[info exists ::env(CLOCK_OFFSET_WINDOW)]} {
     set window $::env(CLOCK_OFFSET_WINDOW)
 }
+set skew_limit 0.4
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+    set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
 
 # Rising-edge clock arrivals at a pin, early and late, by corner, in ns
 proc arrivals {pin_name} {
@@ -102,6 +106,9 @@ foreach clock {core_clk ring_clk} {
         set leaf_mean($clock,$corner) [mean $values]
         puts [format "%-9s %-6s %7d %10.3f %10.3f %10.3f %10.3f" $clock $corner [llength $values] \
             $leaf_mean($clock,$corner) $low $high [expr {$high - $low}]]
+        if {$clock eq "core_clk" && $corner eq "slow" && $high - $low > $skew_limit} {
+            lappend failures [format "core_clk skew %.3f ns at slow, over %.2f ns" [expr {$high - $low}] $skew_limit]
+        }
     }
 }
 
@@ -134,5 +141,5 @@ if {[llength $failures] > 0} {
     puts "FAIL clock_report: [join $failures {; }]"
     exit 1
 }
-puts "PASS clock_report: $macros macros clocked [lindex $window 0] to [lindex $window 1] ns ahead of the core_clk leaves at slow"
+puts "PASS clock_report: core_clk skew within $skew_limit ns at slow, $macros macros clocked [lindex $window 0] to [lindex $window 1] ns ahead of the core_clk leaves"
 exit 0

@@ -44,7 +44,7 @@ Figures of run r09 are the sign-off command's, on the routed database of commit 
 | core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -3.84 ns, 213 of 15,764 endpoints in func and mbist (zero-erasure check); shift passes | a7f7a6c, r09 |
 | Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.068 ns worst | a7f7a6c, r09 |
 | SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.37 to 0.60 ns (scripts/clock_report.tcl) | a7f7a6c, r09 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | missed at one pin: 415 ps; core_clk skew 0.85 ns at slow | a7f7a6c, r09 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | missed at one pin: 415 ps; core_clk skew 0.849 ns at slow, which scripts/clock_report.tcl fails | a7f7a6c, r09 |
 | ring_clk | 25 MHz, asynchronous to core_clk | crossings pass on the routed netlist | a7f7a6c, r09 |
 | Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 887 core_clk flops, 1 of 615 ring_clk flops | a7f7a6c, r09 |
 | Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, and fails with one stuck bit | a7f7a6c, r09 |
@@ -99,7 +99,7 @@ floorplan and scan targets. Other targets:
 | make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
 | make grid_current | supply drop and strap current at 1.25 times peak from the sign-off run |
-| make clock_report | SRAM clock offset, skew and insertion delay at both corners |
+| make clock_report | SRAM clock offset, skew and insertion delay at both corners; fails above 0.4 ns of core_clk skew at slow |
 | python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
 | tests/solver/run | solver unit bench against the model |
 
