@@ -517,7 +517,13 @@ the grid. The controller broadcasts the operation, address and data background
 to the collars of one group, and each collar expands them locally, compares
 every read with the expected word (sticky fail flag, first failing address) and
 compacts the read data in a 16-bit MISR after "UART with BIST", sections 3.3.1
-and 3.3.2. BIST starts only when no tile is in the block, and both sets are
+and 3.3.2. The results leave each channel as one 16-bit word. The status
+word index selects one collar and the kind of word (signature or fail
+address), and the collars of a channel pass the selected word along a
+registered chain from set A to set B, so 16 result wires and the two fail
+flags cross the mouth in place of 52. The word settles three cycles after
+the index moves, and gentian_ring_core asserts that a status word is taken no
+sooner than four edges after the one before. BIST starts only when no tile is in the block, and both sets are
 cleared after it. A start that finds the block idle is held for 7 arming cycles
 before the first macro access and is dropped if a tile appears in that time,
 because in_ready falls only within two cycles of the start and a beat accepted

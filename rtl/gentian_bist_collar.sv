@@ -10,6 +10,9 @@ module gentian_bist_collar #(
   input  logic                     scan_en,
   input  logic [24:0]              bist_bus,
   input  logic [63:0]              read_data,
+  input  logic                     result_select,
+  input  logic                     result_kind,
+  input  logic [15:0]              result_chain,
   output logic                     macro_enable,
   output logic                     macro_access,
   output logic                     macro_write,
@@ -17,8 +20,7 @@ module gentian_bist_collar #(
   output logic [ADDRESS_WIDTH-1:0] macro_address,
   output logic                     macro_data,
   output logic                     fail,
-  output logic [8:0]               fail_address,
-  output logic [15:0]              signature
+  output logic [15:0]              result
 );
 
   // ---------------------------------------------------------------------------
@@ -115,6 +117,8 @@ module gentian_bist_collar #(
   // Compare and compaction
   // ---------------------------------------------------------------------------
   logic        mismatch;
+  logic [8:0]  fail_address;
+  logic [15:0] signature;
   logic [15:0] fold;
   logic [15:0] signature_next;
 
@@ -146,6 +150,35 @@ module gentian_bist_collar #(
       if (mismatch && !fail) begin
         fail         <= 1'b1;
         fail_address <= check_address_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result chain
+  // ---------------------------------------------------------------------------
+  // The collars of a channel pass one result word to the core's logic, so that
+  // only 16 result wires leave each channel. The selected collar puts its own
+  // word on the chain and the others pass on the word of the collar before.
+  // The word follows the selection three cycles late, and the status word is
+  // taken at least four edges apart, as gentian_ring_core asserts.
+  logic select_q;
+  logic kind_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= 1'b0;
+      kind_q   <= 1'b0;
+      result   <= '0;
+    end else begin
+      select_q <= result_select;
+      kind_q   <= result_kind;
+      if (!select_q) begin
+        result <= result_chain;
+      end else if (kind_q) begin
+        result <= {fail, 6'd0, fail_address};
+      end else begin
+        result <= signature;
       end
     end
   end

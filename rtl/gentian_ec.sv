@@ -79,14 +79,12 @@ module gentian_ec #(
   logic [3:0]   diag_bist_fail;
   logic [3:0]   anti_bist_fail;
   logic [1:0]   solver_bist_fail;
-  logic [35:0]  row_bist_fail_address;
-  logic [35:0]  diag_bist_fail_address;
-  logic [35:0]  anti_bist_fail_address;
-  logic [17:0]  solver_bist_fail_address;
-  logic [63:0]  row_bist_signature;
-  logic [63:0]  diag_bist_signature;
-  logic [63:0]  anti_bist_signature;
-  logic [31:0]  solver_bist_signature;
+  logic [13:0]  bist_result_select;
+  logic         bist_result_kind;
+  logic [31:0]  row_bist_result;
+  logic [31:0]  diag_bist_result;
+  logic [31:0]  anti_bist_result;
+  logic [31:0]  solver_bist_result;
 
   // Beat pipeline
   logic         index_strobe;
@@ -209,88 +207,91 @@ module gentian_ec #(
   gentian_syndrome #(
     .FAMILY (0)
   ) u_syndrome_row (
-    .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
-    .scan_en           (scan_en),
-    .clear_all         (clear_all),
-    .clear_busy        (row_clear_busy),
-    .read_request      (read_request[0]),
-    .read_set          (read_set),
-    .read_address      (read_row_address),
-    .write_request     (write_request[0]),
-    .write_set         (write_set),
-    .write_address     (write_row_address),
-    .beat              (row_beat),
-    .hit               (row_hit),
-    .solver_request    (solver_row_request),
-    .solver_write      (solver_row_write),
-    .solver_set        (solver_row_set),
-    .solver_address    (solver_row_address),
-    .solver_write_data (solver_row_write_data),
-    .solver_read_data  (row_solver_read_data),
-    .bist_bus_low      (bist_bus_low),
-    .bist_bus_high     (bist_bus_high),
-    .bist_fail         (row_bist_fail),
-    .bist_fail_address (row_bist_fail_address),
-    .bist_signature    (row_bist_signature)
+    .clk                (core_clk),
+    .rst_n              (core_sync_rst_n),
+    .scan_en            (scan_en),
+    .clear_all          (clear_all),
+    .clear_busy         (row_clear_busy),
+    .read_request       (read_request[0]),
+    .read_set           (read_set),
+    .read_address       (read_row_address),
+    .write_request      (write_request[0]),
+    .write_set          (write_set),
+    .write_address      (write_row_address),
+    .beat               (row_beat),
+    .hit                (row_hit),
+    .solver_request     (solver_row_request),
+    .solver_write       (solver_row_write),
+    .solver_set         (solver_row_set),
+    .solver_address     (solver_row_address),
+    .solver_write_data  (solver_row_write_data),
+    .solver_read_data   (row_solver_read_data),
+    .bist_bus_low       (bist_bus_low),
+    .bist_bus_high      (bist_bus_high),
+    .bist_result_select (bist_result_select[3:0]),
+    .bist_result_kind   (bist_result_kind),
+    .bist_fail          (row_bist_fail),
+    .bist_result        (row_bist_result)
   );
 
   gentian_syndrome #(
     .FAMILY (1)
   ) u_syndrome_diag (
-    .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
-    .scan_en           (scan_en),
-    .clear_all         (clear_all),
-    .clear_busy        (diag_clear_busy),
-    .read_request      (read_request[1]),
-    .read_set          (read_set),
-    .read_address      (read_diag_address),
-    .write_request     (write_request[1]),
-    .write_set         (write_set),
-    .write_address     (write_diag_address),
-    .beat              (diag_beat),
-    .hit               (diag_hit),
-    .solver_request    (solver_diag_request),
-    .solver_write      (solver_diag_write),
-    .solver_set        (solver_diag_set),
-    .solver_address    (solver_diag_address),
-    .solver_write_data (solver_diag_write_data),
-    .solver_read_data  (diag_solver_read_data),
-    .bist_bus_low      (bist_bus_low),
-    .bist_bus_high     (bist_bus_high),
-    .bist_fail         (diag_bist_fail),
-    .bist_fail_address (diag_bist_fail_address),
-    .bist_signature    (diag_bist_signature)
+    .clk                (core_clk),
+    .rst_n              (core_sync_rst_n),
+    .scan_en            (scan_en),
+    .clear_all          (clear_all),
+    .clear_busy         (diag_clear_busy),
+    .read_request       (read_request[1]),
+    .read_set           (read_set),
+    .read_address       (read_diag_address),
+    .write_request      (write_request[1]),
+    .write_set          (write_set),
+    .write_address      (write_diag_address),
+    .beat               (diag_beat),
+    .hit                (diag_hit),
+    .solver_request     (solver_diag_request),
+    .solver_write       (solver_diag_write),
+    .solver_set         (solver_diag_set),
+    .solver_address     (solver_diag_address),
+    .solver_write_data  (solver_diag_write_data),
+    .solver_read_data   (diag_solver_read_data),
+    .bist_bus_low       (bist_bus_low),
+    .bist_bus_high      (bist_bus_high),
+    .bist_result_select (bist_result_select[7:4]),
+    .bist_result_kind   (bist_result_kind),
+    .bist_fail          (diag_bist_fail),
+    .bist_result        (diag_bist_result)
   );
 
   gentian_syndrome #(
     .FAMILY (2)
   ) u_syndrome_anti (
-    .clk               (core_clk),
-    .rst_n             (core_sync_rst_n),
-    .scan_en           (scan_en),
-    .clear_all         (clear_all),
-    .clear_busy        (anti_clear_busy),
-    .read_request      (read_request[2]),
-    .read_set          (read_set),
-    .read_address      (read_anti_address),
-    .write_request     (write_request[2]),
-    .write_set         (write_set),
-    .write_address     (write_anti_address),
-    .beat              (anti_beat),
-    .hit               (anti_hit),
-    .solver_request    (solver_anti_request),
-    .solver_write      (solver_anti_write),
-    .solver_set        (solver_anti_set),
-    .solver_address    (solver_anti_address),
-    .solver_write_data (solver_anti_write_data),
-    .solver_read_data  (anti_solver_read_data),
-    .bist_bus_low      (bist_bus_low),
-    .bist_bus_high     (bist_bus_high),
-    .bist_fail         (anti_bist_fail),
-    .bist_fail_address (anti_bist_fail_address),
-    .bist_signature    (anti_bist_signature)
+    .clk                (core_clk),
+    .rst_n              (core_sync_rst_n),
+    .scan_en            (scan_en),
+    .clear_all          (clear_all),
+    .clear_busy         (anti_clear_busy),
+    .read_request       (read_request[2]),
+    .read_set           (read_set),
+    .read_address       (read_anti_address),
+    .write_request      (write_request[2]),
+    .write_set          (write_set),
+    .write_address      (write_anti_address),
+    .beat               (anti_beat),
+    .hit                (anti_hit),
+    .solver_request     (solver_anti_request),
+    .solver_write       (solver_anti_write),
+    .solver_set         (solver_anti_set),
+    .solver_address     (solver_anti_address),
+    .solver_write_data  (solver_anti_write_data),
+    .solver_read_data   (anti_solver_read_data),
+    .bist_bus_low       (bist_bus_low),
+    .bist_bus_high      (bist_bus_high),
+    .bist_result_select (bist_result_select[11:8]),
+    .bist_result_kind   (bist_result_kind),
+    .bist_fail          (anti_bist_fail),
+    .bist_result        (anti_bist_result)
   );
 
   // ===========================================================================
@@ -340,9 +341,10 @@ module gentian_ec #(
     .tile_discarded         (tile_discarded),
     .bist_bus_low           (bist_bus_low),
     .bist_bus_high          (bist_bus_high),
+    .bist_result_select     (bist_result_select[13:12]),
+    .bist_result_kind       (bist_result_kind),
     .bist_fail              (solver_bist_fail),
-    .bist_fail_address      (solver_bist_fail_address),
-    .bist_signature         (solver_bist_signature)
+    .bist_result            (solver_bist_result)
   );
 
   // ===========================================================================
@@ -392,10 +394,9 @@ module gentian_ec #(
     .bist_active         (bist_active),
     .bist_done           (bist_done),
     .bist_fail           ({solver_bist_fail, anti_bist_fail, diag_bist_fail, row_bist_fail}),
-    .bist_fail_address   ({solver_bist_fail_address, anti_bist_fail_address,
-                           diag_bist_fail_address, row_bist_fail_address}),
-    .bist_signature      ({solver_bist_signature, anti_bist_signature,
-                           diag_bist_signature, row_bist_signature})
+    .bist_result_select  (bist_result_select),
+    .bist_result_kind    (bist_result_kind),
+    .bist_result         ({solver_bist_result, anti_bist_result, diag_bist_result, row_bist_result})
   );
 
   // ===========================================================================

@@ -29,8 +29,9 @@ module gentian_ring (
   input  logic         bist_active,
   input  logic         bist_done,
   input  logic [13:0]  bist_fail,
-  input  logic [125:0] bist_fail_address,
-  input  logic [223:0] bist_signature
+  output logic [13:0]  bist_result_select,
+  output logic         bist_result_kind,
+  input  logic [127:0] bist_result
 );
 
   // ---------------------------------------------------------------------------
@@ -183,8 +184,9 @@ module gentian_ring (
     .bist_active          (bist_active),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
-    .bist_fail_address    (bist_fail_address),
-    .bist_signature       (bist_signature)
+    .bist_result_select   (bist_result_select),
+    .bist_result_kind     (bist_result_kind),
+    .bist_result          (bist_result)
   );
 
   assign configuration_ready = !configuration_needed;

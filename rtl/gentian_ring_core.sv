@@ -25,8 +25,9 @@ module gentian_ring_core (
   input  logic         bist_active,
   input  logic         bist_done,
   input  logic [13:0]  bist_fail,
-  input  logic [125:0] bist_fail_address,
-  input  logic [223:0] bist_signature
+  output logic [13:0]  bist_result_select,
+  output logic         bist_result_kind,
+  input  logic [127:0] bist_result
 );
 
   // ---------------------------------------------------------------------------
@@ -140,6 +141,22 @@ module gentian_ring_core (
 
   logic [15:0] words [INDEX_LAST + 1];
 
+  // BIST results arrive one word per channel, rows, diagonals and
+  // anti-diagonals low and high, then the two solver stores. The collars
+  // register the selection, so the word of the current index is on its
+  // channel three cycles after the index moves.
+  function automatic int result_channel(int m);
+    return (m < 12) ? 2 * (m / 4) + m % 2 : m - 6;
+  endfunction
+
+  always_comb begin
+    for (int m = 0; m < 14; m++) begin
+      bist_result_select[m] = (index == 6'(6 + m)) || (index == 6'(20 + m));
+    end
+  end
+
+  assign bist_result_kind = (index >= 6'd20);
+
   always_comb begin
     words[0] = {check_latest_tile, check_count, 2'b00, check_sticky, check_latest};
     words[1] = {first_bad_valid, 7'd0, first_bad_tile};
@@ -148,8 +165,8 @@ module gentian_ring_core (
     words[4] = tile_count;
     words[5] = {2'b00, bist_fail};
     for (int m = 0; m < 14; m++) begin
-      words[6 + m]  = bist_signature[16 * m +: 16];
-      words[20 + m] = {bist_fail[m], 6'd0, bist_fail_address[9 * m +: 9]};
+      words[6 + m]  = bist_result[16 * result_channel(m) +: 16];
+      words[20 + m] = bist_result[16 * result_channel(m) +: 16];
     end
     words[INDEX_LAST] = status;
   end
@@ -168,6 +185,19 @@ module gentian_ring_core (
         round_bist_done <= bist_done;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // A word is taken no sooner than four edges after the one before, so the
+  // BIST result chain has settled on the new index.
+  logic [2:0] start_history;
+
+  always_ff @(posedge clk) begin
+    start_history <= {start_history[1:0], status_start};
+    assert ($isunknown({status_start, start_history}) || !(status_start && (start_history != 3'b000)))
+      else $error("status word taken before the BIST result chain settled");
   end
 
 endmodule

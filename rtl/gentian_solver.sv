@@ -60,9 +60,10 @@ module gentian_solver #(
   // Memory BIST of the store
   input  logic [24:0]  bist_bus_low,
   input  logic [24:0]  bist_bus_high,
+  input  logic [1:0]   bist_result_select,
+  input  logic         bist_result_kind,
   output logic [1:0]   bist_fail,
-  output logic [17:0]  bist_fail_address,
-  output logic [31:0]  bist_signature
+  output logic [31:0]  bist_result
 );
 
   localparam int ROW   = 0;
@@ -302,33 +303,37 @@ module gentian_solver #(
   assign macro_address = store_write ? store_address : unit_address;
 
   gentian_sram_256x64 u_store_low (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .request           (macro_request),
-    .write             (store_write),
-    .address           (macro_address),
-    .write_data        (write_data[63:0]),
-    .read_data         (store_read_data[63:0]),
-    .bist_bus          (bist_bus_low),
-    .bist_fail         (bist_fail[0]),
-    .bist_fail_address (bist_fail_address[8:0]),
-    .bist_signature    (bist_signature[15:0])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .request            (macro_request),
+    .write              (store_write),
+    .address            (macro_address),
+    .write_data         (write_data[63:0]),
+    .read_data          (store_read_data[63:0]),
+    .bist_bus           (bist_bus_low),
+    .bist_result_select (bist_result_select[0]),
+    .bist_result_kind   (bist_result_kind),
+    .bist_result_chain  (16'd0),
+    .bist_fail          (bist_fail[0]),
+    .bist_result        (bist_result[15:0])
   );
 
   gentian_sram_256x64 u_store_high (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .request           (macro_request),
-    .write             (store_write),
-    .address           (macro_address),
-    .write_data        (write_data[127:64]),
-    .read_data         (store_read_data[127:64]),
-    .bist_bus          (bist_bus_high),
-    .bist_fail         (bist_fail[1]),
-    .bist_fail_address (bist_fail_address[17:9]),
-    .bist_signature    (bist_signature[31:16])
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .request            (macro_request),
+    .write              (store_write),
+    .address            (macro_address),
+    .write_data         (write_data[127:64]),
+    .read_data          (store_read_data[127:64]),
+    .bist_bus           (bist_bus_high),
+    .bist_result_select (bist_result_select[1]),
+    .bist_result_kind   (bist_result_kind),
+    .bist_result_chain  (16'd0),
+    .bist_fail          (bist_fail[1]),
+    .bist_result        (bist_result[31:16])
   );
 
   // ===========================================================================

@@ -12,9 +12,11 @@ module gentian_sram_256x64 (
   input  logic [63:0] write_data,
   output logic [63:0] read_data,
   input  logic [24:0] bist_bus,
+  input  logic        bist_result_select,
+  input  logic        bist_result_kind,
+  input  logic [15:0] bist_result_chain,
   output logic        bist_fail,
-  output logic [8:0]  bist_fail_address,
-  output logic [15:0] bist_signature
+  output logic [15:0] bist_result
 );
 
   logic [63:0] macro_read_data;
@@ -68,6 +70,9 @@ module gentian_sram_256x64 (
     .scan_en       (scan_en),
     .bist_bus      (bist_bus),
     .read_data     (read_data),
+    .result_select (bist_result_select),
+    .result_kind   (bist_result_kind),
+    .result_chain  (bist_result_chain),
     .macro_enable  (bist_enable),
     .macro_access  (bist_access),
     .macro_write   (bist_write),
@@ -75,8 +80,7 @@ module gentian_sram_256x64 (
     .macro_address (bist_address),
     .macro_data    (bist_data),
     .fail          (bist_fail),
-    .fail_address  (bist_fail_address),
-    .signature     (bist_signature)
+    .result        (bist_result)
   );
 
 endmodule

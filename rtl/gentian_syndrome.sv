@@ -35,9 +35,10 @@ module gentian_syndrome #(
   // Memory BIST
   input  logic [24:0]              bist_bus_low,
   input  logic [24:0]              bist_bus_high,
+  input  logic [3:0]               bist_result_select,
+  input  logic                     bist_result_kind,
   output logic [3:0]               bist_fail,
-  output logic [35:0]              bist_fail_address,
-  output logic [63:0]              bist_signature
+  output logic [31:0]              bist_result
 );
 
   localparam int WORDS = (FAMILY == 0) ? 256 : 272;
@@ -139,14 +140,20 @@ module gentian_syndrome #(
   // ===========================================================================
   // Macros
   // ===========================================================================
+  // The BIST result chain of each channel runs from set A to set B, and its
+  // word leaves the channel from set B.
+  logic [15:0] result_chain_low;
+  logic [15:0] result_chain_high;
+
   if (FAMILY == 0) begin : g_row
     gentian_sram_256x64 u_bank_a_low (
       .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
       .request (macro_request[0]), .write (macro_write[0]),
       .address (macro_address[0]), .write_data (macro_write_data[0]),
       .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
-      .bist_fail (bist_fail[0]), .bist_fail_address (bist_fail_address[0*9 +: 9]),
-      .bist_signature (bist_signature[0*16 +: 16])
+      .bist_result_select (bist_result_select[0]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (16'd0), .bist_fail (bist_fail[0]),
+      .bist_result (result_chain_low)
     );
 
     gentian_sram_256x64 u_bank_a_high (
@@ -154,8 +161,9 @@ module gentian_syndrome #(
       .request (macro_request[1]), .write (macro_write[1]),
       .address (macro_address[1]), .write_data (macro_write_data[1]),
       .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
-      .bist_fail (bist_fail[1]), .bist_fail_address (bist_fail_address[1*9 +: 9]),
-      .bist_signature (bist_signature[1*16 +: 16])
+      .bist_result_select (bist_result_select[1]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (16'd0), .bist_fail (bist_fail[1]),
+      .bist_result (result_chain_high)
     );
 
     gentian_sram_256x64 u_bank_b_low (
@@ -163,8 +171,9 @@ module gentian_syndrome #(
       .request (macro_request[2]), .write (macro_write[2]),
       .address (macro_address[2]), .write_data (macro_write_data[2]),
       .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
-      .bist_fail (bist_fail[2]), .bist_fail_address (bist_fail_address[2*9 +: 9]),
-      .bist_signature (bist_signature[2*16 +: 16])
+      .bist_result_select (bist_result_select[2]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (result_chain_low), .bist_fail (bist_fail[2]),
+      .bist_result (bist_result[15:0])
     );
 
     gentian_sram_256x64 u_bank_b_high (
@@ -172,8 +181,9 @@ module gentian_syndrome #(
       .request (macro_request[3]), .write (macro_write[3]),
       .address (macro_address[3]), .write_data (macro_write_data[3]),
       .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),
-      .bist_fail (bist_fail[3]), .bist_fail_address (bist_fail_address[3*9 +: 9]),
-      .bist_signature (bist_signature[3*16 +: 16])
+      .bist_result_select (bist_result_select[3]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (result_chain_high), .bist_fail (bist_fail[3]),
+      .bist_result (bist_result[31:16])
     );
   end else begin : g_diagonal
     gentian_sram_512x64 u_bank_a_low (
@@ -181,8 +191,9 @@ module gentian_syndrome #(
       .request (macro_request[0]), .write (macro_write[0]),
       .address (macro_address[0]), .write_data (macro_write_data[0]),
       .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
-      .bist_fail (bist_fail[0]), .bist_fail_address (bist_fail_address[0*9 +: 9]),
-      .bist_signature (bist_signature[0*16 +: 16])
+      .bist_result_select (bist_result_select[0]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (16'd0), .bist_fail (bist_fail[0]),
+      .bist_result (result_chain_low)
     );
 
     gentian_sram_512x64 u_bank_a_high (
@@ -190,8 +201,9 @@ module gentian_syndrome #(
       .request (macro_request[1]), .write (macro_write[1]),
       .address (macro_address[1]), .write_data (macro_write_data[1]),
       .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
-      .bist_fail (bist_fail[1]), .bist_fail_address (bist_fail_address[1*9 +: 9]),
-      .bist_signature (bist_signature[1*16 +: 16])
+      .bist_result_select (bist_result_select[1]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (16'd0), .bist_fail (bist_fail[1]),
+      .bist_result (result_chain_high)
     );
 
     gentian_sram_512x64 u_bank_b_low (
@@ -199,8 +211,9 @@ module gentian_syndrome #(
       .request (macro_request[2]), .write (macro_write[2]),
       .address (macro_address[2]), .write_data (macro_write_data[2]),
       .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
-      .bist_fail (bist_fail[2]), .bist_fail_address (bist_fail_address[2*9 +: 9]),
-      .bist_signature (bist_signature[2*16 +: 16])
+      .bist_result_select (bist_result_select[2]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (result_chain_low), .bist_fail (bist_fail[2]),
+      .bist_result (bist_result[15:0])
     );
 
     gentian_sram_512x64 u_bank_b_high (
@@ -208,8 +221,9 @@ module gentian_syndrome #(
       .request (macro_request[3]), .write (macro_write[3]),
       .address (macro_address[3]), .write_data (macro_write_data[3]),
       .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),
-      .bist_fail (bist_fail[3]), .bist_fail_address (bist_fail_address[3*9 +: 9]),
-      .bist_signature (bist_signature[3*16 +: 16])
+      .bist_result_select (bist_result_select[3]), .bist_result_kind (bist_result_kind),
+      .bist_result_chain (result_chain_high), .bist_fail (bist_fail[3]),
+      .bist_result (bist_result[31:16])
     );
   end
 
