@@ -6,10 +6,12 @@
 # Global route
 # -----------------------------------------------------------------------------
 
-# Metal2 keeps two thirds of its tracks and Metal3 half for the detailed
+# Metal2 keeps two thirds of its tracks and Metal3 40% for the detailed
 # router's pin access and vias, so the global route does not fill the layers
-# under the cells' pins. The upper layers keep the usual 15%.
-set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# under the cells' pins. The upper layers keep the usual 15%. With half of
+# Metal3 held back, the gcells just inside the channel mouths were one track
+# short (run r12).
+set layer_adjustments    {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set congestion_map_floor 70
 
 # -----------------------------------------------------------------------------
