@@ -26,7 +26,24 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # The nets between clock buffers carry no register load, so their wider
 # rule costs few tracks. It halves their resistance and keeps neighbours
 # from coupling onto them. Leaf nets keep the default rule, since they end
-# on pins in the densest rows.
+# on pins in the densest rows. Trunks with a pin in a macro column keep it
+# too: the channel mouths have no track to spare, and with the rule on those
+# trunks the route did not clear in 30 iterations (run r12).
+set core          [$block getCoreArea]
+set column_west   [$core xMin]
+set column_east   [$core xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        set column_west [expr {max($column_west, [$box xMax])}]
+    } elseif {[$box xMax] == [$core xMax]} {
+        set column_east [expr {min($column_east, [$box xMin])}]
+    }
+}
+
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_count 0
 foreach net [$block getNets] {
@@ -36,6 +53,11 @@ foreach net [$block getNets] {
     set trunk 1
     set loads 0
     foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre < $column_west || $centre > $column_east} {
+            set trunk 0
+        }
         if {[$iterm isInputSignal] || [$iterm isClocked]} {
             incr loads
             if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
