@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] == [$core xMin]} {
+    if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
         set column_west [expr {max($column_west, [$box xMax])}]
-    } elseif {[$box xMax] == [$core xMax]} {
+    } else {
         set column_east [expr {min($column_east, [$box xMin])}]
     }
 }
@@ -70,7 +70,7 @@ foreach net [$block getNets] {
         incr trunk_count
     }
 }
-utl::report "$trunk_count clock trunk nets at double width and spacing"
+utl::report "$trunk_count clock trunk nets at double width and spacing, macro columns end at [expr {$column_west / double($dbu)}] and [expr {$column_east / double($dbu)}] um"
 
 # Each extra iteration takes about 25 s here, and a route that has not
 # cleared its overflow in 30 did not clear it in 50 either.
