@@ -202,7 +202,15 @@ set round 0
 while {[llength $candidates] > 0 && $round < 32} {
     incr round
     set next {}
-    foreach inst [lsort -unique $candidates] {
+    # Candidates are visited by name, because the handles' text follows memory
+    # addresses, and a cell claimed early in a round changes what its
+    # neighbours see, so the regions would differ from run to run.
+    set names {}
+    foreach inst $candidates {
+        lappend names [$inst getName]
+    }
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst $name]
         if {![is_movable $inst] || [owner_of $inst] ne ""} {
             continue
         }
@@ -284,7 +292,7 @@ foreach entry $region_boxes {
     set group [odb::dbGroup_create $region $region_name]
     set count 0
     set area  0.0
-    foreach name [array names owner] {
+    foreach name [lsort [array names owner]] {
         if {$owner($name) eq $owner_name} {
             set inst [$block findInst $name]
             $group addInst $inst
