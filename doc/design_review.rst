@@ -26,9 +26,9 @@ below.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r11: 222 tracks of
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow, most of it in the
-      each. The west gap must carry about             of every bank each. Every channel     channel, then the         gcell column just inside
+R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r12: 168 tracks of
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow after repair, in
+      each. The west gap must carry about             of every bank each. Every channel     channel, then the         the gcell column just inside
       790 wires, about 170% of a routable             opens into a centre column of about   detailed route            the mouths; no detailed
       70%.                                            1,100 um and carries about 220 wires                            route since run r09
                                                       against about 470 tracks.                                       (section 2.2).
@@ -190,6 +190,15 @@ column just inside each macro column's inner edge, full across every row and
 anti-diagonal channel's height. Removing the via stacks of the TopMetal1 strap
 that runs there did not relieve it, so the mouths' traffic against their
 tracks limits the route, and case R1 stays open.
+
+Run r12 passes each channel's BIST results out as one 16-bit word (Gentian-EC
+Design Specification, section 8.2), which takes about 22 nets off each mouth,
+and keeps 60% of Metal3 for the global route. A short route after the clock
+tree then clears on one placement, but on another it misses by 59 tracks after
+30 iterations, and the repair at global route raises the overflow to 168
+tracks, again in the gcell columns just inside the mouths. The mouths carry
+their traffic within about a track a gcell, with no margin for repair, so case
+R1 stays open.
 
 Channels of 143.64 um in place of 120.96 um were reviewed as a floorplan change
 against the requirements and the changed specification, and tried on a global

@@ -402,8 +402,10 @@ The core_clk tree's skew target at the slow corner is 0.4 ns, about 5% of the
 period. The tree gave 0.16 ns on placement estimates (run r07), and the target
 leaves room for the routed wires of 17 to 18 buffer levels. The routed skew
 of run r09, 0.85 ns, misses it, because its clock nets detoured at the
-congested mouths. The trunks between clock buffers are routed at double width
-and spacing from run r11 on, and every clock pin must stay under 150 ps at the
+congested mouths. The trunks between clock buffers in the centre column are
+routed at double width and spacing from run r12 on. Trunks with a pin in a
+macro column keep the default rule, because the channel mouths have no track
+to spare for the wider wires. Every clock pin must stay under 150 ps at the
 typical corner. scripts/clock_report.tcl fails when the core_clk skew at the
 slow corner exceeds 0.4 ns.
 
@@ -584,14 +586,15 @@ back gaps of 7.56 um, 1,507 um, or 1,518 um on the row grid. That leaves
 238 um below the solver macro at the south corners. The two columns take
 2 x 784.5 um of the width and leave a centre column of about 1,080 um.
 
-With the bit-slice logic fenced into the channels, a mouth carries 283 to 347
-nets (run r11): 64 beat bits in, about 64 read bits out, the solver write bits,
-about 70 control wires and about 60 BIST bus and result wires. A gcell of 7.2 um
-holds 20 to 24 horizontal tracks on Metal3 and Metal5 after the router's
-reserve, so a channel offers about 374 tracks at its mouth, and the global
-route fills every gcell across the mouth to its capacity. Wider channels
-(143.64 um) did not relieve it in a trial (run r11), because the narrower
-corners then overflowed at their own exit.
+With the bit-slice logic fenced into the channels and the BIST results passed
+out as one word a channel, a mouth carries 314 to 363 nets (run r12): 64 beat
+bits in, about 64 read bits out, the solver write bits, about 70 control wires
+and about 50 BIST bus and result wires. A gcell of 7.2 um holds about 24
+horizontal tracks on Metal3 and Metal5 after the router's reserve (40% of
+Metal3, 15% of Metal5), so a channel offers about 400 tracks at its mouth, and
+the global route fills the gcells just inside the mouth to within a track of
+their capacity. Wider channels (143.64 um) did not relieve it in a trial (run
+r11), because the narrower corners then overflowed at their own exit.
 
 9.3 Channels and logic
 ----------------------
@@ -650,6 +653,8 @@ Detailed-route violations              1,549 after four passes, stopped         
 Utilization with bit-slice fences      54.51%                                      r11
 Global-route overflow with fences      222 gcell tracks, 161 of them in the gcell  r11
                                        column just inside the mouths
+Global-route overflow with the BIST    0 on a short route, 168 after repair, in    r12
+result chain                           the gcell columns just inside the mouths
 =====================================  ==========================================  ==============
 
 Every bus that leaves a channel turns at its mouth. The overflow lies in the

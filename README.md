@@ -23,16 +23,17 @@ Every miss stands in signoff/pending with its figure.
 Since run r09 the flow holds each channel's bit-slice logic and each south
 corner's logic in exclusive regions during placement, routes signals on Metal2 to
 TopMetal1, and chains antenna diodes and the ECO into the final database (commit
-a2cfb42). Its global route after the clock tree still ends with 222 tracks of
-overflow, most of it in the gcells just inside the channels' mouths, which are full
-across their height (run r11, runs/r11_bit_slice_fences.rst), so no detailed route has been
-started on it. The routed figures below are those of run r09, made by the earlier
-flow. Global placement with the fences diverged in two of the trials of run r11;
-a slower growth of its density penalty keeps it stable from the last commit of
-that run on.
+a2cfb42). Each channel's BIST results now leave it as one 16-bit word (commit
+7677d71), and the global route keeps 60% of Metal3 (commit 57fc54b). A short global
+route after the clock tree then clears on one placement and misses by 59 to 88
+tracks on another, and the repair at global route raises it to 168 to 199 tracks,
+all in the gcells just inside the channels' mouths (run r12,
+runs/r12_result_chain_and_route.rst). No detailed route has therefore been started
+since run r09, and the routed figures below are those of run r09, made by the
+earlier flow. Global placement is deterministic from commit d157184 on.
 
-RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3, which no report has
-asked to change since. The outline, the 348 signal pins and the ten supply taps are fixed in
+RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3. The one change since,
+the BIST result chain of commit 7677d71, was called for by the channel report of run r11. The outline, the 348 signal pins and the ten supply taps are fixed in
 constraints/gentian_ec.pins (commit 9592053), and the target check holds every layout to it.
 
 ## Targets and results
@@ -61,7 +62,7 @@ Figures of run r09 are the sign-off command's, on the routed database of commit 
 | Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.43% placed, 56.38% routed | a7f7a6c, r09 |
 | Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | a7f7a6c, r09 |
 | Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 from commit a2cfb42 | a7f7a6c, r09; a2cfb42, r11 |
-| Global route | no overflow before the detailed route | missed: 222 gcell tracks after 12 iterations, 161 of them in the gcell columns just inside the channels' mouths | a2cfb42, r11 |
+| Global route | no overflow before the detailed route | missed: 168 gcell tracks after route repair, in the gcell columns just inside the channels' mouths (0 on a short route of one placement) | d157184, r12 |
 | Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | a7f7a6c, r09 |
 | Power | peak window of the sustained three-erasure decode | 110.6 mW (estimate 172 mW) | a7f7a6c, r09 |
 | Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.84 mV (VDD), 10.93 mV (VSS); sign-off ir passes at 0.72% and 0.73% against 1.6% | a7f7a6c, r09 |
