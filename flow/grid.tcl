@@ -108,6 +108,75 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins -failed_via_report $build_dir/failed_vias.rpt
 
 # -----------------------------------------------------------------------------
+# Channel mouths
+# -----------------------------------------------------------------------------
+
+# Every net between a channel and the centre column crosses the channel's
+# mouth horizontally on Metal3 and Metal5, and a TopMetal1 strap of each net
+# stands within about 35 um of each mouth. The core grid's stack from every
+# rail to such a strap blocks one Metal3 and two Metal5 tracks in each gcell
+# row, about a tenth of the mouth, which was the overflow left at the mouths
+# (run r13). Inside the channels, within mouth_via_reach of a mouth, the
+# stacks are taken out; the rails there are fed from the next strap of their
+# net, one strap pitch further on, at a fraction of a millivolt more drop.
+set column_west [$core xMin]
+set column_east [$core xMax]
+set spans(west) {}
+set spans(east) {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
+        set column_west [expr {max($column_west, [$box xMax])}]
+        lappend spans(west) [list [$box yMin] [$box yMax]]
+    } else {
+        set column_east [expr {min($column_east, [$box xMin])}]
+        lappend spans(east) [list [$box yMin] [$box yMax]]
+    }
+}
+set reach [expr {round($mouth_via_reach * $dbu)}]
+set mouths {}
+foreach side {west east} edge [list $column_west $column_east] {
+    set sorted [lsort -integer -index 0 $spans($side)]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set low  [lindex $sorted [expr {$i - 1}] 1]
+        set high [lindex $sorted $i 0]
+        if {$high - $low >= round($macro_channel * $dbu)} {
+            lappend mouths [list [expr {$edge - $reach}] $low [expr {$edge + $reach}] $high]
+        }
+    }
+}
+if {[llength $mouths] != 6} {
+    utl::error FLW 43 "[llength $mouths] channel mouths found, 6 expected"
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach mouth $mouths {
+                lassign $mouth x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y > $y0 && $y < $y1} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+if {$removed == 0} {
+    utl::error FLW 44 "no grid via found in the channel mouths"
+}
+utl::report "$removed grid vias taken out of [llength $mouths] channel mouths"
+
+# -----------------------------------------------------------------------------
 # Supply taps
 # -----------------------------------------------------------------------------
 

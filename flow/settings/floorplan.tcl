@@ -82,3 +82,7 @@ set band_strap_count     4
 set band_pair_pitch      44.0
 set macro_strap_width    4.0
 set macro_strap_pitch    20.0
+
+# Rail stacks are taken out of the channels within this distance of a mouth,
+# which reaches the nearest strap of each net on either side of the mouth
+set mouth_via_reach      60.0

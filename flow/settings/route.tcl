@@ -6,12 +6,14 @@
 # Global route
 # -----------------------------------------------------------------------------
 
-# Metal2 keeps two thirds of its tracks and Metal3 40% for the detailed
+# Metal2 keeps two thirds of its tracks and Metal3 30% for the detailed
 # router's pin access and vias, so the global route does not fill the layers
-# under the cells' pins. The upper layers keep the usual 15%. With half of
-# Metal3 held back, the gcells just inside the channel mouths were one track
-# short (run r12).
-set layer_adjustments    {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# under the cells' pins. Metal4 keeps the usual 15%. Metal5 carries no pin
+# and, at the channel mouths, most of the horizontal traffic between the
+# channels and the centre column, so it keeps 5%. With 50% of Metal3 and 15%
+# of Metal5 held back, the gcells just inside the mouths were one or two
+# tracks short (runs r12 and r13).
+set layer_adjustments    {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05}
 set congestion_map_floor 70
 
 # -----------------------------------------------------------------------------
