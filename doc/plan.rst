@@ -589,11 +589,16 @@ back gaps of 7.56 um, 1,507 um, or 1,518 um on the row grid. That leaves
 With the bit-slice logic fenced into the channels and the BIST results passed
 out as one word a channel, a mouth carries 314 to 363 nets (run r12): 64 beat
 bits in, about 64 read bits out, the solver write bits, about 70 control wires
-and about 50 BIST bus and result wires. A gcell of 7.2 um holds about 24
-horizontal tracks on Metal3 and Metal5 after the router's reserve (40% of
-Metal3, 15% of Metal5), so a channel offers about 400 tracks at its mouth, and
-the global route fills the gcells just inside the mouth to within a track of
-their capacity. Wider channels (143.64 um) did not relieve it in a trial (run
+and about 50 BIST bus and result wires. A gcell of 7.2 um holds 17 tracks on
+each of Metal3 and Metal5, and the global route keeps 30% of Metal3 and 5% of
+Metal5 for the detailed router, so a gcell row offers about 28 horizontal
+tracks and a channel of 122.4 um about 470 at its mouth. Inside the channels,
+within 60 um of each mouth, the core grid has no stack from the rails to the
+TopMetal1 straps (section 10.1), since each stack there took one Metal3 and two
+Metal5 tracks of its gcell row. With 40% of Metal3 and 15% of Metal5 held back
+and the stacks in place, the gcells just inside the mouths were filled to
+within a track of their capacity and the route after repair overflowed (run
+r12); with both changes it has none (run r13). Wider channels (143.64 um) did not relieve it in a trial (run
 r11), because the narrower corners then overflowed at their own exit.
 
 9.3 Channels and logic
@@ -657,14 +662,19 @@ Global-route overflow with the BIST    0 on a short route, 168 after repair, in 
 result chain                           the gcell columns just inside the mouths
 =====================================  ==========================================  ==============
 
-Every bus that leaves a channel turns at its mouth. The overflow lies in the
-gcell column just inside each macro column's inner edge, over the whole height
-of each channel, and the two TopMetal1 straps there (VDD at 766.28 um, VSS at
-1,887.68 um) take 2 to 4 of its tracks with their via stacks. A trial with
-those stacks removed in the channel rows left the overflow as it was (run r11),
-so the mouths' track count against their traffic, not the stacks, limits the
-route.
-
+Every bus that leaves a channel turns at its mouth. Up to run r12 the overflow
+lay in the gcell columns just inside each macro column's inner edge, over the
+whole height of each channel, where two TopMetal1 straps stand (VDD at 766.28
+um and VSS at 819.68 um beside the west mouth at 794.56 um, VSS at 1,887.68 um
+and VDD at 1,834.28 um beside the east mouth at 1,874.88 um). Each rail stack to
+such a strap blocks one Metal3 and two Metal5 tracks of its gcell row. A trial
+with those stacks removed left the overflow of run r11 (222 tracks) as it was,
+since its channels carried about 20 BIST wires more. On the traffic of run r12
+each of two changes alone clears the route after repair: the stacks taken out
+within 60 um of each mouth, or 30% of Metal3 and 5% of Metal5 held back in
+place of 40% and 15% (run r13). The flow takes both, so that the mouths keep a
+margin of about a quarter of their tracks, and the detailed route then ends
+with no violation.
 
 10. Power grid
 ==============
@@ -679,8 +689,11 @@ block's only supply pins.
 
 The grid has Metal1 followpins, Metal5 horizontal straps, a Metal5 grid over
 every SRAM that joins its Metal4 pins (VDD!, VDDARRAY! and VSS!), TopMetal1
-vertical straps over the whole core and via stacks at every crossing. TopMetal1
-runs only north to south and TopMetal2 belongs to the chip, so current spreads
+vertical straps over the whole core and via stacks at every crossing, except
+inside the channels within 60 um of each mouth, where the rails have no stack
+and are fed from the next strap of their net, 106.8 um further on (section
+9.4). A rail there carries some tens of microamperes, so the drop that this
+adds is well under a millivolt. TopMetal1 runs only north to south and TopMetal2 belongs to the chip, so current spreads
 sideways from the taps through a band of wide Metal5 straps along the north
 edge. The first cut has 16 um TopMetal1 straps at about 100 um pitch per rail
 and 52 um of Metal5 per rail in the north band. The band is checked against the

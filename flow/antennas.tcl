@@ -19,12 +19,16 @@ set route_arguments [list \
     -verbose 1]
 
 # A rerouted net can break an antenna rule again, so each round of diodes
-# is followed by another detailed route.
+# is followed by another detailed route. The fill placed before the detailed
+# route leaves no free site, so it is taken out for the diodes and placed
+# again before the route.
 set round 0
 while {[check_antennas -report_file $build_dir/reports/antennas_$round.rpt] > 0 && $round < 3} {
+    remove_fillers
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-    check_placement -verbose
+    filler_placement $fill_cells
     global_connect
+    check_placement -verbose
     detailed_route {*}$route_arguments
     incr round
 }
