@@ -30,14 +30,13 @@ report_tns
 # Repair
 # -----------------------------------------------------------------------------
 
-# Every cell's master and place before the repair, so that the nets whose
-# pins change or move can be rerouted afterwards
+# Every cell's master and place before the repair, so that the cells that
+# the repair adds, resizes or moves can be counted
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 remove_fillers
-global_route -start_incremental
 
 unset_case_analysis [get_pins */A_BIST_EN]
 repair_design -max_wire_length $eco_max_wire_length
@@ -59,43 +58,66 @@ foreach inst [$block getInsts] {
     }
 }
 
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
     }
 }
-utl::report "[dict size $touched] nets rerouted after the repair"
+utl::report "$changed cells new, resized or moved by the repair"
 
-# Fill goes back in either way. The detailed route runs only where a net
-# changed, since a route of the whole block costs about ten minutes even for
-# no change.
-if {[dict size $touched] > 0} {
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+# -----------------------------------------------------------------------------
+# Route again
+# -----------------------------------------------------------------------------
+
+# The block is routed again from a new global route with the flow's own
+# settings. An incremental route of the changed nets alone, begun in this
+# session without the flow's layer settings, left wires that the detailed
+# router refused (DRT-1010, non-orthogonal wires on 103 nets, trial r13b), and
+# the detailed route rebuilds every net from its guides in any case.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental -allow_congestion
 }
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+    -congestion_report_file $build_dir/reports/eco_congestion.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    utl::error FLW 140 "no overflow total in the ECO's global route report"
+}
+if {$overflow > 0} {
+    utl::error FLW 141 "the ECO's global route has $overflow tracks of overflow"
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-if {[dict size $touched] > 0} {
-    set_thread_count $route_threads
-    set_routing_layers -signal $min_signal_layer-$max_signal_layer
-    detailed_route \
-        -droute_end_iter $route_end_iteration \
-        -output_drc $build_dir/reports/eco_route_drc.rpt \
-        -verbose 1
+set_thread_count $route_threads
+set route_arguments [list \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/reports/eco_route_drc.rpt \
+    -verbose 1]
+detailed_route {*}$route_arguments
+
+# The new route can break antenna rules that the antenna stage had met, so
+# its rounds are repeated here.
+set round 0
+while {[check_antennas -report_file $build_dir/reports/eco_antennas_$round.rpt] > 0 && $round < 3} {
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_arguments
+    incr round
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
