@@ -96,6 +96,12 @@ if {$overflow > 0} {
     utl::error FLW 141 "the ECO's global route has $overflow tracks of overflow"
 }
 
+# Diodes and layer jumpers go in on the new global route, as in route repair,
+# since the jumpers of the first global route went with its wires. Without
+# this step the new detailed route broke the antenna rule on 313 nets
+# (trial r13b).
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
