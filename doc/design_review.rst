@@ -227,6 +227,35 @@ The fences do not change the floorplan of the plan. Signals are now routed on
 Metal2 to TopMetal1, inside the specification's Metal1 to TopMetal1.
 
 
+2.3 Rail stacks at the mouths
+-----------------------------
+
+Run r13 read the overflow of run r12 by gcell. All but 10 of its 168 tracks lay
+at the two mouths, where a TopMetal1 strap of each net stands within 41 um of
+the macro column's inner edge. The core grid joins every rail of the strap's
+net to it by a stack of vias whose pads take one Metal3 and two Metal5 tracks
+of each gcell row, about a tenth of the mouth. Taking out those stacks inside
+the channels within 60 um of each mouth (885 vias) cleared the first global
+route; holding back 30% of Metal3 and 5% of Metal5 in place of 40% and 15%
+cleared it after repair as well; the flow takes both (Gentian-EC Design
+Specification, sections 9.2, 9.4 and 10.1). The rails in the cleared zones are
+fed from the next strap of their net, 106.8 um further on. This changes the
+grid of the plan but no strap, tap or pin, and the drop and strap current are
+judged again on the routed database. The finding of run r11 that the stacks
+did not matter held for its traffic, which was about 20 BIST wires a mouth
+higher.
+
+====  ====================================  ========  ====================================  ========================  ==============================
+Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
+====  ====================================  ========  ====================================  ========================  ==============================
+R19   The rails inside a cleared zone have  minor     Each rail keeps its stacks to the     ir and grid_current on    open until the sign-off run of
+      no stack to the strap over them, so             straps one pitch further on, and      the routed database;      run r13 reads the drop
+      the bit-slice logic at the mouths is            the zone's cells draw some tens of    check_power_grid at the
+      fed over 106.8 um more of Metal1.               microamperes a rail, under a          grid stage
+                                                      millivolt of added drop.
+====  ====================================  ========  ====================================  ========================  ==============================
+
+
 3. Found sound
 ==============
 
