@@ -38,9 +38,11 @@ proc clock_source {iterm} {
     return ""
 }
 
-# A first synchronizer stage takes its D, through buffers at most, from an
-# input port or from a flop of another clock domain. A chain must not end on
-# one.
+# A first synchronizer stage takes its D, through buffers and inverters at
+# most, from an input port or from a flop of another clock domain. A chain
+# must not end on one. Synthesis drives u_ring's configuration_needed
+# synchronizer through an inverter, and a walk through buffers alone let
+# chain 7 end on its first stage (run r13).
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -57,7 +59,7 @@ proc first_stage {inst domain} {
             return 0
         }
         set master [[$driver getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
             set net [[$driver findITerm A] getNet]
             continue
         }

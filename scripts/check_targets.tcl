@@ -429,9 +429,10 @@ proc clock_source {iterm} {
     return ""
 }
 
-# A first synchronizer stage takes its D, through buffers at most, from an
-# input port or from a flop of another clock domain. A chain must not end on
-# one.
+# A first synchronizer stage takes its D, through buffers and inverters at
+# most, from an input port or from a flop of another clock domain. A chain
+# must not end on one. The walk through buffers alone passed chain 7 of run
+# r13, which ends on a first stage driven through an inverter.
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -448,7 +449,7 @@ proc first_stage {inst domain} {
             return 0
         }
         set master [[$driver getMaster] getName]
-        if {[is_buffer $master]} {
+        if {[is_buffer $master] || [string match sg13g2_inv_* $master]} {
             set net [[$driver findITerm A] getNet]
             continue
         }
