@@ -26,12 +26,12 @@ below.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    open. Run r12: 168 tracks of
-      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow after repair, in
-      each. The west gap must carry about             of every bank each. Every channel     channel, then the         the gcell column just inside
-      790 wires, about 170% of a routable             opens into a centre column of about   detailed route            the mouths; no detailed
-      70%.                                            1,100 um and carries about 220 wires                            route since run r09
-                                                      against about 470 tracks.                                       (section 2.2).
+R1    Three macro columns leave two gaps    serious   Two macro columns flush with the      global route, overflow    pass. Run r13: 0 tracks of
+      of 158 um with about 659 tracks                 west and east edges, one 64-bit half  and track use per         overflow after repair, and
+      each. The west gap must carry about             of every bank each. Every channel     channel, then the         the detailed route ends
+      790 wires, about 170% of a routable             opens into a centre column of about   detailed route            with 0 violations; routing,
+      70%.                                            1,100 um and carries about 220 wires                            drc and lvs pass (section
+                                                      against about 470 tracks.                                       2.3).
 R2    Macro power was taken as the solve's  serious   Peak estimate 172 mW. First cut of    power from the            run r09: 110.6 mW from the
       average over a tile (75 mW). In the             16 um TopMetal1 straps at 100 um and  test=decode_workload      workload, drop 8.67 mV (VDD)
       peak window every macro is busy,                52 um of Metal5 per rail in the       activity, IR drop and     and 8.75 mV (VSS), 10.9 mV at
@@ -248,10 +248,10 @@ higher.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R19   The rails inside a cleared zone have  minor     Each rail keeps its stacks to the     ir and grid_current on    open until the sign-off run of
-      no stack to the strap over them, so             straps one pitch further on, and      the routed database;      run r13 reads the drop
-      the bit-slice logic at the mouths is            the zone's cells draw some tens of    check_power_grid at the
-      fed over 106.8 um more of Metal1.               microamperes a rail, under a          grid stage
+R19   The rails inside a cleared zone have  minor     Each rail keeps its stacks to the     ir and grid_current on    pass. Run r13: ir passes
+      no stack to the strap over them, so             straps one pitch further on, and      the routed database;      (0.76% and 0.82%), and
+      the bit-slice logic at the mouths is            the zone's cells draw some tens of    check_power_grid at the   grid_current gives 11.44
+      fed over 106.8 um more of Metal1.               microamperes a rail, under a          grid stage                and 12.24 mV at 1.25 times
                                                       millivolt of added drop.
 ====  ====================================  ========  ====================================  ========================  ==============================
 

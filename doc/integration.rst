@@ -11,11 +11,17 @@ the block belongs to the chip. The behaviour at every pin is given in the
 Gentian-EC Interface Specification, and the budgets behind the figures below in
 the Gentian-EC Design Specification.
 
-The block is not signed off. The sign-off command has run in full on the first
-routed database (run r09) and ended SIGNOFF OPEN, with 22 checks passed and the
-routing, antenna, drc, lvs, slack, clocks and electrical checks open. Setup at
-the slow corner misses by 3.84 ns in modes func and mbist. Every measured figure
-below is from run r09, and the views serve integration trials only.
+The block is not signed off. The sign-off command has run in full on the
+routed database of run r13 and ended SIGNOFF FAIL with 20 checks passed:
+routing, antenna, drc, lvs, clocks and ir pass, setup at the slow corner misses
+by 2.40 ns in modes func and mbist, 45 SRAM input pins are over their slew
+limit, and scan chain 7 ends on a synchronizer's first stage (run r13).
+The measured figures in the sections below are still those of the first
+routed database (run r09); they have not yet been taken again from run r13,
+and the views serve integration trials only. Run r13's
+supply figures at 1.25 times peak are a drop of 11.44 mV (VDD) and 12.24 mV
+(VSS), and its clock figures a core_clk skew of 0.877 ns at slow with an
+insertion delay of 3.01 ns (mean of the register leaves).
 
 
 1. Outline and pins

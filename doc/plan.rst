@@ -660,6 +660,12 @@ Global-route overflow with fences      222 gcell tracks, 161 of them in the gcel
                                        column just inside the mouths
 Global-route overflow with the BIST    0 on a short route, 168 after repair, in    r12
 result chain                           the gcell columns just inside the mouths
+Global-route overflow with the mouth   0 at the global route stage and after       r13
+stacks out and the new reserve         repair
+Detailed-route violations              0 after nine passes                         r13
+Setup WNS after the ECO, sign-off      -2.40 ns (823 endpoints), hold +0.018 ns    r13
+extraction
+Utilization, routed                    57.39%                                      r13
 =====================================  ==========================================  ==============
 
 Every bus that leaves a channel turns at its mouth. Up to run r12 the overflow

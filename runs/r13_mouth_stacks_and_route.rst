@@ -109,31 +109,152 @@ as trial r13b's (identical instance, place and orientation list after detailed
 placement), and its global route stage gave the same figures (623,463 demand,
 5,535,856 um, setup -0.43 ns and hold -0.12 ns before repair).
 
-Detailed route
-==============
+Flow run
+========
 
-Trial r13b's repaired route was routed by the flow's detailed route stage on
-14 threads. The route ended with no violation after nine passes, in 23 min 44 s
-(5.1 GB).
+make signoff ran from a clean checkout with build/ empty, in three starts:
 
-====  ==================  ==========
-Pass  Kind                Violations
-====  ==================  ==========
-0     initial             19,070
-1     optimization        4,169
-2     optimization        3,823
-3     optimization        145
-4     optimization        48
-5     guide tiles         4
-6     guide tiles         2
-7     guide tiles         2
-8     stubborn tiles      0
-====  ==================  ==========
+=====  ========  ===================================================================
+Start  Commit    What happened
+=====  ========  ===================================================================
+1      34fb6a1   placement identical to trial r13b's (every instance's place and
+                 orientation after detailed placement), global route stage equal
+                 to r13b's (623,463 demand, 5,535,856 um, setup -0.43 ns and hold
+                 -0.12 ns before repair); stopped in the detailed route once trial
+                 r13b's antenna stage had stopped with DPL-0036 on all 141 diodes,
+                 since the fill left no free site (fixed in b501d57)
+2      b501d57   synthesis to the antenna stage; stopped when the ECO stage began,
+                 since trial r13b's ECO had stopped with DRT-1010 (non-orthogonal
+                 wires on 103 nets after an incremental route begun without the
+                 flow's layer settings; fixed in f3860f7 and cb8ba59)
+3      850c050   make signoff again in the same checkout, pulled to 850c050: every
+                 stage up to the antenna stage was current by its inputs' content
+                 and was kept, and the ECO stage, final, GDS, views, the sign-off
+                 command and the own checks ran
+=====  ========  ===================================================================
 
-Wire length 4,509,443 um (Metal2 882,428, Metal3 1,631,290, Metal4 904,508,
-Metal5 998,575, TopMetal1 92,640, Metal1 0) and 386,710 vias.
+So the sign-off figures below come from one checkout and from committed files,
+but not from one command: the release run of one command from an empty build/
+is still to be made. The stages' times (the .time files in build/flow/logs) are listed
+below.
 
-The antenna stage then stopped at its first round with DPL-0036 on all 141
-diodes, since the fill placed before the detailed route left no free site.
-Commit b501d57 takes the fill out around each round and places it again before
-the route.
+==================  ============  ============================================
+Stage               Time          Result
+==================  ============  ============================================
+global place        8 min 29 s    with the scan stitch
+clock tree          5 min 52 s
+global route        2 min 9 s     0 tracks of overflow after 9 iterations
+route repair        13 min 32 s   0 tracks; 2,487 long-wire and 470 hold
+                                  buffers; setup +0.18 ns, hold +0.07 ns
+detailed route      35 min 43 s   0 violations after nine passes
+antennas            28 min 12 s   91 nets, 141 diodes; 6 nets, 6 diodes; 0
+ECO                 44 min 25 s   see below
+final               1 min 13 s
+==================  ============  ============================================
+
+The detailed route's passes gave 19,070, 4,169, 3,823, 145, 48, 4, 2, 2 and 0
+violations, as in trial r13b, which ran alone on 14 threads in 23 min 44 s.
+
+ECO
+---
+
+On the antenna stage's database the flow's extraction gave setup +1.29 ns and
+hold -0.30 ns (slow) and -0.12 ns (fast), all at the solver store's A_DIN pins.
+The ECO inserted 170 long-wire and 346 hold buffers (516 cells new, resized or
+moved), routed the block again (0 tracks of overflow; 313 layer jumpers and 77
+diodes on the global route), and its detailed route ended with 0 violations;
+two antenna rounds then took 58 and 6 nets to 0. The ECO's own report after
+its route read setup +0.37 ns and hold +0.08 ns, but the final stage's
+extraction in a session of its own reads setup -1.93 ns (TNS -375.84 ns) and
+hold 0.00 ns, and the sign-off command -2.40 ns. The ECO therefore lost about
+3.2 ns of setup, and its own figure after the route is not to be trusted; the
+cause is not yet found.
+
+Sign-off run
+============
+
+The sign-off command ran in full on the final database (build/signoff/gentian_ec
+of the checkout): SIGNOFF FAIL, 20 checks passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gentian_ec (not signed off): 20 passed; failed: crossings,
+   routing, antenna, drc, lvs, clocks; open: slack, electrical; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+
+Routing, antenna, drc, lvs and clocks failed only on their pending rows, which
+still held run r09's misses: each of their own items passed ("nothing fails
+under the pending row ... remove the row"). The rows are removed.
+
+===========================  ==========================  ==========================
+Figure                       Run r09                     Run r13
+===========================  ==========================  ==========================
+Router violations (routing)  1,472 markers, 426 shorts   0, 0 shorts, 0 opens
+Antenna nets                 424                         0
+DRC markers, main rules      285 (M2.b 244)              0 (590 KLayout rules)
+LVS                          165 shorts                  clean, 193,871 instances
+Setup, slow, func and mbist  -3.84 ns, 213 endpoints     -2.40 ns, 823 endpoints
+Recovery, slow               passes                      -0.11 ns, 1 endpoint
+Hold, worst corner           +0.068 ns                   +0.018 ns (fast)
+Clock pin slew, typical      415 ps at one pin           98.8 ps
+Port skew, slow, worst mode  0.53 ns                     0.63 ns in shift (at most
+                                                         1.5), 0.40 ns in func
+SRAM input slew, slow        45 pins, worst 1.34 ns      45 pins, worst 1.538 ns
+                                                         (solver store A_DIN[55])
+A_DOUT load                  70 pins over 64 fF          all within, worst 30.9 fF
+Shift capacitance            passes                      3 buffers over 300 fF
+Crossings                    pass                        chain 7 ends on a first
+                                                         synchronizer stage
+IR drop, sign-off            0.72%, 0.73%                0.76%, 0.82%
+Power                        110.6 mW                    115.9 mW
+Utilization, routed          56.38%                      57.39%
+Synthesized cells            42,268                      42,999
+Wire length                  4,023,829 um                4,527,150 um
+===========================  ==========================  ==========================
+
+The worst setup path runs from u_solver.solver_anti_set_reg through two
+sg13g2_buf_1 fanout buffers (1.35 ns slew at 214 fF) and a sg13g2_nand3_1 that
+drives 188 fF (2.62 ns) to the anti-diagonal bank's write data registers; the
+recovery path runs from the core reset synchronizer through eleven buffers,
+most of them sg13g2_buf_1, to the row bank collars. Chain 7 ends on
+u_ring.u_configuration_needed_sync.stage1_reg, whose D comes from a core_clk
+register through an inverter; the stitching and the target check walked
+through buffers only. Commit 2c068e0 walks through inverters in both; the
+corrected target check fails on this database (chain 7, ends on a synchronizer
+1) and passes on a new stitch of its grid database.
+
+Own checks
+==========
+
+================  ======  ====================================================
+Check             Result  Figures
+================  ======  ====================================================
+final_check       pass    66 of 66 (the chain end above was not caught then)
+clock_report      fail    core_clk skew 0.877 ns at slow, 0.430 ns at fast,
+                          against 0.4 ns; the east bank macros' clock offset
+                          0.25 to 0.27 ns at slow, outside 0.35 to 0.65 ns;
+                          the west ones and both store macros 0.49 to 0.57 ns
+grid_current      fail,   stopped on 92 antenna diodes whose Liberty power
+                  then    totals are negative (to -16 pW); commit 444df35
+                  pass    counts those as 0 W, and on this run's files it
+                          passes: drop 11.44 mV (VDD) and 12.24 mV (VSS) at
+                          1.25 times, Metal1 49.8%, Metal4 20.2%, Metal5
+                          19.4%, TopMetal1 12.7%, Via1 to Via4 11.8% and
+                          TopVia1 3.4% per cut
+scan_shift_sim    pass    8 chains of 921 to 922 and 615 flops, 1,908 cycles
+bist_sim          pass    14 of 14 macros, BIST_DONE after 100.6 us
+four_state_sim    pass    RTL and final netlist
+================  ======  ====================================================
+
+The routed layout and the congestion map of the final database are
+runs/layout.png and runs/congestion.png (make pictures in the same checkout).
+
+What follows
+============
+
+The route is clean, so the next run works on timing and the tree: find why the
+ECO lost setup (read the same paths on the antenna stage's and the final
+database), keep sg13g2_buf_1 out of the fanout repair of high-fanout selects
+and resets, repair the store's A_DIN slew, and bring the east bank macros'
+clock offset and the core_clk skew into their windows. Then make signoff runs
+once from an empty build/ for the release.

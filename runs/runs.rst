@@ -25,10 +25,12 @@ r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3    +0.068  58      
 r10  1e14dda  bench, coverage, mutants      -         -         -       -         -    -                   r10_mutant_survivors.rst
 r11  a2cfb42  short global route, fences    +0.14     0         +0.10   222       -    54.51% utilization  r11_bit_slice_fences.rst
 r11  5f2fbde  short global route, stable    +0.15     0         +0.10   227       -    54.47% utilization  r11_bit_slice_fences.rst
-r12  7677d71  short global route, chain      +0.16     0         +0.10   86        -    -                   r12_result_chain_and_route.rst
-r12  57fc54b  short global route, Metal3     +0.16     0         +0.10   0         -    54.91% utilization  r12_result_chain_and_route.rst
-r12  6edb361  route repair, stopped          -0.16     -2.11     -0.21   199       -    -                   r12_result_chain_and_route.rst
-r12  d157184  route repair, stopped          -         -         -       168       -    -                   r12_result_chain_and_route.rst
+r12  7677d71  short global route, chain     +0.16     0         +0.10   86        -    -                   r12_result_chain_and_route.rst
+r12  57fc54b  short global route, Metal3    +0.16     0         +0.10   0         -    54.91% utilization  r12_result_chain_and_route.rst
+r12  6edb361  route repair, stopped         -0.16     -2.11     -0.21   199       -    -                   r12_result_chain_and_route.rst
+r12  d157184  route repair, stopped         -         -         -       168       -    -                   r12_result_chain_and_route.rst
+r13  34fb6a1  route repair (trial r13b)     +0.18     0         +0.07   0         -    -                   r13_mouth_stacks_and_route.rst
+r13  850c050  GDS, sign-off run in full     -2.40     -         +0.018  0         0    57.39% (routed)     r13_mouth_stacks_and_route.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -43,3 +45,9 @@ iterations (7677d71) or none (57fc54b). WNS, TNS and hold of the row of commit
 6edb361 are the flow's at its global route stage, before repair, and the
 overflow is that of route repair's final route.
 
+For run r13 the first row is trial r13b's route repair stage (flow figures at
+global route after repair). The second row is the sign-off command's, on the
+final database of a checkout that ran make signoff to the antenna stage at
+commit b501d57 and from the ECO on at commit 850c050; its overflow is that of
+the route repair stage, and its TNS is not given by the sign-off command (the
+flow's own extraction reads -375.84 ns).

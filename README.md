@@ -10,27 +10,28 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block (run r09): two SRAM columns flush with the west and east
+The picture shows the routed block (run r13): two SRAM columns flush with the west and east
 edges, the centre logic column, and the stream pins along the south edge.
 
-**The block is not signed off.** The flow runs from synthesis to a routed database and GDS,
-and the sign-off command has run on it in full: SIGNOFF OPEN, 22 checks passed, with routing,
-antenna, drc, lvs, slack, clocks and electrical open (run r09, runs/r09_first_routed.rst).
-The detailed route was stopped with violations at the row channels' mouths, so routing, DRC,
-LVS and antennas are open, and setup misses by 3.84 ns on the zero-erasure check's reduction.
-Every miss stands in signoff/pending with its figure.
+**The block is not signed off.** make signoff ran from a clean checkout with build/ empty
+(run r13, runs/r13_mouth_stacks_and_route.rst): to the antenna stage at commit b501d57, and,
+after two fixes to the ECO stage, from the ECO on at commit 850c050 in the same checkout. The
+sign-off command's verdict is SIGNOFF FAIL with 20 checks passed. Routing (0 violations, no
+short or open), antenna (0 nets), drc (0 markers of the main rules) and lvs (clean) now pass,
+as do clocks, ir and power; those five checks failed only on pending rows that still held run
+r09's misses, and the rows are removed. Open: setup at slow misses by 2.40 ns on 823
+endpoints in func and mbist and recovery by 0.11 ns, 45 SRAM input pins are over their slew
+limit, and the crossings check fails because scan chain 7 ends on a synchronizer's first
+stage (fixed in the stitching at commit 2c068e0, not yet run through the flow). The own clock
+report fails on core_clk skew (0.877 ns at slow) and on the east bank macros' clock offset.
+Every miss stands in signoff/pending with its figure. The release run of one command from an
+empty build/ is still to be made.
 
-Since run r09 the flow holds each channel's bit-slice logic and each south
-corner's logic in exclusive regions during placement, routes signals on Metal2 to
-TopMetal1, and chains antenna diodes and the ECO into the final database (commit
-a2cfb42). Each channel's BIST results now leave it as one 16-bit word (commit
-7677d71), and the global route keeps 60% of Metal3 (commit 57fc54b). A short global
-route after the clock tree then clears on one placement and misses by 59 to 88
-tracks on another, and the repair at global route raises it to 168 to 199 tracks,
-all in the gcells just inside the channels' mouths (run r12,
-runs/r12_result_chain_and_route.rst). No detailed route has therefore been started
-since run r09, and the routed figures below are those of run r09, made by the
-earlier flow. Global placement is deterministic from commit d157184 on.
+The route cleared once the channel mouths got their tracks back: the core grid's rail stacks
+are taken out inside the channels within 60 um of each mouth, and the global route keeps 30%
+of Metal3 and 5% of Metal5 (commit 34fb6a1). Route repair then ends with no overflow, and the
+detailed route with no violation after nine passes. Global placement is deterministic from
+commit d157184 on.
 
 RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3. The one change since,
 the BIST result chain of commit 7677d71, was called for by the channel report of run r11. The outline, the 348 signal pins and the ten supply taps are fixed in
@@ -38,39 +39,39 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Targets and results
 
-Figures of run r09 are the sign-off command's, on the routed database of commit a7f7a6c.
+Figures of run r13 are the sign-off command's and the own checks', on the final database of the checkout of run r13 (make signoff at b501d57 to the antenna stage and at 850c050 from the ECO on).
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -3.84 ns, 213 of 15,764 endpoints in func and mbist (zero-erasure check); shift passes | a7f7a6c, r09 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.068 ns worst | a7f7a6c, r09 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.37 to 0.60 ns (scripts/clock_report.tcl) | a7f7a6c, r09 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | missed at one pin: 415 ps; core_clk skew 0.849 ns at slow, which scripts/clock_report.tcl fails | a7f7a6c, r09 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings pass on the routed netlist | a7f7a6c, r09 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 887 core_clk flops, 1 of 615 ring_clk flops | a7f7a6c, r09 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, and fails with one stuck bit | a7f7a6c, r09 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | a7f7a6c, r09 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | a7f7a6c, r09 |
-| Slew, capacitance, fanout | Liberty's limits | missed: 45 SRAM input pins over their slew limit, 70 A_DOUT pins over 64 fF | a7f7a6c, r09 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_max_tile_cycles 8,704 | a7f7a6c, r09 |
-| Solve time | within the next tile's 8,704 input cycles | bench_max_solve_cycles 2,306 (three-erasure decode) | a7f7a6c, r09 |
-| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | a7f7a6c, r09 |
-| Coverage | 90% of lines and branches | passes | a7f7a6c, r09 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 26 of 30 (5 more proved equivalent) and 18 of 20; the six survivors are equivalent (runs/r10_mutant_survivors.rst) | 1e14dda, r10 |
-| Equivalence | netlist against RTL | equiv and rtl pass | a7f7a6c, r09 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,268 synthesized (sign-off count, tie cells included); 6,824 flops | a7f7a6c, r09 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.43% placed, 56.38% routed | a7f7a6c, r09 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | a7f7a6c, r09 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 from commit a2cfb42 | a7f7a6c, r09; a2cfb42, r11 |
-| Global route | no overflow before the detailed route | missed: 168 gcell tracks after route repair, in the gcell columns just inside the channels' mouths (0 on a short route of one placement) | d157184, r12 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | a7f7a6c, r09 |
-| Power | peak window of the sustained three-erasure decode | 110.6 mW (estimate 172 mW) | a7f7a6c, r09 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.84 mV (VDD), 10.93 mV (VSS); sign-off ir passes at 0.72% and 0.73% against 1.6% | a7f7a6c, r09 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 49.9%, Metal4 19.4%, Metal5 19.0%, TopMetal1 12.2%, Via1 to Via4 10.6% and TopVia1 3.3% per cut | 3330678 on the data of r09 |
-| Routing | no router violation, no short | missed: 1,472 markers, 426 shorts; the route was stopped after four passes | a7f7a6c, r09 |
-| Antennas | clean | missed: 424 nets, no diode placed yet | a7f7a6c, r09 |
-| DRC | clean, kit's KLayout deck | missed: 285 markers (M2.b 244) | a7f7a6c, r09 |
-| LVS | clean | missed: 165 shorts; opens, ports and devices pass | a7f7a6c, r09 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -2.40 ns at slow, 823 of 16,248 endpoints in func and mbist (solver set select into the banks' write data registers); recovery -0.11 ns at one endpoint; shift passes | 850c050, r13 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.018 ns worst (fast) | 850c050, r13 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at six macros: west bank and store macros 0.49 to 0.57 ns, east bank macros 0.25 to 0.27 ns at slow (scripts/clock_report.tcl) | 850c050, r13 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 98.8 ps at typical; core_clk skew 0.877 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.40 ns in func) | 850c050, r13 |
+| ring_clk | 25 MHz, asynchronous to core_clk | missed: crossings fails because scan chain 7 ends on a synchronizer's first stage (stitching fixed in 2c068e0, not yet run through the flow) | 850c050, r13 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | 850c050, r13 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | 850c050, r13 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | 850c050, r13 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | 850c050, r13 |
+| Slew, capacitance, fanout | Liberty's limits | missed: 45 SRAM input pins over their slew limit at slow (worst store A_DIN[55] 1.538 ns), 3 scan-path buffers over 300 fF in shift; A_DOUT load within 64 fF | 850c050, r13 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | 850c050, r13 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | 850c050, r13 |
+| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | 850c050, r13 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | 850c050, r13 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | 850c050, r13 |
+| Equivalence | netlist against RTL | equiv and rtl pass | 850c050, r13 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | 850c050, r13 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (CI check), 57.39% routed | 850c050, r13 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | 850c050, r13 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | 850c050, r13 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow at the global route stage and after route repair | 850c050, r13 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 850c050, r13 |
+| Power | peak window of the sustained three-erasure decode | 115.9 mW (estimate 172 mW) | 850c050, r13 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.44 mV (VDD), 12.24 mV (VSS) at 1.25 times (scripts/grid_current at 444df35 on the run's files); sign-off ir passes at 0.76% and 0.82% against 1.6% | 850c050, r13 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 49.8%, Metal4 20.2%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 11.8% and TopVia1 3.4% per cut | 444df35 on the data of r13 |
+| Routing | no router violation, no short | passes: 0 violations, 0 shorts, 0 opens | 850c050, r13 |
+| Antennas | clean | passes: 0 nets | 850c050, r13 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of 590 rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | 850c050, r13 |
+| LVS | clean | passes: 193,871 instances, 56,727 nets, 350 ports | 850c050, r13 |
 
 Items that are not met stand in signoff/pending with their figures.
 
