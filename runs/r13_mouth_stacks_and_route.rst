@@ -165,10 +165,21 @@ moved), routed the block again (0 tracks of overflow; 313 layer jumpers and 77
 diodes on the global route), and its detailed route ended with 0 violations;
 two antenna rounds then took 58 and 6 nets to 0. The ECO's own report after
 its route read setup +0.37 ns and hold +0.08 ns, but the final stage's
-extraction in a session of its own reads setup -1.93 ns (TNS -375.84 ns) and
-hold 0.00 ns, and the sign-off command -2.40 ns. The ECO therefore lost about
-3.2 ns of setup, and its own figure after the route is not to be trusted; the
-cause is not yet found.
+extraction, written as SPEF and read back, reads setup -1.93 ns (TNS -375.84
+ns) and hold 0.00 ns, and the sign-off command -2.40 ns.
+
+The worst sign-off path was then read with the flow's in-session extraction
+(extract_parasitics, no SPEF read back) on both the antenna stage's and the
+final database. It reads the same on both, to the picosecond, with +4.25 ns of
+slack, and its sg13g2_nand3_1 drives 18 fF there against 188 fF in the
+sign-off command's timing. The ECO therefore did not lose that path; the flow's
+in-session extraction does not give the parasitics that the written SPEF
+gives, and the ECO repaired, and reported, on the former. A SPEF written from
+the antenna stage's database in such a session could not be read back
+(STA-1670 at the core_clk net, whose connection section is empty; the
+extractor warns that the net starts from no pin). Why the in-session figures
+differ is not yet found. The ECO has to repair on parasitics read from SPEF,
+as the final stage reads them.
 
 Sign-off run
 ============
@@ -252,9 +263,9 @@ runs/layout.png and runs/congestion.png (make pictures in the same checkout).
 What follows
 ============
 
-The route is clean, so the next run works on timing and the tree: find why the
-ECO lost setup (read the same paths on the antenna stage's and the final
-database), keep sg13g2_buf_1 out of the fanout repair of high-fanout selects
-and resets, repair the store's A_DIN slew, and bring the east bank macros'
-clock offset and the core_clk skew into their windows. Then make signoff runs
-once from an empty build/ for the release.
+The route is clean, so the next run works on timing and the tree: make the ECO
+repair on parasitics read back from SPEF (and find why the in-session
+extraction differs), keep sg13g2_buf_1 out of the fanout repair of
+high-fanout selects and resets, repair the store's A_DIN slew, and bring the
+east bank macros' clock offset and the core_clk skew into their windows. Then
+make signoff runs once from an empty build/ for the release.
