@@ -75,8 +75,8 @@ $(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(RO
 $(eval $(call stage,11_route_repair,flow/route_repair.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
 $(eval $(call stage,13_antennas,flow/antennas.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))
-$(eval $(call stage,14_eco,flow/eco.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,$(ROUTE_SETTINGS),14_eco,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),14_eco,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb

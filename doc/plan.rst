@@ -682,6 +682,18 @@ place of 40% and 15% (run r13). The flow takes both, so that the mouths keep a
 margin of about a quarter of their tracks, and the detailed route then ends
 with no violation.
 
+The ECO repairs on the routed database's extraction, written as SPEF and read
+back for each corner, with the capacitances times 1.12 at the slow corner and
+0.88 at the fast corner, the spread that sign-off gives the nominal rules file.
+Timing on the extraction held in the session read run r13's worst path with
++4.25 ns, against -1.93 ns from the same extraction read back and -2.40 ns at
+sign-off, so the ECO of run r13 repaired nothing that mattered. Read back and
+scaled, the antenna stage's database of run r13 reads -2.54 ns on 930
+endpoints before the ECO, and the ECO's resizing alone brings it to -0.33 ns
+on 16 endpoints before its new route (trial r14a). Buffering moves fail on
+read-back parasitics (RSZ-0075), so the last endpoints are not repaired by
+buffers.
+
 10. Power grid
 ==============
 

@@ -9,6 +9,7 @@ source flow/open.tcl
 source flow/settings/place.tcl
 source flow/settings/clock.tcl
 source flow/settings/route.tcl
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -19,9 +20,8 @@ set eco_max_wire_length 600
 # Extracted timing
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-utl::report "Before the ECO, extracted"
+read_corner_parasitics $build_dir eco_before
+utl::report "Before the ECO, extracted and read back by corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -133,8 +133,8 @@ write_db $build_dir/14_eco.odb
 # Reports
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-utl::report "After the ECO, extracted"
+read_corner_parasitics $build_dir eco_after
+utl::report "After the ECO, extracted and read back by corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

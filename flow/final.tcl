@@ -7,6 +7,7 @@ set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/route.tcl
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -21,10 +22,9 @@ write_sdc     $build_dir/final.sdc
 # Parasitics and timing
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef  $build_dir/final.spef
+# final.spef holds the nominal extraction that the views and the clock
+# report read; the report below reads it scaled for each corner.
+read_corner_parasitics $build_dir final $build_dir/final.spef
 
 report_worst_slack -max
 report_worst_slack -min
