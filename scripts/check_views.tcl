@@ -236,11 +236,14 @@ if {$view_check in {netlist physical_netlist}} {
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Every driver of a net annotated. The tree's dummy loads drive no net.
+# Every driver of a net annotated. The tree's dummy loads drive no net. The
+# SPEF holds the antenna diodes' pins, so it is read with the netlist that
+# keeps the physical-only cells (with the other one, run r14's views gave
+# 1,975 reader warnings and 85 drivers unannotated).
 if {$view_check eq "spef"} {
     set spef $view_dir/$design.spef
     set log $log_dir/views_check_spef.log
-    set linked [link_netlist $view_dir/$design.v $log.link]
+    set linked [link_netlist $view_dir/${design}_physical.v $log.link]
     log_begin $log
     if {[file exists $spef]} {
         read_spef $spef
