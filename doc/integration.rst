@@ -3,7 +3,7 @@ Gentian-EC Integration Notes
 ============================
 
 Gentian-EC is delivered as one hard block, gentian_ec, holding 14 SRAM macros
-and 42,268 synthesized cells (run r09), placed flat and routed on Metal1 to
+and 42,999 synthesized cells (run r14), placed flat and routed on Metal1 to
 TopMetal1. It abuts the DMA hub with both 128-bit streams on its south edge in
 the hub's order. The clocks, resets, register ring and test pins are on the west
 edge, and the supply enters through ten taps on the north edge. TopMetal2 over
@@ -11,17 +11,15 @@ the block belongs to the chip. The behaviour at every pin is given in the
 Gentian-EC Interface Specification, and the budgets behind the figures below in
 the Gentian-EC Design Specification.
 
-The block is not signed off. The sign-off command has run in full on the
-routed database of run r13 and ended SIGNOFF FAIL with 20 checks passed:
-routing, antenna, drc, lvs, clocks and ir pass, setup at the slow corner misses
-by 2.40 ns in modes func and mbist, 45 SRAM input pins are over their slew
-limit, and scan chain 7 ends on a synchronizer's first stage (run r13).
-The measured figures in the sections below are still those of the first
-routed database (run r09); they have not yet been taken again from run r13,
-and the views serve integration trials only. Run r13's
-supply figures at 1.25 times peak are a drop of 11.44 mV (VDD) and 12.24 mV
-(VSS), and its clock figures a core_clk skew of 0.877 ns at slow with an
-insertion delay of 3.01 ns (mean of the register leaves).
+Release 1.0 is not signed off. make signoff ran once from a clean checkout
+(run r14) and the sign-off command ended SIGNOFF FAIL with 25 checks passed:
+routing, antenna, drc, lvs, clocks, ir, power and crossings pass; setup at the
+slow corner misses by 0.947 ns on 157 endpoints in modes func and mbist, and
+53 pins are over their slew limit at slow. The own clock report fails on the
+core_clk skew (0.832 ns at slow) and on the east bank macros' clock offset.
+The measured figures below are those of run r14 unless a section names
+another run, and the views serve integration trials until the block is
+signed off.
 
 
 1. Outline and pins
@@ -130,21 +128,34 @@ pins. The chip's drop from its supply down to the taps is not part of that
 figure and adds to it, so the chip must budget its own drop on top of the 24 mV
 of the block.
 
-The drop of run r09 is listed below. The sign-off command's ir check gives it at
+The drop of run r14 is listed below. The sign-off command's ir check gives it at
 the workload's own power, against its limit of 1.6%. scripts/grid_current reads
-the ir check's files and scales them to 1.25 times, from the 111.0 mW of the ir
-run to 138.8 mW.
+the ir check's files and scales them to 1.25 times, from the 115.0 mW of the ir
+run to 143.8 mW.
 
 ====  ======================  =================  =====  ======
 Rail  Workload power          1.25 times peak    Limit  Result
 ====  ======================  =================  =====  ======
-VDD   8.67 mV (0.72%)         10.84 mV           24 mV  pass
-VSS   8.75 mV (0.73%)         10.93 mV           24 mV  pass
+VDD   9.80 mV (0.82%)         12.25 mV           24 mV  pass
+VSS   9.63 mV (0.80%)         12.04 mV           24 mV  pass
 ====  ======================  =================  =====  ======
 
-The block thus uses less than half of its 24 mV at run r09. grid_current
-reports the drop per rail and the current per layer, but not the current
-through each tap, so no per-tap current is given.
+The block thus uses about half of its 24 mV at run r14. grid_current also
+gives the current that leaves each supply pin, from the ir check's segments
+that leave the pin's box, and holds the five pins of a rail to the rail's
+current from the ir log (within 5%; 0.4% apart at run r14). The currents at
+1.25 times are listed below.
+
+===  ========  ==================  ==================
+Tap  Position  VDD                 VSS
+===  ========  ==================  ==================
+1    10%       24.05 mA (20.0%)    29.81 mA (24.8%)
+2    30%       24.24 mA (20.2%)    21.33 mA (17.7%)
+3    50%       19.50 mA (16.2%)    19.58 mA (16.3%)
+4    70%       22.20 mA (18.5%)    24.94 mA (20.7%)
+5    90%       30.23 mA (25.1%)    24.58 mA (20.4%)
+All            120.21 mA           120.23 mA
+===  ========  ==================  ==================
 
 2.3 Current density
 -------------------
@@ -154,24 +165,24 @@ times peak power (Gentian-EC Design Specification, section 10.4). A wire is
 judged per segment in mA per um of drawn width. A via is judged per cut,
 because the SG13G2 Process Specification, section 2.15, gives the cut limits
 in mA per via and the layout rules allow one cut size per via layer. The worst
-use on every supply layer, from grid_current on the ir files of run r09, is
+use on every supply layer, from grid_current on the ir files of run r14, is
 listed below in percent of the LEF's value.
 
 ============  ==============  ===============  ======================  ======
 Layer         LEF limit       Limit (70%)      Worst at 1.25 times     Result
 ============  ==============  ===============  ======================  ======
-TopMetal1     15 mA/um        10.5 mA/um       12.22%                  pass
-TopVia1       1.4 mA per cut  0.98 mA per cut  3.32%                   pass
-Metal5        2 mA/um         1.4 mA/um        18.99%                  pass
-Metal4        2 mA/um         1.4 mA/um        19.41%                  pass
-Via1 to Via4  0.4 mA per cut  0.28 mA per cut  10.59%                  pass
-Metal1        1 mA/um         0.7 mA/um        49.94%                  pass
+TopMetal1     15 mA/um        10.5 mA/um       12.59%                  pass
+TopVia1       1.4 mA per cut  0.98 mA per cut  3.37%                   pass
+Metal5        2 mA/um         1.4 mA/um        19.30%                  pass
+Metal4        2 mA/um         1.4 mA/um        20.15%                  pass
+Via1 to Via4  0.4 mA per cut  0.28 mA per cut  11.73%                  pass
+Metal1        1 mA/um         0.7 mA/um        46.73%                  pass
 ============  ==============  ===============  ======================  ======
 
 A Metal1 segment that lies on cell pin shapes alone is judged at its cells' own
 current. The drop solver joins every pin shape of a cell at one node, so it can
 route rail current through a supply stub that the followpin carries in the
-metal. grid_current passes on run r09.
+metal. grid_current passes on run r14.
 
 
 3. Clocks
@@ -198,23 +209,25 @@ Each clock has its own tree inside the block. The SRAM clock pins are fed from
 an earlier level of the core_clk tree, so that the macros are clocked about
 0.5 ns ahead of the registers that take their read data. scripts/clock_report.tcl
 reports the insertion delay, the skew and this offset on the routed database
-and its extraction at both corners. Its figures of run r09 are listed below,
+and its extraction at both corners. Its figures of run r14 are listed below,
 with the insertion delay taken as the mean clock arrival at the registers.
 
 =========  ======  ===============  ================  ========  ==================
 Clock      Corner  Insertion delay  Register range    Skew      SRAM clock offset
 =========  ======  ===============  ================  ========  ==================
-core_clk   slow    3.036 ns         2.674 to 3.522    0.849 ns  0.37 to 0.60 ns
-core_clk   fast    1.352 ns         1.187 to 1.603    0.416 ns  not recorded
-ring_clk   slow    1.203 ns         1.058 to 1.363    0.305 ns  no SRAM
-ring_clk   fast    0.523 ns         0.456 to 0.614    0.158 ns  no SRAM
+core_clk   slow    3.002 ns         2.718 to 3.549    0.832 ns  0.21 to 0.57 ns
+core_clk   fast    1.344 ns         1.222 to 1.633    0.411 ns  0.09 to 0.25 ns
+ring_clk   slow    1.203 ns         1.178 to 1.315    0.137 ns  no SRAM
+ring_clk   fast    0.524 ns         0.510 to 0.602    0.091 ns  no SRAM
 =========  ======  ===============  ================  ========  ==================
 
 The offset at the slow corner must lie within 0.35 to 0.65 ns, and the report
-fails outside that window. The core_clk skew at the slow corner (0.16 ns with
-placement estimates) grew where the clock nets were detoured at the congested
-channel mouths. One clock pin has 415 ps of slew at the typical corner against
-150 ps, which keeps the clocks check open.
+fails outside that window: the six east bank macros lie at 0.21 to 0.24 ns, the
+store and west bank macros at 0.51 to 0.57 ns. The core_clk skew at the slow
+corner is 0.367 ns with placement estimates after the clock tree and grows in
+the global route and with the trunks' double-width rule (run r14, trial r14b).
+The worst clock pin has 66.8 ps of slew at the typical corner against 150 ps,
+and the sign-off clocks check passes.
 
 
 4. Port timing
@@ -252,10 +265,11 @@ clock pin of the register whose arrival lies nearest the mean register arrival
 of its clock at both corners (-reference_pin), so the 3.3 ns count from the
 block's insertion delay of section 3 and not from its clock pin. The chip must
 therefore clock the hub's stream registers in phase with that arrival. The
-sign-off command gives a port skew of 0.53 ns at run r09, the spread of the
-clock arrivals at the port registers, and that spread lies inside the timing of
-the block. On the same database its own extraction gives 3.17 ns of mean clock
-latency and 0.92 ns of skew.
+sign-off command gives a port skew of 0.42 ns in func at the slow corner at run
+r14 (at most 0.5 ns), the spread of the clock arrivals at the 317 port
+registers, and that spread lies inside the timing of the block. On the same
+database its own extraction gives 3.12 ns of mean clock latency and 0.90 ns of
+skew.
 
 
 5. Resets
@@ -310,17 +324,17 @@ Scan shift runs eight chains through scan_in[7:0] and scan_out[7:0]. No chain
 mixes clocks or ends on the first stage of a synchronizer, and the SRAMs are
 held deselected during shift. scan_out is tied low in the RTL and carries the
 chains only in the netlist after scan insertion, where it is defined in shift
-alone. The chains of the routed database are listed below (run r09).
+alone. The chains of the routed database are listed below (run r14).
 
 ======  ========  ==========  ==============================
 Chain   Clock     Flops each  Pins
 ======  ========  ==========  ==============================
-0 to 6  core_clk  887         scan_in[6:0], scan_out[6:0]
+0 to 6  core_clk  921 or 922  scan_in[6:0], scan_out[6:0]
 7       ring_clk  615         scan_in[7], scan_out[7]
 ======  ========  ==========  ==============================
 
 scripts/scan_shift_sim shifts a pattern through all eight chains of the final
-netlist in 1,838 shift cycles and passes (run r09).
+netlist in 1,908 shift cycles and passes (run r14).
 
 Memory BIST needs no test pin. It is started by COMMAND.BIST_START on the
 register ring and read back from BIST_FAIL, BIST_FAIL_ADDRESS0 to 13 and
@@ -330,7 +344,8 @@ stays below the functional peak, and in_ready stays low from the start until
 the bank clear after it has ended. A run takes 10,533 core_clk cycles (87.8 us)
 to BIST_DONE in the core, and BIST_DONE then reaches the register file through
 the status refresh. scripts/bist_sim passes on the final netlist for all 14
-macros and fails with one stuck bit (run r09).
+macros (run r14, BIST_DONE 100.6 us after BIST_START in the bench, the
+status refresh included) and fails with one stuck bit (run r09).
 
 
 7. Power
@@ -344,12 +359,12 @@ That workload keeps every macro and both bank sets busy and sets the peak
 ========================  ========  ==============================================
 Figure                    Value     Source
 ========================  ========  ==============================================
-Sustained decode window   110.6 mW  sign-off power check, run r09
-SRAM macros               44.4 mW   same run, typical-corner SRAM energies
-Clock network             22.8 mW   same run
-Other cells               43.4 mW   same run, by difference
-ir check run              111.0 mW  ir log of run r09
-ir check at 1.25 times    138.8 mW  grid_current on run r09, for drop and current
+Sustained decode window   115.4 mW  sign-off power check, run r14
+SRAM macros               44.3 mW   same run, typical-corner SRAM energies
+Clock network             26.1 mW   same run
+Other cells               45.0 mW   same run, by difference
+ir check run              115.0 mW  ir log of run r14
+ir check at 1.25 times    143.8 mW  grid_current on run r14, for drop and current
 Planning estimate         172 mW    typical SRAM energies per access, by hand
 ========================  ========  ==============================================
 
@@ -363,8 +378,15 @@ of section 2, which rest on it.
 
 make views writes the files listed below from build/flow/final.odb and its
 extraction, each view in an OpenROAD session of its own, and make views_check
-reads every view back. Built from the routed database of run r09, they serve
-integration trials only. No run record holds a views_check result yet.
+reads every view back. Built from the routed database of run r14 (release
+1.0), they serve integration trials only, since the block is not signed off.
+make views_check passes on every view of run r14: the abstract against the pin
+definition, both Liberty views (headers, pins, fast faster than slow on all
+171 clock-to-output arcs), both netlists, the SPEF (every net driver
+annotated, no reader warning) and the three constraint files. The SPEF holds
+the antenna diodes' pins, so it is read with
+build/flow/views/gentian_ec_physical.v; read with the netlist without
+physical-only cells it gives 1,975 reader warnings.
 
 =========================================  ==================================================================
 File                                       Content
@@ -383,7 +405,8 @@ build/flow/views/gentian_ec.spef           OpenRCX extraction with the platform'
 build/flow/views/gentian_ec_func.sdc       constraints of mode func as timed
 build/flow/views/gentian_ec_shift.sdc      constraints of mode shift as timed
 build/flow/views/gentian_ec_mbist.sdc      constraints of mode mbist as timed
-build/grid_check/grid_current.rpt          drop per rail and current per layer at 1.25 times (make grid_current)
+build/grid_check/grid_current.rpt          drop per rail, current per layer and per supply pin at 1.25 times
+                                           (make grid_current)
 build/grid_check/grid_drop.png             drop map of both rails at 1.25 times, also in runs/ir_drop.png
 build/netlist_sim/scan, bist, four_state   scan shift, memory BIST and four-state simulations on the final
                                            netlist (make netlist_sim)
@@ -412,13 +435,13 @@ Power (section 7)              typical-corner SRAM energies, from the typical vi
                                SRAM Liberty that also has slow and fast views
 Drop and current (section 2)   that power at 1.25 times, and the SRAMs as their LEF        estimate
                                abstracts, so the drop stops at each macro's supply pins
-Current per tap                not reported by grid_current                                not given
-Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r09
-Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r09
+Current per tap                that power at 1.25 times, from the ir check's segments      estimate
+Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r14
+Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r14
                                only fast SRAM view
-Liberty views                  nominal RC extraction, which gave -3.16 ns of setup at      optimistic
-                               slow against -3.84 ns from the sign-off command's max RC
-                               at 1.12 times nominal
+Liberty views                  nominal RC extraction, against the sign-off command's       optimistic
+                               capacitance at 1.12 times nominal at slow and 0.88 at
+                               fast (run r09: -3.16 ns of setup against -3.84 ns)
 Outline, pins and taps         the pin definition                                          fixed
 =============================  ==========================================================  ===========
 

@@ -666,6 +666,9 @@ Detailed-route violations              0 after nine passes                      
 Setup WNS after the ECO, sign-off      -2.40 ns (823 endpoints), hold +0.018 ns    r13
 extraction
 Utilization, routed                    57.39%                                      r13
+Setup WNS after the ECO on read-back   -0.947 ns (157 endpoints), hold +0.042 ns   r14
+parasitics, sign-off extraction
+Utilization, routed                    57.16%                                      r14
 =====================================  ==========================================  ==============
 
 Every bus that leaves a channel turns at its mouth. Up to run r12 the overflow

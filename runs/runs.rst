@@ -31,6 +31,8 @@ r12  6edb361  route repair, stopped         -0.16     -2.11     -0.21   199     
 r12  d157184  route repair, stopped         -         -         -       168       -    -                   r12_result_chain_and_route.rst
 r13  34fb6a1  route repair (trial r13b)     +0.18     0         +0.07   0         -    -                   r13_mouth_stacks_and_route.rst
 r13  850c050  GDS, sign-off run in full     -2.40     -         +0.018  0         0    57.39% (routed)     r13_mouth_stacks_and_route.rst
+r14  96c188e  ECO trial, r13 antenna stage   -1.58     -28.44    +0.05   0         -    -                   r14_release.rst
+r14  e04b8f8  GDS, sign-off run in full     -0.947    -68.79    +0.042  0         0    57.16% (routed)     r14_release.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -51,3 +53,10 @@ final database of a checkout that ran make signoff to the antenna stage at
 commit b501d57 and from the ECO on at commit 850c050; its overflow is that of
 the route repair stage, and its TNS is not given by the sign-off command (the
 flow's own extraction reads -375.84 ns).
+
+For run r14 the first row is trial r14a, the ECO of commit 96c188e on a copy
+of run r13's antenna database, with the flow's final stage figures on the
+extraction read back and scaled by corner. The second row is the release
+run, make signoff as one command at commit e04b8f8; WNS, TNS (the sign-off
+command's sum of misses) and hold are the sign-off command's, and the
+overflow is that of route repair and of the ECO's global route.

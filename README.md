@@ -10,28 +10,34 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block (run r13): two SRAM columns flush with the west and east
-edges, the centre logic column, and the stream pins along the south edge.
+The picture shows the routed block of release 1.0 (run r14): two SRAM columns flush with the
+west and east edges, the centre logic column, and the stream pins along the south edge.
 
-**The block is not signed off.** make signoff ran from a clean checkout with build/ empty
-(run r13, runs/r13_mouth_stacks_and_route.rst): to the antenna stage at commit b501d57, and,
-after two fixes to the ECO stage, from the ECO on at commit 850c050 in the same checkout. The
-sign-off command's verdict is SIGNOFF FAIL with 20 checks passed. Routing (0 violations, no
-short or open), antenna (0 nets), drc (0 markers of the main rules) and lvs (clean) now pass,
-as do clocks, ir and power; those five checks failed only on pending rows that still held run
-r09's misses, and the rows are removed. Open: setup at slow misses by 2.40 ns on 823
-endpoints in func and mbist and recovery by 0.11 ns, 45 SRAM input pins are over their slew
-limit, and the crossings check fails because scan chain 7 ends on a synchronizer's first
-stage (fixed in the stitching at commit 2c068e0, not yet run through the flow). The own clock
-report fails on core_clk skew (0.877 ns at slow) and on the east bank macros' clock offset.
-Every miss stands in signoff/pending with its figure. The release run of one command from an
-empty build/ is still to be made.
+**Release 1.0 is not signed off.** make signoff ran once, as one command, from a clean clone
+of commit e04b8f8 with build/ empty (run r14, runs/r14_release.rst, 12,161 s). The sign-off
+command's verdict is SIGNOFF FAIL with 25 checks passed. Routing (0 violations), antenna
+(0 nets), drc (0 markers of the main rules), lvs (clean), clocks, ir, power, crossings and the
+function checks pass. Open: setup at slow misses by 0.947 ns on 157 endpoints in func and
+mbist, and 53 pins are over their slew limit at slow (one shift buffer over 300 fF). The
+verdict reads FAIL rather than OPEN only because the run's commit still held a pending row
+for crossings, which now passes; the row is removed. The own clock report fails on core_clk
+skew (0.832 ns at slow against 0.4 ns) and on the east bank macros' clock offset (0.21 to
+0.24 ns against 0.35 to 0.65 ns). Every miss stands in signoff/pending with its figure. The
+release commit, tagged v1.0, carries the flow and the checks of make signoff of e04b8f8
+unchanged. It adds the records of run r14, the pending list that follows from them, and a
+corrected view check (commit d18e0cc), which reads the SPEF view with the netlist that keeps the
+antenna diodes; every view of run r14 passes it.
+
+The ECO repairs on the routed database's extraction, written as SPEF, scaled for each corner
+as the sign-off command scales it and read back (commit 96c188e): the extraction held in a
+two-corner session had left the slow corner without wire capacitance. The setup miss fell
+from 2.40 ns on 823 endpoints (run r13) to 0.947 ns on 157. What is left comes from the ECO's
+full new route after the repair, which lengthens nets that the repair had sized for.
 
 The route cleared once the channel mouths got their tracks back: the core grid's rail stacks
 are taken out inside the channels within 60 um of each mouth, and the global route keeps 30%
-of Metal3 and 5% of Metal5 (commit 34fb6a1). Route repair then ends with no overflow, and the
-detailed route with no violation after nine passes. Global placement is deterministic from
-commit d157184 on.
+of Metal3 and 5% of Metal5 (commit 34fb6a1). Global placement is deterministic from commit
+d157184 on.
 
 RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3. The one change since,
 the BIST result chain of commit 7677d71, was called for by the channel report of run r11. The outline, the 348 signal pins and the ten supply taps are fixed in
@@ -39,39 +45,42 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Targets and results
 
-Figures of run r13 are the sign-off command's and the own checks', on the final database of the checkout of run r13 (make signoff at b501d57 to the antenna stage and at 850c050 from the ECO on).
+Every figure below is from run r14: make signoff at commit e04b8f8 from a clean clone, the
+sign-off command's figures on its own extraction and the own checks' on the same final
+database.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -2.40 ns at slow, 823 of 16,248 endpoints in func and mbist (solver set select into the banks' write data registers); recovery -0.11 ns at one endpoint; shift passes | 850c050, r13 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.018 ns worst (fast) | 850c050, r13 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at six macros: west bank and store macros 0.49 to 0.57 ns, east bank macros 0.25 to 0.27 ns at slow (scripts/clock_report.tcl) | 850c050, r13 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 98.8 ps at typical; core_clk skew 0.877 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.40 ns in func) | 850c050, r13 |
-| ring_clk | 25 MHz, asynchronous to core_clk | missed: crossings fails because scan chain 7 ends on a synchronizer's first stage (stitching fixed in 2c068e0, not yet run through the flow) | 850c050, r13 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | 850c050, r13 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | 850c050, r13 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | 850c050, r13 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | 850c050, r13 |
-| Slew, capacitance, fanout | Liberty's limits | missed: 45 SRAM input pins over their slew limit at slow (worst store A_DIN[55] 1.538 ns), 3 scan-path buffers over 300 fF in shift; A_DOUT load within 64 fF | 850c050, r13 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | 850c050, r13 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | 850c050, r13 |
-| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | 850c050, r13 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | 850c050, r13 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | 850c050, r13 |
-| Equivalence | netlist against RTL | equiv and rtl pass | 850c050, r13 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | 850c050, r13 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (CI check), 57.39% routed | 850c050, r13 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | 850c050, r13 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | 850c050, r13 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow at the global route stage and after route repair | 850c050, r13 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | 850c050, r13 |
-| Power | peak window of the sustained three-erasure decode | 115.9 mW (estimate 172 mW) | 850c050, r13 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.44 mV (VDD), 12.24 mV (VSS) at 1.25 times (scripts/grid_current at 444df35 on the run's files); sign-off ir passes at 0.76% and 0.82% against 1.6% | 850c050, r13 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 49.8%, Metal4 20.2%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 11.8% and TopVia1 3.4% per cut | 444df35 on the data of r13 |
-| Routing | no router violation, no short | passes: 0 violations, 0 shorts, 0 opens | 850c050, r13 |
-| Antennas | clean | passes: 0 nets | 850c050, r13 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of 590 rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | 850c050, r13 |
-| LVS | clean | passes: 193,871 instances, 56,727 nets, 350 ports | 850c050, r13 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.947 ns at slow, 157 of 16,248 endpoints in func and mbist (solver set select into the anti bank's write data registers); recovery passes; shift +4.07 ns | e04b8f8, r14 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.042 ns worst (fast) | e04b8f8, r14 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at six macros: store and west bank macros 0.51 to 0.57 ns, east bank macros 0.21 to 0.24 ns at slow (scripts/clock_report.tcl) | e04b8f8, r14 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 66.8 ps at typical; core_clk skew 0.832 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.42 ns in func) | e04b8f8, r14 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes (its stale pending row fails, removed after the run) | e04b8f8, r14 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | e04b8f8, r14 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | e04b8f8, r14 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | e04b8f8, r14 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | e04b8f8, r14 |
+| Slew, capacitance, fanout | Liberty's limits | missed: 53 pins over their slew limit at slow (worst fanout4699/A 3.185 ns against 2.507 ns), 3 at typical (store A_DIN[8] 0.600 ns against 0.476 ns); in shift fanout5120/X drives 499 fF against 300 fF | e04b8f8, r14 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | e04b8f8, r14 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | e04b8f8, r14 |
+| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | e04b8f8, r14 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | e04b8f8, r14 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | e04b8f8, r14 |
+| Equivalence | netlist against RTL | equiv and rtl pass | e04b8f8, r14 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | e04b8f8, r14 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.16% routed (r14) | e04b8f8, r14 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | e04b8f8, r14 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | e04b8f8, r14 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow at the global route stage, after route repair and in the ECO | e04b8f8, r14 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1; 19.5 to 30.2 mA per pin at 1.25 times (grid_current) | e04b8f8, r14 |
+| Power | peak window of the sustained three-erasure decode | 115.4 mW (estimate 172 mW) | e04b8f8, r14 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 12.25 mV (VDD), 12.04 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.82% against 1.6% | e04b8f8, r14 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 46.7%, Metal4 20.2%, Metal5 19.3%, TopMetal1 12.6%, Via1 to Via4 11.7% and TopVia1 3.4% per cut | e04b8f8, r14 |
+| Routing | no router violation, no short | passes: 0 violations | e04b8f8, r14 |
+| Antennas | clean | passes: 0 nets | e04b8f8, r14 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | e04b8f8, r14 |
+| LVS | clean | passes | e04b8f8, r14 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check passes on all of them with the check of d18e0cc (the check of e04b8f8 read the SPEF with the netlist without antenna diodes and failed: 85 drivers unannotated) | e04b8f8 and d18e0cc, r14 |
 
 Items that are not met stand in signoff/pending with their figures.
 
@@ -100,7 +109,7 @@ floorplan and scan targets. Other targets:
 | make signoff | every result from a clean checkout, the sign-off command in full and every own check |
 | make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
-| make grid_current | supply drop and strap current at 1.25 times peak from the sign-off run |
+| make grid_current | supply drop, strap and via current and current per supply pin at 1.25 times peak from the sign-off run |
 | make clock_report | SRAM clock offset, skew and insertion delay at both corners; fails above 0.4 ns of core_clk skew at slow |
 | python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
 | tests/solver/run | solver unit bench against the model |
