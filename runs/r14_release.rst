@@ -147,7 +147,15 @@ wires and started the route again, three times: it stopped on 102, 91 and 84
 nets in turn. The segments named lie on Metal2 and Metal3 within about 45 um
 of the core's west and east edges (for example 30.72, 237.6 to 31.2, 249.61
 um on Metal2). The trial was stopped; the flow keeps the full route of run
-r13. Its cause is not found.
+r13. Its cause is not found. Three of the nets were read back from run r13's
+antenna database with odb's wire decoder: _20791_ joins a tie cell's L_HI to
+u_solver.u_store_low's A_BIST_BM[1], and its stored wire is three short
+Metal2 paths between 30.72, 235.62 and 31.2, 237.6 um, while the router
+read a segment from 30.72, 237.6 to 31.2, 249.61 um; the wires of _35004_ (a tie cell to u_syndrome_row's bank B low
+A_BIST_BM[1]) and of ring_out_data[13] (an output buffer to its west-edge
+pin) hold a path start and no point. So at least some of the nets are tie
+nets to SRAM pins and port nets whose stored wires are incomplete in the
+antenna stage's database; which stage writes them so was not looked for.
 
 Release run r14
 ===============
