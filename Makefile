@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -75,8 +75,11 @@ $(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(RO
 $(eval $(call stage,11_route_repair,flow/route_repair.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
 $(eval $(call stage,13_antennas,flow/antennas.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))
-$(eval $(call stage,14_eco,flow/eco.tcl,flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),14_eco,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
+$(eval $(call stage,15_eco_route,flow/eco_route.tcl,flow/eco_reroute.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),14_eco,$(BATCH)))
+$(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
+$(eval $(call stage,17_eco2_route,flow/eco2_route.tcl,flow/eco_reroute.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),16_eco2,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -90,7 +93,8 @@ clock_tree:   $(FLOW)/09_clock_tree.odb
 groute:       $(FLOW)/11_route_repair.odb
 route:        $(FLOW)/12_detail_route.odb
 antennas:     $(FLOW)/13_antennas.odb
-eco:          $(FLOW)/14_eco.odb
+eco:          $(FLOW)/15_eco_route.odb
+eco2:         $(FLOW)/17_eco2_route.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 

@@ -34,11 +34,18 @@ estimate_parasitics -global_routing
 # single-drive gate of the solver read mux (sg13g2_o21ai_1 has no stronger
 # variant) kept a 0.24 pF net with a 3.6 ns slew. The bound buffers such nets.
 # BIST paths into the macros are repaired with the functional ones, so the
-# BIST enables are left free here. Scan shift paths need no such step, since
-# the scan flops' SCD checks carry no condition on SCE in the kit's Liberty.
+# BIST enables are left free here. Scan shift paths need no such step for
+# timing, since the scan flops' SCD checks carry no condition on SCE in the
+# kit's Liberty; but the nets that switch only in test, scan_en's tree among
+# them, are constant under the functional case analysis, and repair_design
+# leaves a constant net alone. So the test enables are free for the slew,
+# capacitance and fanout repair too: in run r14 one buffer of scan_en's tree
+# drove 499 fF against 300 fF in shift.
 unset_case_analysis [get_pins */A_BIST_EN]
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

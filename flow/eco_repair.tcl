@@ -1,0 +1,118 @@
+# =============================================================================
+# eco_repair.tcl  One ECO round's repair, sourced by eco.tcl and eco2.tcl
+# =============================================================================
+
+# A round repairs the routed database on its extraction, read back by corner
+# as the sign-off command scales it (parasitics.tcl), and gives new guides
+# only to the nets of the cells that it adds, resizes or moves. Every signal
+# wire is then removed, and the round's route stage (eco_reroute.tcl), in a
+# session of its own, rebuilds the wires from the guides, so that the nets
+# that the repair did not touch run in the corridors that they had and the
+# timing that the repair read stays close. Run r14's ECO routed the whole
+# block from a new global route instead: it reached -0.137 ns before that
+# route and sign-off read -0.947 ns after it.
+#
+# The calling script sets previous_stage, eco_stage (the database written)
+# and eco_label (the name of the round in reports and SPEF files).
+
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/clock.tcl
+source flow/settings/route.tcl
+source flow/parasitics.tcl
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+set eco_max_wire_length 600
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+read_corner_parasitics $build_dir ${eco_label}_before
+utl::report "Before $eco_label, extracted and read back by corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+global_route -start_incremental -allow_congestion
+
+# Slew, capacitance and fanout are repaired with the test enables and the
+# BIST enables free, so that the nets that only switch in shift or BIST
+# (scan_en's tree among them) are repaired too; the functional case analysis
+# holds them constant and repair_design would leave them. Run r14's shift
+# mode found one of its buffers driving 499 fF against 300 fF.
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins */A_BIST_EN]
+repair_design -max_wire_length $eco_max_wire_length
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_pins */A_BIST_EN]
+
+# Only new and resized cells move in legalization
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The cells that are new, resized or moved, and the nets on them
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+utl::report "$changed cells new, resized or moved, [dict size $touched] nets on them"
+
+# The incremental global route gives the touched nets new guides and keeps
+# every other net's; every signal wire is then removed (why: eco_reroute.tcl)
+global_route -end_incremental -allow_congestion
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+utl::report "$removed signal wires removed, guides kept"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/$eco_stage.odb
