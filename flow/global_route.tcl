@@ -10,7 +10,6 @@ source flow/settings/place.tcl
 source flow/settings/route.tcl
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
 
 # -----------------------------------------------------------------------------
@@ -26,24 +25,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # The nets between clock buffers carry no register load, so their wider
 # rule costs few tracks. It halves their resistance and keeps neighbours
 # from coupling onto them. Leaf nets keep the default rule, since they end
-# on pins in the densest rows. Trunks with a pin in a macro column keep it
-# too: the channel mouths have no track to spare, and with the rule on those
-# trunks the route did not clear in 30 iterations (run r12).
-set core          [$block getCoreArea]
-set column_west   [$core xMin]
-set column_east   [$core xMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
-        set column_west [expr {max($column_west, [$box xMax])}]
-    } else {
-        set column_east [expr {min($column_east, [$box xMin])}]
-    }
-}
-
+# on pins in the densest rows. Up to run r14 trunks with a pin in a macro
+# column kept the default rule too, since with the rule on them the route of
+# run r12 did not clear; with the mouths of run r13 it clears (0 overflow,
+# trial r15f). Without the rule those trunks run on Metal2 and Metal3 in the
+# dense channels, and the macro columns' leaves came 0.5 to 0.75 ns later
+# routed than placed against 0.4 ns in the centre; with it the leaves' spread
+# at the detailed route fell from 1.00 to 0.75 ns at slow (trial r15f).
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_count 0
 foreach net [$block getNets] {
@@ -53,11 +41,6 @@ foreach net [$block getNets] {
     set trunk 1
     set loads 0
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$centre < $column_west || $centre > $column_east} {
-            set trunk 0
-        }
         if {[$iterm isInputSignal] || [$iterm isClocked]} {
             incr loads
             if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -70,7 +53,7 @@ foreach net [$block getNets] {
         incr trunk_count
     }
 }
-utl::report "$trunk_count clock trunk nets at double width and spacing, macro columns end at [expr {$column_west / double($dbu)}] and [expr {$column_east / double($dbu)}] um"
+utl::report "$trunk_count clock trunk nets at double width and spacing"
 
 # Each extra iteration takes about 25 s here, and a route that has not
 # cleared its overflow in 30 did not clear it in 50 either.
