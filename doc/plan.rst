@@ -403,9 +403,16 @@ period. The tree gave 0.16 ns on placement estimates (run r07), and the target
 leaves room for the routed wires of 17 to 18 buffer levels. The routed skew
 of run r09, 0.85 ns, misses it, because its clock nets detoured at the
 congested mouths. The trunks between clock buffers in the centre column are
-routed at double width and spacing from run r12 on. Trunks with a pin in a
-macro column keep the default rule, because the channel mouths have no track
-to spare for the wider wires. Every clock pin must stay under 150 ps at the
+routed at double width and spacing from run r12 on, and every trunk after
+trial r15f. Up to then trunks with a pin in a macro column
+kept the default rule, since the mouths of run r12 had no track to spare;
+on the default rule they ran on Metal2 and Metal3 in the dense channels, and
+run r14's macro-column leaves came 0.5 to 0.75 ns later routed than placed,
+against 0.4 ns in the centre. With the rule on every trunk the leaves' spread
+after the detailed route at slow fell from 1.00 to 0.75 ns on run r14's
+placement (trial r15f), which still misses the target; the tree is already
+0.1 ns later in the macro columns on placement estimates, and the global
+route's estimate does not show the routed spread. Every clock pin must stay under 150 ps at the
 typical corner. scripts/clock_report.tcl fails when the core_clk skew at the
 slow corner exceeds 0.4 ns.
 
@@ -696,6 +703,26 @@ endpoints before the ECO, and the ECO's resizing alone brings it to -0.33 ns
 on 16 endpoints before its new route (trial r14a). Buffering moves fail on
 read-back parasitics (RSZ-0075), so the last endpoints are not repaired by
 buffers.
+
+The ECO runs in two rounds, each in two stages. The repair stage
+(flow/eco_repair.tcl) repairs on the read-back extraction inside an
+incremental global route, so that only the nets of the cells that it adds,
+resizes or moves get new guides, then removes every signal wire and keeps
+the guides; the route stage (flow/eco_reroute.tcl) rebuilds every wire from
+those guides in a session of its own and repeats the antenna rounds. The
+first round works on the antenna stage's database, the second on the first
+round's. Run r14's ECO routed the whole block from a new global route: its
+repair took the flow's figure from -3.02 ns to -0.137 ns, and after that
+route sign-off read -0.947 ns. A detailed route
+that keeps some stored wires stops on wires that end on off-grid pins
+(DRT-1010, trials r14c, r15a and r15c), so none is kept. On run r14's ECO
+database a round so made brought sign-off's setup at slow from -0.947 ns on
+157 endpoints to -0.456 ns on 16, and the pins over their slew limit from 53
+to 14 (trial r15d). The repair leaves the test and BIST enables free for the
+slew, capacitance and fanout repair, here and in route repair, since the
+functional case analysis holds scan_en's tree constant and repair_design then
+leaves it: run r14's shift mode found a buffer of that tree driving 499 fF
+against 300 fF, and trial r15d's 291 fF.
 
 10. Power grid
 ==============

@@ -72,11 +72,11 @@ proc flow_layer_rc {corners} {
                 set_layer_rc {*}[corner_option $corners $corner] -via $via -resistance $resistance
             }
         } elseif {[regexp {^\s*set_layer_rc} $line]} {
-            utl::error FLW 2 "unread line in $file: $line"
+            utl::error FLW 4 "unread line in $file: $line"
         }
     }
     if {$layers < 5} {
-        utl::error FLW 3 "$file gives $layers metal layers, five expected"
+        utl::error FLW 5 "$file gives $layers metal layers, five expected"
     }
     foreach corner $corners {
         set_wire_rc {*}[corner_option $corners $corner] -signal -layers {Metal2 Metal3}
