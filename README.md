@@ -144,6 +144,7 @@ changes.
 | KLayout 0.30 | GDS, pictures |
 | Python 3, make, Tcl with tcllib | model, scripts, flow |
 | IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
+| OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules, layer figures for the estimates (read at run time) and GDS scripts |
 
 .ci/run installs the Debian packages it needs; the EDA tools, signoff and the PDK come with the
 machine image.
