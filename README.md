@@ -43,6 +43,30 @@ RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3. The one c
 the BIST result chain of commit 7677d71, was called for by the channel report of run r11. The outline, the 348 signal pins and the ten supply taps are fixed in
 constraints/gentian_ec.pins (commit 9592053), and the target check holds every layout to it.
 
+## Since release 1.0
+
+Main has moved on from the release without a new run of make signoff, so every figure in the
+table below is still run r14's. The changes, each measured by a trial on copies of run r14's
+databases (runs/r15_second_eco.rst):
+
+- The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
+  incremental global route, removes every signal wire with the guides kept, and rebuilds the
+  wires from the guides in a session of its own (commit bf3f98e). One such round on run r14's
+  ECO database took sign-off's setup at slow from -0.947 ns on 157 endpoints to -0.456 ns on
+  16, the pins over their slew limit from 53 to 14 and the shift-mode capacitance miss away
+  (trial r15d).
+- Route repair and the ECO repair slew, capacitance and fanout with the test enables free, so
+  that scan_en's tree is repaired too (commit bf3f98e).
+- Every clock trunk gets the double-width rule: the core_clk leaves' spread after the detailed
+  route fell from 1.003 to 0.749 ns at slow (trial r15f, commit 30d27e9). The 0.4 ns target is
+  still missed.
+- Found and not yet taken: the estimates before extraction, from the technology LEF's layer
+  figures, are about half as heavy as the extraction. Run r14's route repair database reads
+  +0.19 ns on them, -2.06 ns on the flow platform's figures scaled for each corner, and
+  -3.02 ns once routed (trial r15i). With those figures placement repair and the clock tree
+  closed to -0.10 ns, but the first global route did not clear its overflow in 30 iterations
+  (trial r15j), so commit d96eca8, which took them, was taken back.
+
 ## Targets and results
 
 Every figure below is from run r14: make signoff at commit e04b8f8 from a clean clone, the
@@ -103,7 +127,8 @@ floorplan and scan targets. Other targets:
 | make clock_tree | build/flow/09_clock_tree.odb and the SRAM clock offset report |
 | make groute | build/flow/11_route_repair.odb, congestion map, overflow and macro pin reports |
 | make channel_report | nets across each channel's mouth by class against its tracks |
-| make route, make antennas, make eco | detailed route, antenna diodes, ECO on extracted parasitics |
+| make route, make antennas | detailed route, antenna diodes |
+| make eco, make eco2 | first and second ECO round on the extraction read back by corner, each a repair stage and a route stage (build/flow/15_eco_route.odb, 17_eco2_route.odb) |
 | make final, make gds, make views | routed database, GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF, SDC per mode |
 | make views_check | each view read back once |
 | make signoff | every result from a clean checkout, the sign-off command in full and every own check |
@@ -144,7 +169,7 @@ changes.
 | KLayout 0.30 | GDS, pictures |
 | Python 3, make, Tcl with tcllib | model, scripts, flow |
 | IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
-| OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules, layer figures for the estimates (read at run time) and GDS scripts |
+| OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules (read at run time) and GDS scripts |
 
 .ci/run installs the Debian packages it needs; the EDA tools, signoff and the PDK come with the
 machine image.
