@@ -54,7 +54,9 @@ databases (runs/r15_second_eco.rst):
   wires from the guides in a session of its own (commit bf3f98e). One such round on run r14's
   ECO database took sign-off's setup at slow from -0.947 ns on 157 endpoints to -0.456 ns on
   16, the pins over their slew limit from 53 to 14 and the shift-mode capacitance miss away
-  (trial r15d).
+  (trial r15d). A third round repaired to -0.005 ns and its rebuilt route read -0.593 ns at
+  sign-off (trial r15h): a route rebuilt from the same guides moves the worst paths, chains of
+  single-drive gates on long nets, by about half a nanosecond, so rounds alone do not close.
 - Route repair and the ECO repair slew, capacitance and fanout with the test enables free, so
   that scan_en's tree is repaired too (commit bf3f98e).
 - Every clock trunk gets the double-width rule: the core_clk leaves' spread after the detailed
