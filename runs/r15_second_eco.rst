@@ -52,8 +52,13 @@ then starts from the stored wires with 3,041 violations and was down to 2 in
 its seventh iteration when a 25-minute time-out stopped both trials. So the refusal
 comes with a route in which some nets are routed and others are not, in
 which the router takes the stored wires as its starting route; its reading
-of a path that begins where an extended point ended is then wrong. The
-kit's pins and the router are left as they are; the ECO avoids that case.
+of a path that begins where an extended point ended is then wrong. A last
+trial, r15k, repeated r15c's repair and, in the new session, removed the
+4,361 extended wires as well before the detailed route: the router did not
+stop, but its 0th iteration ended with 554,767 violations, as in r15b, and
+the trial was stopped. So a route that keeps part of the stored wiring is
+not usable here, with or without a global route in the session. The kit's
+pins and the router are left as they are; the ECO avoids that case.
 
 Where core_clk loses its balance
 ================================
@@ -275,3 +280,64 @@ solver and the syndrome banks adds to them. A_DIN[8] of u_solver.u_store_low
 stayed at 0.98 ns: repair_design did not resize or buffer its driver in
 either round, for a reason not yet found. The flow keeps two rounds; the
 third round's settings are not taken.
+
+Trial r15g: both rounds of the new ECO on run r14's antenna database
+=====================================================================
+
+The ECO stages of commit bf3f98e (14_eco to 17_eco2_route) and the final
+stage ran on a copy of run r14's antenna database, on six threads beside
+the other trials; they are the stages that make signoff now runs after the
+antenna stage.
+
+=====================================  ===================  ===================
+Stage                                  Flow, read back by   Run r14 (ECO with
+                                       corner, slow         a new global route)
+=====================================  ===================  ===================
+Antenna stage database                 -3.02 ns, TNS -584   -3.02 ns
+First round, after the repair          -0.137 ns, 9         -0.137 ns
+                                       endpoints (440
+                                       cells changed)
+First round, after its route           -1.30 ns, TNS -117   -1.10 ns, TNS -92.6
+Second round, after the repair         -0.101 ns (62 cells  -
+                                       changed)
+Second round, after its route (final)  -0.55 ns, TNS -6.00  -
+=====================================  ===================  ===================
+
+The first round's route from kept guides came out 0.2 ns worse than run r14's
+route from a new global route, so kept guides alone do not hold the repair;
+the second round recovers most of it. The stages took 218, 5,326, 146 and
+6,868 s on six shared threads. After the second round's route 34 nets broke
+the antenna rule, and three antenna rounds left 3, 1 and 1: net9806 still
+breaks it, so this chain as it stands would fail the antenna check. On the
+trial's final database signoff run --only slack,electrical,clocks gives
+setup at slow -0.420 ns on 21 endpoints (2.77 ns of misses in all; worst
+u_syndrome_diag.solver_set_delay[2]_reg to u_solver.check_bytes[8]_reg, as in
+r15d), hold +0.107 ns, 17 SRAM pins over their slew limit at slow (worst
+u_solver.u_store_high A_DIN[4] at 1.06 ns) and 4 at typical, no capacitance
+miss in shift, and clocks 24 of 24 (SIGNOFF PARTIAL). Against run r14's
+release figures (-0.947 ns on 157 endpoints, 53 slew pins at slow) the chain
+that make signoff now runs gains about half a nanosecond of setup; it does
+not close.
+
+Open after these trials
+=======================
+
+* Setup at slow: about -0.42 to -0.59 ns on 14 to 21 endpoints after any
+  round. The worst paths run from the syndrome banks' solver set registers
+  through single-drive gates on long nets into u_solver's check bytes, with
+  about 0.4 ns of clock skew against them.
+* The route rebuilt from kept guides moves those paths by about half a
+  nanosecond, so each round's repair needs a margin of that size, or the
+  paths need strong drivers and short nets before the route.
+* SRAM data and address pins over 0.595 ns at slow (14 to 17), each driven
+  by a buffer that repair_design does not resize or move.
+* The antenna rounds after the second round left one net (r15g).
+* core_clk skew: 0.749 ns after the detailed route with the rule on every
+  trunk (r15f) against 0.4 ns; the tree is unbalanced already on placement
+  estimates.
+* The estimates before the route are about half as heavy as the extraction
+  (r15i); the placement that heavier estimates give does not route yet
+  (r15j).
+
+No make signoff ran on the changed flow; the next release run is the
+measure of commits bf3f98e and 30d27e9 together.

@@ -36,6 +36,7 @@ r14  e04b8f8  GDS, sign-off run in full     -0.947    -68.79    +0.042  0       
 r15  bf3f98e  second ECO round (r15d)       -0.456    -2.68     +0.108  -         -    57% (routed)        r15_second_eco.rst
 r15  30d27e9  detailed route (r15f)         -3.49     -         +0.05   0         -    -                   r15_second_eco.rst
 r15  bf3f98e  third ECO round (r15h)        -0.593    -3.06     +0.110  -         -    -                   r15_second_eco.rst
+r15  bf3f98e  both ECO rounds (r15g)        -0.420    -2.77     +0.107  -         -    -                   r15_second_eco.rst
 r15  d96eca8  clock tree (r15j)             -0.10     -0.30     +0.10   > 0       -    55.22% utilization  r15_second_eco.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
@@ -66,7 +67,7 @@ command's sum of misses) and hold are the sign-off command's, and the
 overflow is that of route repair and of the ECO's global route.
 
 For run r15 every row is a trial on a copy of run r14's databases. The rows
-of trials r15d and r15h give the sign-off command's figures (signoff run
+of trials r15d, r15g and r15h give the sign-off command's figures (signoff run
 --only slack,electrical,clocks on the trial's final database); that of r15f
 the flow's at the detailed route, extracted, scaled and read back, before any
 ECO; that of r15j the flow's after the clock tree stage's repair on

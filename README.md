@@ -57,6 +57,9 @@ databases (runs/r15_second_eco.rst):
   (trial r15d). A third round repaired to -0.005 ns and its rebuilt route read -0.593 ns at
   sign-off (trial r15h): a route rebuilt from the same guides moves the worst paths, chains of
   single-drive gates on long nets, by about half a nanosecond, so rounds alone do not close.
+  Both rounds, as make signoff now runs them, on run r14's antenna database: -0.420 ns on 21
+  endpoints and 17 SRAM pins over slew at sign-off, one net still over the antenna rule
+  (trial r15g).
 - Route repair and the ECO repair slew, capacitance and fanout with the test enables free, so
   that scan_en's tree is repaired too (commit bf3f98e).
 - Every clock trunk gets the double-width rule: the core_clk leaves' spread after the detailed
