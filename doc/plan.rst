@@ -676,6 +676,10 @@ Utilization, routed                    57.39%                                   
 Setup WNS after the ECO on read-back   -0.947 ns (157 endpoints), hold +0.042 ns   r14
 parasitics, sign-off extraction
 Utilization, routed                    57.16%                                      r14
+Setup WNS after both ECO rounds of     -0.420 ns (21 endpoints), hold +0.107 ns,   r15g (trial)
+the chain, sign-off extraction         one net over the antenna rule
+core_clk leaves' spread after the      0.749 ns at slow (1.003 ns with the rule    r15f (trial)
+detailed route, rule on every trunk    on centre trunks only)
 =====================================  ==========================================  ==============
 
 Every bus that leaves a channel turns at its mouth. Up to run r12 the overflow
