@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/antenna_rounds.tcl
 
 file mkdir $build_dir/reports
 
@@ -23,9 +24,9 @@ set route_arguments [list \
 # route leaves no free site, so it is taken out for the diodes and placed
 # again before the route.
 set round 0
-while {[check_antennas -report_file $build_dir/reports/antennas_$round.rpt] > 0 && $round < 3} {
+while {[check_antennas -report_file $build_dir/reports/antennas_$round.rpt] > 0 && $round < $antenna_rounds} {
     remove_fillers
-    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin {*}[antenna_round_options $round]
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

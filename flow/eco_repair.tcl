@@ -22,6 +22,7 @@ source flow/settings/place.tcl
 source flow/settings/clock.tcl
 source flow/settings/route.tcl
 source flow/parasitics.tcl
+source flow/slew_eco.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -66,7 +67,15 @@ repair_design -max_wire_length $eco_max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# Pins that repair_design left over their slew limit on the extraction
+# (slew_eco.tcl), with the enables free again
+unset_case_analysis [get_ports {test_mode scan_en}]
+set slew_left [repair_extracted_slew]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_pins */A_BIST_EN]
+foreach entry $slew_left {
+    utl::warn FLW 166 "Still over its slew limit after $eco_label: [join $entry { }]"
+}
 
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
