@@ -680,6 +680,11 @@ Setup WNS after both ECO rounds of     -0.420 ns (21 endpoints), hold +0.107 ns,
 the chain, sign-off extraction         one net over the antenna rule
 core_clk leaves' spread after the      0.749 ns at slow (1.003 ns with the rule    r15f (trial)
 detailed route, rule on every trunk    on centre trunks only)
+Setup WNS after the detailed route,    -3.49 ns, TNS -723.55 ns                    r16
+extraction read back, route repair
+on the LEF's layer figures
+The same, route repair on the flow     -0.89 ns, TNS -11.77 ns                     r16b (trial)
+platform's layer figures
 =====================================  ==========================================  ==============
 
 Every bus that leaves a channel turns at its mouth. Up to run r12 the overflow
@@ -727,6 +732,30 @@ slew, capacitance and fanout repair, here and in route repair, since the
 functional case analysis holds scan_en's tree constant and repair_design then
 leaves it: run r14's shift mode found a buffer of that tree driving 499 fF
 against 300 fF, and trial r15d's 291 fF.
+
+The estimates before extraction come from the technology LEF's layer
+figures, which are about half as heavy as the extraction: run r14's route
+repair database read +0.19 ns on them and -3.02 ns once routed (trial r15i).
+Placement and the clock tree keep those figures, since with heavier ones
+placement repair inserted 6,183 buffers and the first global route did not
+clear its overflow (trial r15j). Route repair alone takes the flow platform's
+per-layer figures, with the capacitances scaled by corner as the extraction
+is (flow/layer_rc.tcl): it works on the global route itself and routes its
+changes incrementally. On run r16's global route it repaired -2.08 ns with 137
+buffers and 105 resized gates, its final global route had no overflow, and
+the detailed route on it read -0.89 ns extracted, against -3.49 ns on run
+r16's own route (trial r16b).
+
+repair_design, in the ECO, judges a net on the extraction but sizes its
+driver on its own estimates, so it left single-drive buffers and scan flops
+100 to 300 um from SRAM pins over the pins' 0.595 ns slew limit (17 pins in
+trial r15g). Each ECO round therefore ends its repair with a slew repair on
+the extraction itself (flow/slew_eco.tcl): a driver over the limit is sized up
+to a drive of 4 where the library has one, else buffered at its output.
+After a detailed route, the first antenna round may add jumpers as well as
+diodes, and later rounds add diodes only: in trial r15g a jumper of the first
+round cut a Metal2 wire so that the next rounds' diodes never counted for the
+gate (trial r16a).
 
 10. Power grid
 ==============

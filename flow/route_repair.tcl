@@ -6,6 +6,7 @@ set previous_stage 10_global_route
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/layer_rc.tcl
 source flow/settings/place.tcl
 source flow/settings/clock.tcl
 source flow/settings/route.tcl
