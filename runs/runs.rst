@@ -38,6 +38,9 @@ r15  30d27e9  detailed route (r15f)         -3.49     -         +0.05   0       
 r15  bf3f98e  third ECO round (r15h)        -0.593    -3.06     +0.110  -         -    -                   r15_second_eco.rst
 r15  bf3f98e  both ECO rounds (r15g)        -0.420    -2.77     +0.107  -         -    -                   r15_second_eco.rst
 r15  d96eca8  clock tree (r15j)             -0.10     -0.30     +0.10   > 0       -    55.22% utilization  r15_second_eco.rst
+r16  bc5c09b  detailed route, extracted     -3.49     -723.55   +0.05   0         -    -                   r16_release_run.rst
+r16  bc5c09b  first ECO round's route       -1.11     -34.28    +0.05   -         -    -                   r16_release_run.rst
+r16  e8386d4  detailed route (r16b)         -0.89     -11.77    +0.05   0         -    -                   r16_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -73,3 +76,11 @@ the flow's at the detailed route, extracted, scaled and read back, before any
 ECO; that of r15j the flow's after the clock tree stage's repair on
 placement estimates, with the first global route's overflow not cleared in
 30 iterations.
+
+For run r16 the rows are make signoff's stages, as far as the run had come
+when its record was written (the clone of 1573fc2 with bc5c09b pulled in
+before the antenna stage, see the record), with the extraction read back by
+corner: the detailed route's in a session of its own, the first ECO round's
+from that stage's own report. The row of trial r16b is route repair on the
+flow platform's layer figures on a copy of run r16's global route, then its
+detailed route, read the same way.

@@ -45,32 +45,40 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Since release 1.0
 
-Main has moved on from the release without a new run of make signoff, so every figure in the
-table below is still run r14's. The changes, each measured by a trial on copies of run r14's
-databases (runs/r15_second_eco.rst):
+Main has moved on from the release. Every figure in the table below is still run r14's: run
+r16, make signoff from a clean clone with the second ECO round, the slew ECO and the new
+antenna rounds, had not finished when this was written (runs/r16_release_run.rst gives the
+stages it had passed). The changes, each measured by a trial on copies of databases
+(runs/r15_second_eco.rst, runs/r16_release_run.rst):
 
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
   incremental global route, removes every signal wire with the guides kept, and rebuilds the
   wires from the guides in a session of its own (commit bf3f98e). One such round on run r14's
   ECO database took sign-off's setup at slow from -0.947 ns on 157 endpoints to -0.456 ns on
-  16, the pins over their slew limit from 53 to 14 and the shift-mode capacitance miss away
-  (trial r15d). A third round repaired to -0.005 ns and its rebuilt route read -0.593 ns at
-  sign-off (trial r15h): a route rebuilt from the same guides moves the worst paths, chains of
-  single-drive gates on long nets, by about half a nanosecond, so rounds alone do not close.
-  Both rounds, as make signoff now runs them, on run r14's antenna database: -0.420 ns on 21
-  endpoints and 17 SRAM pins over slew at sign-off, one net still over the antenna rule
-  (trial r15g).
+  16 (trial r15d). A route rebuilt from the same guides moves the worst paths by about half a
+  nanosecond (trial r15h), so rounds alone do not close. Both rounds on run r14's antenna
+  database: -0.420 ns on 21 endpoints at sign-off (trial r15g). In run r16 the first round's
+  route read -1.11 ns extracted and the second round's repair reached -0.025 ns.
+- Each ECO round ends its repair with a slew repair on the extraction (flow/slew_eco.tcl,
+  commit bc5c09b): repair_design sizes drivers on its own estimates and left 17 SRAM pins over
+  their 0.595 ns limit in trial r15g; on that trial's database the new step cleared all of
+  them (trial r16c).
+- Antenna rounds after the first add diodes only, up to four (commit bc5c09b): in trial r15g
+  a first round's jumper had left one net over the rule after three rounds; one diode-only
+  round cleared it (trial r16a). Run r16's antenna stage cleared 78 nets in three rounds.
+- Route repair estimates wires from the flow platform's layer figures, scaled by corner, and
+  not from the technology LEF's, which are about half as heavy as the extraction (commit
+  e8386d4). On run r16's global route the detailed route after it read -0.89 ns and 11.77 ns
+  of TNS extracted, against -3.49 ns and 723.55 ns after run r16's own route repair, and its
+  global route had no overflow (trial r16b). Run r16 does not have this change. Placement and
+  the clock tree keep the LEF's figures, since with the platform's placement repair congested
+  the first global route (trial r15j).
 - Route repair and the ECO repair slew, capacitance and fanout with the test enables free, so
   that scan_en's tree is repaired too (commit bf3f98e).
 - Every clock trunk gets the double-width rule: the core_clk leaves' spread after the detailed
-  route fell from 1.003 to 0.749 ns at slow (trial r15f, commit 30d27e9). The 0.4 ns target is
-  still missed.
-- Found and not yet taken: the estimates before extraction, from the technology LEF's layer
-  figures, are about half as heavy as the extraction. Run r14's route repair database reads
-  +0.19 ns on them, -2.06 ns on the flow platform's figures scaled for each corner, and
-  -3.02 ns once routed (trial r15i). With those figures placement repair and the clock tree
-  closed to -0.10 ns, but the first global route did not clear its overflow in 30 iterations
-  (trial r15j), so commit d96eca8, which took them, was taken back.
+  route fell from 1.003 to 0.749 ns at slow (trial r15f, commit 30d27e9); run r16's detailed
+  route read 0.707 ns (scripts/clock_report.tcl on its extraction scaled for slow). The 0.4 ns target is still missed, and five east bank macros sit 0.28
+  to 0.30 ns ahead of the leaves, outside the 0.35 to 0.65 ns window.
 
 ## Targets and results
 
@@ -174,7 +182,7 @@ changes.
 | KLayout 0.30 | GDS, pictures |
 | Python 3, make, Tcl with tcllib | model, scripts, flow |
 | IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
-| OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules (read at run time) and GDS scripts |
+| OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules and layer figures (read at run time) and GDS scripts |
 
 .ci/run installs the Debian packages it needs; the EDA tools, signoff and the PDK come with the
 machine image.
