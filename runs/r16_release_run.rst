@@ -47,12 +47,46 @@ Stage               Time      Outcome
 16_eco2             193 s     repair -1.111 to -0.025 ns on 5 endpoints (61
                               sized up, 83 pin swaps), 29 hold buffers, slew
                               repair 1 buffer
-17_eco2_route       -         running at the time of writing: its detailed
-                              route was at 4 violations after 56 minutes
+17_eco2_route       5,779 s   0 violations; 37 antenna nets, then 3, then 0;
+                              after its route -1.24 ns, TNS -101.74 ns, hold
+                              +0.08 ns
+final               154 s     -1.24 ns, TNS -101.74 ns, hold +0.08 ns
 ==================  ========  ==================================================
 
-The run's final stage, views and sign-off had not run when this record was
-written, so it has no sign-off figure yet. The antenna stage took twice run
+While make signoff went on to the views and the full sign-off run, the
+sign-off command was run on the same final database with --only
+slack,electrical,clocks,antenna,routing and an output folder of its own:
+
+=====================================  =====================================
+Check                                  Run r16, final database
+=====================================  =====================================
+Setup at slow, func and mbist          -1.084 ns on 141 of 16,248 endpoints,
+                                       80.97 ns of misses
+Hold, shift setup, recovery            pass; hold +0.11 ns at worst
+Pins over their slew limit             11 at slow, 0 at typical
+Antenna                                passes
+Clocks                                 passes
+Routing                                passes: 0 violations, 0 opens and 0
+                                       shorts of 55,978 signal nets
+=====================================  =====================================
+
+The worst path runs from u_solver.solver_anti_set_reg to
+u_syndrome_anti.macro_write_data[4]_reg through _57206_, a sg13g2_nand3_1
+(the kit has no larger size) that drives 260 fF: 3.49 ns of slew and 2.75 ns
+of delay on that one stage. Its four loads and its output are five of the
+11 slew pins; the other six are SRAM BIST pins at 0.600 to 0.618 ns against
+0.595 ns. In both ECO rounds repair_timing tried to buffer that driver and
+failed (RSZ-0075), and at each repair its slew was under the limit, so the
+slew repair left it; the second round's rebuilt route then lengthened its net.
+The second round took the flow's figure from -1.11 ns after the first round's
+route to -0.025 ns in its repair, and its route gave -1.24 ns: as in trial
+r15h, a route rebuilt from the guides moves the worst paths by more than the
+round gains. What stays open from this run: setup (the single-size drivers
+whose buffering fails on read-back parasitics need a buffer at their output
+in the repair, as the slew repair does for slew), the stdcell slew misses on
+that net and the SRAM BIST pins, and the clock skew and SRAM clock offsets
+that the own clock report will judge. The full sign-off run and the own
+checks of make signoff had not finished when this was written. The antenna stage took twice run
 r14's time: its first round's detailed route stayed at two or three shorts on
 Metal4 and TopMetal1 for about 20 iterations before it cleared.
 

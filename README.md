@@ -45,10 +45,16 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Since release 1.0
 
-Main has moved on from the release. Every figure in the table below is still run r14's: run
+Main has moved on from the release. Every figure in the table below is still run r14's. Run
 r16, make signoff from a clean clone with the second ECO round, the slew ECO and the new
-antenna rounds, had not finished when this was written (runs/r16_release_run.rst gives the
-stages it had passed). The changes, each measured by a trial on copies of databases
+antenna rounds (commit bc5c09b's flow, runs/r16_release_run.rst), had reached its final
+database but not the end of its full sign-off run when this was written. The sign-off
+command run on that database for slack, electrical, clocks, antenna and routing reads setup
+at slow -1.084 ns on 141 endpoints (run r14: -0.947 ns on 157), 11 pins over their slew limit
+at slow and none at typical (run r14: 53 and 3), hold +0.11 ns, and antenna, clocks and
+routing (0 violations, opens or shorts) pass. The worst path
+runs through one single-size nand3_1 driving 260 fF, on which the ECO's buffering failed in
+both rounds. The changes, each measured by a trial on copies of databases
 (runs/r15_second_eco.rst, runs/r16_release_run.rst):
 
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
@@ -58,11 +64,12 @@ stages it had passed). The changes, each measured by a trial on copies of databa
   16 (trial r15d). A route rebuilt from the same guides moves the worst paths by about half a
   nanosecond (trial r15h), so rounds alone do not close. Both rounds on run r14's antenna
   database: -0.420 ns on 21 endpoints at sign-off (trial r15g). In run r16 the first round's
-  route read -1.11 ns extracted and the second round's repair reached -0.025 ns.
+  route read -1.11 ns extracted, the second round's repair reached -0.025 ns and its route
+  -1.24 ns.
 - Each ECO round ends its repair with a slew repair on the extraction (flow/slew_eco.tcl,
   commit bc5c09b): repair_design sizes drivers on its own estimates and left 17 SRAM pins over
   their 0.595 ns limit in trial r15g; on that trial's database the new step cleared all of
-  them (trial r16c).
+  them (trial r16c). Run r16 ends with six SRAM BIST pins over, by 23 ps at most.
 - Antenna rounds after the first add diodes only, up to four (commit bc5c09b): in trial r15g
   a first round's jumper had left one net over the rule after three rounds; one diode-only
   round cleared it (trial r16a). Run r16's antenna stage cleared 78 nets in three rounds.
