@@ -85,8 +85,20 @@ round gains. What stays open from this run: setup (the single-size drivers
 whose buffering fails on read-back parasitics need a buffer at their output
 in the repair, as the slew repair does for slew), the stdcell slew misses on
 that net and the SRAM BIST pins, and the clock skew and SRAM clock offsets
-that the own clock report will judge. The full sign-off run and the own
-checks of make signoff had not finished when this was written. The antenna stage took twice run
+that the own clock report will judge.
+
+make signoff's full sign-off run on the same database ended SIGNOFF OPEN
+with 26 checks passed (DRC, LVS, routing, antenna, power at 115.06 mW, ir,
+crossings, clocks and the function checks among them) and slack and
+electrical open, both on the pending list with the figures above; lock was
+not applicable in that clone, which has no lock folder beside it, and CI
+compares the lock. It wrote its figures to runs/signoff.csv. The own checks
+that make signoff runs after it (final_check, clock_report, grid_current
+and the three netlist simulations) did not run: the first of them found
+stage 13's stamp, written at the start from 1573fc2's files, out of date
+and began stage 13 again, and was stopped; the stage databases of the run
+were left as they were. That is the cost of pulling a commit into a running
+clone: a later run starts from one commit. The antenna stage took twice run
 r14's time: its first round's detailed route stayed at two or three shorts on
 Metal4 and TopMetal1 for about 20 iterations before it cleared.
 

@@ -47,12 +47,12 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 Main has moved on from the release. Every figure in the table below is still run r14's. Run
 r16, make signoff from a clean clone with the second ECO round, the slew ECO and the new
-antenna rounds (commit bc5c09b's flow, runs/r16_release_run.rst), had reached its final
-database but not the end of its full sign-off run when this was written. The sign-off
-command run on that database for slack, electrical, clocks, antenna and routing reads setup
+antenna rounds (commit bc5c09b's flow, runs/r16_release_run.rst), ended SIGNOFF OPEN with 26
+checks passed and slack and electrical open, both on the pending list; its own checks did
+not run (the record says why). On its final database the sign-off command reads setup
 at slow -1.084 ns on 141 endpoints (run r14: -0.947 ns on 157), 11 pins over their slew limit
-at slow and none at typical (run r14: 53 and 3), hold +0.11 ns, and antenna, clocks and
-routing (0 violations, opens or shorts) pass. The worst path
+at slow and none at typical (run r14: 53 and 3), hold +0.11 ns, and antenna, clocks,
+routing, DRC and LVS pass. The worst path
 runs through one single-size nand3_1 driving 260 fF, on which the ECO's buffering failed in
 both rounds. The changes, each measured by a trial on copies of databases
 (runs/r15_second_eco.rst, runs/r16_release_run.rst):
