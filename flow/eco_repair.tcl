@@ -23,6 +23,7 @@ source flow/settings/clock.tcl
 source flow/settings/route.tcl
 source flow/parasitics.tcl
 source flow/slew_eco.tcl
+source flow/layer_rc.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -39,6 +40,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# The extraction read back sets no parasitics source, so the resizer timed
+# the nets that it changed with no wire (EST-0027) and could not buffer a
+# driver (RSZ-0075, 304 times in run r16's first round). With placement
+# estimates on the platform's layer figures as the source, the changed nets
+# are estimated and every other net keeps its extraction. On run r16's
+# antenna database the setup repair then went from -2.13 ns to +0.085 ns with
+# 118 buffers (trial r17a), where run r16's had stopped at -0.021 ns with
+# none.
+est::set_parasitics_src placement
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -65,7 +76,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins */A_BIST_EN]
 repair_design -max_wire_length $eco_max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffer removal is skipped because removing a buffer on a net that the
+# incremental global route tracks stops the stage (GRT-0703).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 # Pins that repair_design left over their slew limit on the extraction
 # (slew_eco.tcl), with the enables free again

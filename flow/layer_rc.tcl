@@ -1,6 +1,5 @@
 # =============================================================================
-# layer_rc.tcl  Layer figures for the estimates of route repair, sourced by
-#               route_repair.tcl
+# layer_rc.tcl  Layer figures for route repair and ECO estimates
 # =============================================================================
 
 # Every stage before route repair estimates wires from the technology LEF's
@@ -11,13 +10,13 @@
 # times 1.12 at slow (trial r15i). Taken from placement on (commit d96eca8,
 # taken back), they made placement repair insert 6,183 buffers and the first
 # global route did not clear its overflow (trial r15j). Route repair works on
-# the global route itself and routes its changes incrementally, so it alone
-# takes the platform's figures: on run r16's global route it repaired -2.08 ns
-# and 678 ns of TNS with 137 buffers and 105 resized gates (and 410 hold
-# buffers, against 269 in run r16), its final global route had no overflow,
-# and after the detailed route the extraction read back by corner read
-# -0.89 ns and 11.77 ns of TNS at slow, against -3.49 ns and 723.55 ns on run
-# r16's own route (trial r16b).
+# the global route itself and routes its changes incrementally, so it takes
+# the platform's figures, as the ECO rounds do for the nets that they change.
+# On run r16's global route it repaired -2.08 ns and 678 ns of TNS with 137
+# buffers and 105 resized gates (and 410 hold buffers, against 269 in run
+# r16), its final global route had no overflow, and after the detailed route
+# the extraction read back by corner read -0.89 ns and 11.77 ns of TNS at
+# slow, against -3.49 ns and 723.55 ns on run r16's own route (trial r16b).
 #
 # The figures are read from the platform's file as it stands, with each
 # capacitance times 1.12 at the slow corner and 0.88 at the fast corner, the
