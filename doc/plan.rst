@@ -373,8 +373,10 @@ Each clock has its own tree, built after placement within the library's fanout
 limit of 8, so every leaf buffer drives at most 8 registers. The SRAM clock
 pins (A_CLK and A_BIST_CLK share one net in each wrapper) are taken off the
 tree before it is built. Each macro then gets its own sg13g2_buf_8 at its clock
-pins, fed from the core_clk tree net whose arrival comes nearest 0.5 ns (slow
-corner) ahead of the mean register arrival. The macros are then clocked about
+pins, fed over a wire of its own by a second sg13g2_buf_8 placed at the core_clk
+tree net whose arrival comes nearest 0.5 ns (slow corner) ahead of the mean
+register arrival. The feed buffer keeps that wire, up to 800 um long, off the
+register tree. The macros are then clocked about
 0.5 ns ahead of the registers that load their read data, which gives the read
 path its slack and covers part of the macros' input hold. The trees are listed
 below, with their structure from run r07 and their routed arrivals from run r09
@@ -410,11 +412,17 @@ on the default rule they ran on Metal2 and Metal3 in the dense channels, and
 run r14's macro-column leaves came 0.5 to 0.75 ns later routed than placed,
 against 0.4 ns in the centre. With the rule on every trunk the leaves' spread
 after the detailed route at slow fell from 1.00 to 0.75 ns on run r14's
-placement (trial r15f), which still misses the target; the tree is already
-0.1 ns later in the macro columns on placement estimates, and the global
-route's estimate does not show the routed spread. Every clock pin must stay under 150 ps at the
-typical corner. scripts/clock_report.tcl fails when the core_clk skew at the
-slow corner exceeds 0.4 ns.
+placement (trial r15f), which still misses the target. Up to trial r17b the
+macros' buffers hung on the tree nets directly, and their wires to the east
+macros, 400 to 1,000 um on one trunk net, made that branch about 0.15 ns late.
+Placement estimates on the flow platform's layer figures show the routed
+pattern (later leaves in the macro columns than in the centre): on run r16's
+clock tree they gave 0.50 ns of skew, where its final route read 0.65 ns on
+the nominal extraction, and with the feed buffers 0.34 ns, with every macro
+offset between 0.43 and 0.58 ns and the SRAM clock pins' slew at 48 ps or
+less (trial r17b). Every clock pin must stay under 150 ps at the typical
+corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
+corner exceeds 0.4 ns.
 
 The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock

@@ -110,9 +110,12 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net $name [rise_arrival $name] $x $y]
 }
 
-# One buffer at each macro's clock pins, fed from the tree net whose arrival
-# with the buffer's own delay comes nearest the target. The buffer's delay is
-# estimated, measured, and the choice made once more with the measured delay.
+# One buffer at each macro's clock pins, fed over its own wire by a second
+# buffer at the tree net whose arrival with both buffers' delay comes nearest
+# the target. The feed buffer keeps that wire, up to 800 um long, off the
+# register tree: hung on the tree net directly, five east macros slowed their
+# branch of the tree by about 0.15 ns (trial r17b). The delay is estimated,
+# measured, and the choice made once more with the measured delay.
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set report [open $build_dir/reports/macro_clock.rpt w]
 puts $report [format "%-52s %-40s %9s %9s %9s" Macro Source Arrival Offset Leaf]
@@ -129,7 +132,14 @@ foreach inst $macros {
     $pin connect $net
     [$inst findITerm A_BIST_CLK] connect $net
 
-    set estimate 0.15
+    set feed     [odb::dbInst_create $block $macro_buffer_master "${base}_clock_feed_buffer"]
+    set feed_net [odb::dbNet_create $block "${base}_clock_feed"]
+    $feed_net setSigType CLOCK
+    $feed setPlacementStatus PLACED
+    [$feed findITerm X] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+
+    set estimate 0.3
     set source ""
     for {set pass 0} {$pass < 2} {incr pass} {
         set best ""
@@ -138,14 +148,15 @@ foreach inst $macros {
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             set error [expr {abs($arrival + $estimate - $macro_target) + 0.0002 * $distance}]
             if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $tree_net $name $arrival]
+                set best [list $error $tree_net $name $arrival $x $y]
             }
         }
-        lassign $best -> tree_net name arrival
+        lassign $best -> tree_net name arrival source_x source_y
         if {$source ne ""} {
-            [$buffer findITerm A] disconnect
+            [$feed findITerm A] disconnect
         }
-        [$buffer findITerm A] connect $tree_net
+        [$feed findITerm A] connect $tree_net
+        $feed setLocation $source_x $source_y
         set source $name
         estimate_parasitics -placement
         set measured [rise_arrival "[$inst getName]/A_CLK"]

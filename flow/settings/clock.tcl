@@ -7,8 +7,8 @@
 # -----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. The macros' clock pins hang on an earlier level after the
-# tree is built, so that they are clocked ahead of the register leaves.
+# most 8 sinks. The macros' clock pins are fed from an earlier level after
+# the tree is built, so that they are clocked ahead of the register leaves.
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
