@@ -420,8 +420,13 @@ pattern (later leaves in the macro columns than in the centre): on run r16's
 clock tree they gave 0.50 ns of skew, where its final route read 0.65 ns on
 the nominal extraction, and with the feed buffers 0.34 ns, with every macro
 offset between 0.43 and 0.58 ns and the SRAM clock pins' slew at 48 ps or
-less (trial r17b). Every clock pin must stay under 150 ps at the typical
-corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
+less (trial r17b). The tree builder also hangs a few registers (28 on run
+r16's placement) on branch buffers one level short of the leaves, about
+0.15 ns early; the clock tree stage gives each such group a leaf buffer,
+which brought the estimate to 0.24 ns (trial r17c). What remains comes from
+branch buffers that the tree builder places over macros and legalization
+moves up to 215 um away, so that their leaves lie up to 700 um from them.
+Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
 corner exceeds 0.4 ns.
 
 The SDC is read again once the trees are built, so that the port budgets count

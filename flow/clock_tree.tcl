@@ -69,6 +69,40 @@ clock_tree_synthesis \
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# -----------------------------------------------------------------------------
+# Registers without a leaf buffer
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs a few registers on a branch buffer directly, one
+# level short, and they are clocked about 0.15 ns ahead of every other leaf.
+# Each such group gets a leaf buffer of its own (trial r17c).
+set padded 0
+foreach clock {core_clk ring_clk} {
+    set groups [dict create]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] == 1 && ![string match clkbuf_leaf_* [get_full_name $driver]]
+            && [string match clkbuf_* [get_full_name $driver]]} {
+            dict lappend groups [get_full_name $driver] $pin
+        }
+    }
+    dict for {driver pins} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $pins]
+        insert_buffer -load_pins $pins -buffer_cell [lindex $cts_buffers end] \
+            -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+            -buffer_name clkbuf_leaf_pad_$clock -net_name clknet_leaf_pad_$clock
+        incr padded
+    }
+}
+utl::report "$padded register groups given a leaf buffer"
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
