@@ -179,6 +179,11 @@ foreach inst $macros {
         set best ""
         foreach entry $tree_nets {
             lassign $entry tree_net name arrival x y
+            # A net already at the fanout limit takes no further feed buffer
+            if {[llength [$tree_net getITerms]] > $cts_cluster_size
+                && [[$feed findITerm A] getNet] ne $tree_net} {
+                continue
+            }
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             set error [expr {abs($arrival + $estimate - $macro_target) + 0.0002 * $distance}]
             if {$best eq "" || $error < [lindex $best 0]} {
