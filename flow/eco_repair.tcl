@@ -28,8 +28,6 @@ source flow/layer_rc.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-set eco_max_wire_length 600
-
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
@@ -74,7 +72,12 @@ global_route -start_incremental -allow_congestion
 # mode found one of its buffers driving 499 fF against 300 fF.
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins */A_BIST_EN]
-repair_design -max_wire_length $eco_max_wire_length
+# No wire length limit here: the extraction gives every net its real slew
+# and load, and on run r16's antenna database the 600 um limit put 171
+# buffers on 164 long wires, most of them over macros, which legalization
+# then moved up to 242 um. Without it the repair added 7 buffers, the largest
+# move was 29 um and setup repair ended as before (trial r17e).
+repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Buffer removal is skipped because removing a buffer on a net that the
 # incremental global route tracks stops the stage (GRT-0703).
