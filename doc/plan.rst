@@ -722,9 +722,16 @@ Timing on the extraction held in the session read run r13's worst path with
 sign-off, so the ECO of run r13 repaired nothing that mattered. Read back and
 scaled, the antenna stage's database of run r13 reads -2.54 ns on 930
 endpoints before the ECO, and the ECO's resizing alone brings it to -0.33 ns
-on 16 endpoints before its new route (trial r14a). Buffering moves fail on
-read-back parasitics (RSZ-0075), so the last endpoints are not repaired by
-buffers.
+on 16 endpoints before its new route (trial r14a). Read back, the extraction
+leaves the resizer without a parasitics source, so up to run r16 the nets
+that a repair changed were timed with no wire and every buffering move failed
+(RSZ-0075). The ECO now sets placement estimates on the flow platform's layer
+figures as the source once the extraction is read, so the changed nets are
+estimated and every other net keeps its extraction (trial r17a). Its
+repair_design has no wire length limit, since the extraction gives every net
+its real slew and load, and with route repair's 600 um limit the buffers that
+it put along Steiner trees over the macros were moved up to 242 um by
+legalization after timing repair had judged them (trial r17e).
 
 The ECO runs in two rounds, each in two stages. The repair stage
 (flow/eco_repair.tcl) repairs on the read-back extraction inside an
