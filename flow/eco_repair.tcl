@@ -81,7 +81,7 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Buffer removal is skipped because removing a buffer on a net that the
 # incremental global route tracks stops the stage (GRT-0703).
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 # Pins that repair_design left over their slew limit on the extraction
 # (slew_eco.tcl), with the enables free again

@@ -19,3 +19,7 @@ set macro_clock_offset   0.5
 set macro_offset_window  0.1
 set setup_margin         0.10
 set hold_margin          0.10
+
+# The ECO rounds rebuild every wire after their repair, and run r17's first
+# round lost 0.66 ns of setup in that route, so they repair to a wider margin.
+set eco_setup_margin     0.40
