@@ -41,6 +41,11 @@ r15  d96eca8  clock tree (r15j)             -0.10     -0.30     +0.10   > 0     
 r16  bc5c09b  detailed route, extracted     -3.49     -723.55   +0.05   0         -    -                   r16_release_run.rst
 r16  bc5c09b  first ECO round's route       -1.11     -34.28    +0.05   -         -    -                   r16_release_run.rst
 r16  e8386d4  detailed route (r16b)         -0.89     -11.77    +0.05   0         -    -                   r16_release_run.rst
+r16  bc5c09b  GDS, sign-off run in full     -1.084    -80.97    +0.11   0         0    -                   r16_release_run.rst
+r17  4d142ec  detailed route, extracted     -0.89     -11.77    +0.05   0         -    -                   r17_release_run.rst
+r17  4d142ec  first ECO round's route       -0.56     -3.78     +0.06   -         -    -                   r17_release_run.rst
+r17  4d142ec  GDS, sign-off run in full     -0.237    -1.229    +0.100  0         0    57.85% (routed)     r17_release_run.rst
+r17  74daa65  clock tree (r17c)             +0.04     0         +0.10   -         -    -                   r17_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -84,3 +89,11 @@ corner: the detailed route's in a session of its own, the first ECO round's
 from that stage's own report. The row of trial r16b is route repair on the
 flow platform's layer figures on a copy of run r16's global route, then its
 detailed route, read the same way.
+
+For run r16 the sign-off row is the sign-off command's on the final database
+(its TNS the sum of misses). For run r17 the first two rows are make
+signoff's stages with the extraction read back by corner (the detailed
+route's in a session of its own), the third is the sign-off command's (TNS
+its sum of misses), and the row of trial r17c is the flow's own report after
+the clock tree stage on run r16's placement with the SRAM feed buffers and
+the leaf buffers.

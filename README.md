@@ -10,8 +10,8 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of release 1.0 (run r14): two SRAM columns flush with the
-west and east edges, the centre logic column, and the stream pins along the south edge.
+The picture shows the routed block of run r17 (commit 4d142ec): two SRAM columns flush with
+the west and east edges, the centre logic column, and the stream pins along the south edge.
 
 **Release 1.0 is not signed off.** make signoff ran once, as one command, from a clean clone
 of commit e04b8f8 with build/ empty (run r14, runs/r14_release.rst, 12,161 s). The sign-off
@@ -45,86 +45,89 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Since release 1.0
 
-Main has moved on from the release. Every figure in the table below is still run r14's. Run
-r16, make signoff from a clean clone with the second ECO round, the slew ECO and the new
-antenna rounds (commit bc5c09b's flow, runs/r16_release_run.rst), ended SIGNOFF OPEN with 26
-checks passed and slack and electrical open, both on the pending list; its own checks did
-not run (the record says why). On its final database the sign-off command reads setup
-at slow -1.084 ns on 141 endpoints (run r14: -0.947 ns on 157), 11 pins over their slew limit
-at slow and none at typical (run r14: 53 and 3), hold +0.11 ns, and antenna, clocks,
-routing, DRC and LVS pass. The worst path
-runs through one single-size nand3_1 driving 260 fF, on which the ECO's buffering failed in
-both rounds. The changes, each measured by a trial on copies of databases
-(runs/r15_second_eco.rst, runs/r16_release_run.rst):
+Main has moved on from the release, and the block is still not signed off. Run r17, make
+signoff as one command from a clean clone of commit 4d142ec with build/ empty
+(runs/r17_release_run.rst, 14,185 s), ended SIGNOFF FAIL with 27 checks passed. Slack is open
+on the pending list: setup at slow misses by 0.237 ns on 11 of 16,248 endpoints in func and
+mbist (run r14: 0.947 ns on 157, run r16: 1.084 ns on 141). Electrical fails only because it
+now passes under its pending row, which is removed after the run. Hold (+0.100 ns), antenna,
+clocks, routing, DRC, LVS, ir, power, crossings, lock and the function checks pass. Of the own
+checks the target check, grid_current and the three netlist simulations pass, and the views
+check passes on every view; scripts/clock_report.tcl fails on core_clk skew (0.608 ns at slow)
+and on five east bank macros clocked 0.294 to 0.312 ns ahead of the leaves. The changes, each
+measured by a trial on copies of databases (runs/r15_second_eco.rst, runs/r16_release_run.rst,
+runs/r17_release_run.rst):
 
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
   incremental global route, removes every signal wire with the guides kept, and rebuilds the
-  wires from the guides in a session of its own (commit bf3f98e). One such round on run r14's
-  ECO database took sign-off's setup at slow from -0.947 ns on 157 endpoints to -0.456 ns on
-  16 (trial r15d). A route rebuilt from the same guides moves the worst paths by about half a
-  nanosecond (trial r15h), so rounds alone do not close. Both rounds on run r14's antenna
-  database: -0.420 ns on 21 endpoints at sign-off (trial r15g). In run r16 the first round's
-  route read -1.11 ns extracted, the second round's repair reached -0.025 ns and its route
-  -1.24 ns.
+  wires from the guides in a session of its own (commit bf3f98e). A route rebuilt from the same
+  guides moves the worst paths, so in run r17 the first round's route gave back 0.66 ns of what
+  its repair reached and the second round's 0.48 ns.
+- Once the extraction is read back, the ECO's repair takes placement estimates on the flow
+  platform's layer figures as its parasitics source (commit 4d142ec): up to run r16 the nets
+  that it changed were timed with no wire and its buffering failed (RSZ-0075). On run r16's
+  antenna database its setup repair then reached +0.085 ns with 118 buffers (trial r17a); in
+  run r17 the first round's route read -0.56 ns, against -1.11 ns in run r16.
+- Route repair estimates wires from the flow platform's layer figures, scaled by corner
+  (commit e8386d4): run r17's detailed route read -0.89 ns extracted, against -3.49 ns in run
+  r16, with no overflow. Placement and the clock tree keep the LEF's figures (trial r15j).
 - Each ECO round ends its repair with a slew repair on the extraction (flow/slew_eco.tcl,
-  commit bc5c09b): repair_design sizes drivers on its own estimates and left 17 SRAM pins over
-  their 0.595 ns limit in trial r15g; on that trial's database the new step cleared all of
-  them (trial r16c). Run r16 ends with six SRAM BIST pins over, by 23 ps at most.
-- Antenna rounds after the first add diodes only, up to four (commit bc5c09b): in trial r15g
-  a first round's jumper had left one net over the rule after three rounds; one diode-only
-  round cleared it (trial r16a). Run r16's antenna stage cleared 78 nets in three rounds.
-- Route repair estimates wires from the flow platform's layer figures, scaled by corner, and
-  not from the technology LEF's, which are about half as heavy as the extraction (commit
-  e8386d4). On run r16's global route the detailed route after it read -0.89 ns and 11.77 ns
-  of TNS extracted, against -3.49 ns and 723.55 ns after run r16's own route repair, and its
-  global route had no overflow (trial r16b). Run r16 does not have this change. Placement and
-  the clock tree keep the LEF's figures, since with the platform's placement repair congested
-  the first global route (trial r15j).
-- Route repair and the ECO repair slew, capacitance and fanout with the test enables free, so
-  that scan_en's tree is repaired too (commit bf3f98e).
-- Every clock trunk gets the double-width rule: the core_clk leaves' spread after the detailed
-  route fell from 1.003 to 0.749 ns at slow (trial r15f, commit 30d27e9); run r16's detailed
-  route read 0.707 ns (scripts/clock_report.tcl on its extraction scaled for slow). The 0.4 ns target is still missed, and five east bank macros sit 0.28
-  to 0.30 ns ahead of the leaves, outside the 0.35 to 0.65 ns window.
+  commit bc5c09b), and antenna rounds after the first add diodes only (trials r16a, r16c). Run
+  r17 has no pin over its slew limit at any corner.
+- Every clock trunk gets the double-width rule (commit 30d27e9, trial r15f).
+
+After run r17 started, and so not in it, each measured at the clock tree or the ECO repair
+stage and not yet routed:
+
+- Each SRAM clock buffer is fed by a second buffer at its tree net (commit 1d9b9fc), so that
+  the wires to the macros no longer load the register tree, and registers that the tree builder
+  hangs on a branch buffer get a leaf buffer (commit 74daa65). On run r16's placement, with
+  estimates on the platform's figures, core_clk skew fell from 0.499 to 0.238 ns and every
+  macro offset came within 0.433 to 0.578 ns (trials r17b, r17c); route repair on that tree
+  needed 44 hold buffers against run r17's 410.
+- The ECO's repair_design runs without a wire length limit (commit f8cd02e): with it, its
+  buffers on long wires over the macros were moved up to 245 um by legalization after timing
+  repair (trial r17e). The ECO rounds repair setup to a margin of 0.4 ns (commit b66cb1a,
+  trial r17f).
 
 ## Targets and results
 
-Every figure below is from run r14: make signoff at commit e04b8f8 from a clean clone, the
+Every figure below is from run r17: make signoff at commit 4d142ec from a clean clone, the
 sign-off command's figures on its own extraction and the own checks' on the same final
-database.
+database, unless a row names another run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.947 ns at slow, 157 of 16,248 endpoints in func and mbist (solver set select into the anti bank's write data registers); recovery passes; shift +4.07 ns | e04b8f8, r14 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.042 ns worst (fast) | e04b8f8, r14 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at six macros: store and west bank macros 0.51 to 0.57 ns, east bank macros 0.21 to 0.24 ns at slow (scripts/clock_report.tcl) | e04b8f8, r14 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 66.8 ps at typical; core_clk skew 0.832 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.42 ns in func) | e04b8f8, r14 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes (its stale pending row fails, removed after the run) | e04b8f8, r14 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | e04b8f8, r14 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | e04b8f8, r14 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | e04b8f8, r14 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | e04b8f8, r14 |
-| Slew, capacitance, fanout | Liberty's limits | missed: 53 pins over their slew limit at slow (worst fanout4699/A 3.185 ns against 2.507 ns), 3 at typical (store A_DIN[8] 0.600 ns against 0.476 ns); in shift fanout5120/X drives 499 fF against 300 fF | e04b8f8, r14 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | e04b8f8, r14 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | e04b8f8, r14 |
-| Testbench | twelve runs pass on the RTL and on both netlists | bench and gatesim pass | e04b8f8, r14 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | e04b8f8, r14 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | e04b8f8, r14 |
-| Equivalence | netlist against RTL | equiv and rtl pass | e04b8f8, r14 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | e04b8f8, r14 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.16% routed (r14) | e04b8f8, r14 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | e04b8f8, r14 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | e04b8f8, r14 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow at the global route stage, after route repair and in the ECO | e04b8f8, r14 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1; 19.5 to 30.2 mA per pin at 1.25 times (grid_current) | e04b8f8, r14 |
-| Power | peak window of the sustained three-erasure decode | 115.4 mW (estimate 172 mW) | e04b8f8, r14 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 12.25 mV (VDD), 12.04 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.82% against 1.6% | e04b8f8, r14 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 46.7%, Metal4 20.2%, Metal5 19.3%, TopMetal1 12.6%, Via1 to Via4 11.7% and TopVia1 3.4% per cut | e04b8f8, r14 |
-| Routing | no router violation, no short | passes: 0 violations | e04b8f8, r14 |
-| Antennas | clean | passes: 0 nets | e04b8f8, r14 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | e04b8f8, r14 |
-| LVS | clean | passes | e04b8f8, r14 |
-| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check passes on all of them with the check of d18e0cc (the check of e04b8f8 read the SPEF with the netlist without antenna diodes and failed: 85 drivers unannotated) | e04b8f8 and d18e0cc, r14 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.237 ns at slow, 11 of 16,248 endpoints in func and mbist (u_syndrome_diag solver set delay into u_solver's output data, through two single-size gates and 0.31 ns of skew); recovery passes; shift +3.96 ns | 4d142ec, r17 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.100 ns worst (shift, fast) | 4d142ec, r17 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at five macros: east bank macros on one tree net 0.294 to 0.312 ns, the other nine 0.448 to 0.572 ns at slow (scripts/clock_report.tcl) | 4d142ec, r17 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 80.9 ps at typical; core_clk skew 0.608 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.22 ns in func) | 4d142ec, r17 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | 4d142ec, r17 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | 4d142ec, r17 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | 4d142ec, r17 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | 4d142ec, r17 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | 4d142ec, r17 |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode (its stale pending row makes the check read FAIL, removed after the run) | 4d142ec, r17 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | 4d142ec, r17 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | 4d142ec, r17 |
+| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | 4d142ec, r17 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | 4d142ec, r17 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | 4d142ec, r17 |
+| Equivalence | netlist against RTL | equiv and rtl pass | 4d142ec, r17 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | 4d142ec, r17 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.85% routed (r17) | 4d142ec, r17 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | 4d142ec, r17 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | 4d142ec, r17 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | 4d142ec, r17 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1; 19.7 to 30.3 mA per pin at 1.25 times (grid_current) | 4d142ec, r17 |
+| Power | peak window of the sustained three-erasure decode | 115.9 mW (estimate 172 mW) | 4d142ec, r17 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.95 mV (VDD), 11.67 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.73% against 1.6% | 4d142ec, r17 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 41.9%, Metal4 20.2%, Metal5 19.3%, TopMetal1 12.6%, Via1 to Via4 10.9% and TopVia1 3.4% per cut | 4d142ec, r17 |
+| Routing | no router violation, no short | passes: 0 violations | 4d142ec, r17 |
+| Antennas | clean | passes: 0 nets | 4d142ec, r17 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | 4d142ec, r17 |
+| LVS | clean | passes | 4d142ec, r17 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | 4d142ec, r17 |
 
 Items that are not met stand in signoff/pending with their figures.
 
