@@ -423,7 +423,10 @@ offset between 0.43 and 0.58 ns and the SRAM clock pins' slew at 48 ps or
 less (trial r17b). The tree builder also hangs a few registers (28 on run
 r16's placement) on branch buffers one level short of the leaves, about
 0.15 ns early; the clock tree stage gives each such group a leaf buffer,
-which brought the estimate to 0.24 ns (trial r17c). What remains comes from
+which brought the estimate to 0.24 ns (trial r17c). Routed and extracted,
+that tree read 0.363 ns of skew at slow with every macro offset between 0.43
+and 0.55 ns, against 0.610 ns and five macros under 0.35 ns on run r17's
+detailed route (trial r17c). What remains comes from
 branch buffers that the tree builder places over macros and legalization
 moves up to 215 um away, so that their leaves lie up to 700 um from them.
 Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow

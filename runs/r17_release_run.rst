@@ -240,6 +240,28 @@ global route read -0.25 ns against run r17's -0.08 ns, both with no
 overflow; the worst path there starts at the same register as run r17's worst
 at sign-off.
 
+That route repair database was then routed (stage 12 of commit 74daa65,
+six threads, 0 violations, 61 antenna nets before the antenna stage) and
+read with the ECO's read-back procedure in a session of its own, and
+scripts/clock_report.tcl read it with the slow-scaled extraction. Run r17's
+own detailed route was read the same way:
+
+=========================================  ==================  ==================
+Detailed route, extraction read back       Run r17             Trial r17c
+=========================================  ==================  ==================
+Setup at slow                              -0.89 ns, TNS       -0.83 ns, TNS
+                                           -11.77 ns           -11.49 ns
+Hold                                       +0.05 ns            +0.02 ns
+core_clk skew at slow (clock report)       0.610 ns            0.363 ns
+Macro offsets at slow                      0.294 to 0.572 ns,  0.428 to 0.552 ns
+                                           five outside
+clock_report                               fails               passes
+=========================================  ==================  ==================
+
+The ECO rounds that follow do not touch the clock nets but rebuild their
+wires; in run r17 the skew went from 0.610 ns at the detailed route to
+0.608 ns at the final database (nominal extraction there).
+
 The tree builder's -obstruction_aware and -balance_levels options were each
 tried on the same placement and built the same tree (sink wire 4,846 um,
 depth 18 to 19, the same 215.6 um largest move), so the displaced branch

@@ -46,6 +46,7 @@ r17  4d142ec  detailed route, extracted     -0.89     -11.77    +0.05   0       
 r17  4d142ec  first ECO round's route       -0.56     -3.78     +0.06   -         -    -                   r17_release_run.rst
 r17  4d142ec  GDS, sign-off run in full     -0.237    -1.229    +0.100  0         0    57.85% (routed)     r17_release_run.rst
 r17  74daa65  clock tree (r17c)             +0.04     0         +0.10   -         -    -                   r17_release_run.rst
+r17  74daa65  detailed route (r17c)         -0.83     -11.49    +0.02   0         -    -                   r17_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -94,6 +95,6 @@ For run r16 the sign-off row is the sign-off command's on the final database
 (its TNS the sum of misses). For run r17 the first two rows are make
 signoff's stages with the extraction read back by corner (the detailed
 route's in a session of its own), the third is the sign-off command's (TNS
-its sum of misses), and the row of trial r17c is the flow's own report after
+its sum of misses). The rows of trial r17c are the flow's own report after
 the clock tree stage on run r16's placement with the SRAM feed buffers and
-the leaf buffers.
+the leaf buffers, and the detailed route that followed, read back by corner.

@@ -76,15 +76,17 @@ runs/r17_release_run.rst):
   r17 has no pin over its slew limit at any corner.
 - Every clock trunk gets the double-width rule (commit 30d27e9, trial r15f).
 
-After run r17 started, and so not in it, each measured at the clock tree or the ECO repair
-stage and not yet routed:
+After run r17 started, and so not in it, each measured on copies of run r16's or run r17's
+databases:
 
 - Each SRAM clock buffer is fed by a second buffer at its tree net (commit 1d9b9fc), so that
   the wires to the macros no longer load the register tree, and registers that the tree builder
   hangs on a branch buffer get a leaf buffer (commit 74daa65). On run r16's placement, with
   estimates on the platform's figures, core_clk skew fell from 0.499 to 0.238 ns and every
   macro offset came within 0.433 to 0.578 ns (trials r17b, r17c); route repair on that tree
-  needed 44 hold buffers against run r17's 410.
+  needed 44 hold buffers against run r17's 410, and its detailed route, extracted, passes
+  scripts/clock_report.tcl with 0.363 ns of skew and every offset within 0.428 to 0.552 ns
+  (run r17's detailed route: 0.610 ns, five macros outside), setup -0.83 ns against -0.89 ns.
 - The ECO's repair_design runs without a wire length limit (commit f8cd02e): with it, its
   buffers on long wires over the macros were moved up to 245 um by legalization after timing
   repair (trial r17e). The ECO rounds repair setup to a margin of 0.4 ns (commit b66cb1a,
