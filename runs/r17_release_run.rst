@@ -334,7 +334,11 @@ Largest legalization move                  97.3 um                 37.8 um
 =========================================  ======================  ======================
 
 Run r17's own rounds (margin 0.1 ns, 600 um wire limit) changed 265 and 43
-cells, with largest moves of 245.1 and 236.7 um. The margin is taken for the
+cells, with largest moves of 245.1 and 236.7 um. On trial r17c's detailed
+route (its antenna stage not run) the first round with the margin went from
+-0.832 to +0.149 ns with 50 buffers, 14 gates sized up and 69 pin swaps, 38
+hold buffers and a largest move of 38.8 um, and left one endpoint
+(u_solver.check_bytes[15]_reg) under the margin. The margin is taken for the
 ECO rounds only (eco_setup_margin), in a commit after run r17 had started.
 Neither repair was routed, so what the route gives back with them is not
 measured.
