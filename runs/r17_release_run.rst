@@ -340,5 +340,13 @@ route (its antenna stage not run) the first round with the margin went from
 hold buffers and a largest move of 38.8 um, and left one endpoint
 (u_solver.check_bytes[15]_reg) under the margin. The margin is taken for the
 ECO rounds only (eco_setup_margin), in a commit after run r17 had started.
-Neither repair was routed, so what the route gives back with them is not
-measured.
+
+The first round's database of this trial was then routed by the round's
+route stage (eight threads, 93 minutes): 0 violations, 29 antenna nets and
+then none, and after its route -0.51 ns, TNS -4.77 ns and hold +0.06 ns,
+against -0.56 ns, TNS -3.78 ns and +0.06 ns after run r17's own first round.
+So the route gave back 0.84 ns of the +0.327 ns that the repair reached, and
+neither the margin nor the repair without the wire limit changed the figure
+after the route by more than the route's own scatter. The rebuilt route, not
+the repair, sets what each round keeps. One SRAM address pin (bank A low of
+u_syndrome_anti, A_ADDR[6]) read 0.60 ns against 0.595 ns after that route.

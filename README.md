@@ -90,7 +90,9 @@ databases:
 - The ECO's repair_design runs without a wire length limit (commit f8cd02e): with it, its
   buffers on long wires over the macros were moved up to 245 um by legalization after timing
   repair (trial r17e). The ECO rounds repair setup to a margin of 0.4 ns (commit b66cb1a,
-  trial r17f).
+  trial r17f). With both, run r17's first round repaired to +0.327 ns and its route read
+  -0.51 ns, against -0.56 ns in run r17: the rebuilt route, not the repair, sets what a round
+  keeps.
 
 ## Targets and results
 
