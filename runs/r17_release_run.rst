@@ -350,3 +350,11 @@ neither the margin nor the repair without the wire limit changed the figure
 after the route by more than the route's own scatter. The rebuilt route, not
 the repair, sets what each round keeps. One SRAM address pin (bank A low of
 u_syndrome_anti, A_ADDR[6]) read 0.60 ns against 0.595 ns after that route.
+
+Both changes together were routed once as well: trial r17c's detailed route
+(the clock tree with feed and leaf buffers), its antenna stage not run,
+through the first ECO round of commit b66cb1a (+0.149 ns on its own figures,
+above) and that round's route stage (six threads, 0 violations, antenna nets
+64, then 4, then none). After its route it read -0.50 ns, TNS -2.59 ns and
+hold +0.08 ns, against -0.56 ns, TNS -3.78 ns and +0.06 ns after run r17's
+first round, again within the route's scatter of run r17's figure.

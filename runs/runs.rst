@@ -48,6 +48,7 @@ r17  4d142ec  GDS, sign-off run in full     -0.237    -1.229    +0.100  0       
 r17  74daa65  clock tree (r17c)             +0.04     0         +0.10   -         -    -                   r17_release_run.rst
 r17  74daa65  detailed route (r17c)         -0.83     -11.49    +0.02   0         -    -                   r17_release_run.rst
 r17  b66cb1a  first ECO route (r17f)        -0.51     -4.77     +0.06   -         -    -                   r17_release_run.rst
+r17  b66cb1a  first ECO route, new tree     -0.50     -2.59     +0.08   -         -    -                   r17_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -100,4 +101,5 @@ its sum of misses). The rows of trial r17c are the flow's own report after
 the clock tree stage on run r16's placement with the SRAM feed buffers and
 the leaf buffers, and the detailed route that followed, read back by corner.
 The row of trial r17f is the first ECO round of commit b66cb1a on run r17's
-antenna database, after its route stage, from that stage's own report.
+antenna database, after its route stage, from that stage's own report, and
+the row after it the same round and route on trial r17c's detailed route.
