@@ -4,13 +4,11 @@
 
 # A round repairs the routed database on its extraction, read back by corner
 # as the sign-off command scales it (parasitics.tcl), and gives new guides
-# only to the nets of the cells that it adds, resizes or moves. Every signal
-# wire is then removed, and the round's route stage (eco_reroute.tcl), in a
-# session of its own, rebuilds the wires from the guides, so that the nets
-# that the repair did not touch run in the corridors that they had and the
-# timing that the repair read stays close. Run r14's ECO routed the whole
-# block from a new global route instead: it reached -0.137 ns before that
-# route and sign-off read -0.947 ns after it.
+# only to the nets of the cells that it adds, resizes or moves. Only those
+# nets lose their wires. The round's route stage (eco_reroute.tcl) routes them
+# around the wires of every other net, so the timing that the repair read
+# stays. Run r17's rounds rebuilt every wire from the kept guides instead, and
+# each gave back 0.5 to 0.8 ns of what its repair had reached.
 #
 # The calling script sets previous_stage, eco_stage (the database written)
 # and eco_label (the name of the round in reports and SPEF files).
@@ -125,16 +123,17 @@ foreach inst [$block getInsts] {
 utl::report "$changed cells new, resized or moved, [dict size $touched] nets on them"
 
 # The incremental global route gives the touched nets new guides and keeps
-# every other net's; every signal wire is then removed (why: eco_reroute.tcl)
+# every other net's
 global_route -end_incremental -allow_congestion
 set removed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
 }
-utl::report "$removed signal wires removed, guides kept"
+utl::report "[dict size $touched] nets touched, $removed wires on them removed"
 
 filler_placement $fill_cells
 global_connect
