@@ -739,18 +739,35 @@ legalization after timing repair had judged them (trial r17e).
 The ECO runs in two rounds, each in two stages. The repair stage
 (flow/eco_repair.tcl) repairs on the read-back extraction inside an
 incremental global route, so that only the nets of the cells that it adds,
-resizes or moves get new guides, then removes every signal wire and keeps
-the guides; the route stage (flow/eco_reroute.tcl) rebuilds every wire from
-those guides in a session of its own and repeats the antenna rounds. The
-first round works on the antenna stage's database, the second on the first
-round's. Run r14's ECO routed the whole block from a new global route: its
-repair took the flow's figure from -3.02 ns to -0.137 ns, and after that
-route sign-off read -0.947 ns. A detailed route
-that keeps some stored wires stops on wires that end on off-grid pins
-(DRT-1010, trials r14c, r15a and r15c), so none is kept. On run r14's ECO
-database a round so made brought sign-off's setup at slow from -0.947 ns on
-157 endpoints to -0.456 ns on 16, and the pins over their slew limit from 53
-to 14 (trial r15d). The repair leaves the test and BIST enables free for the
+resizes or moves get new guides, and removes the wires of those nets alone.
+The route stage (flow/eco_reroute.tcl, flow/held_wires.tcl) routes them
+around the wires of every other net. The first round works on the antenna
+stage's database, the second on the first round's. Run r14's ECO routed the
+whole block from a new global route: its repair took the flow's figure from
+-3.02 ns to -0.137 ns, and after that route sign-off read -0.947 ns. Up to run
+r18 each round rebuilt every wire from the kept guides, and the rebuilt route
+gave back 0.5 to 0.8 ns of what its repair had reached (runs r17 and r18).
+
+The detailed router takes a stored wire as the start of that net's route and
+stops on wires that end on off-grid pins (DRT-1010, trials r14c, r15a and
+r15c). The route stage therefore makes every untouched net special for the
+route, with its wire copied into special shapes that the router treats as
+fixed, and writes a DEF. In a session that read the database, the route
+ended in an allocation failure (trial r18a), and the router keeps its view of
+the design from its first call in a session, so a net released in the
+session stays special to it (DRT-0218, trial r18c). The route therefore runs
+in sessions of its own on the DEF (flow/held_route.tcl). Short probe routes of
+three iterations find the held wires that a new connection cannot pass, such
+as a held wire over a new cell's pin, and the next session routes those nets
+too. The route that follows repairs the antennas of the nets that it routed,
+and its wires and diodes are copied back into the database. A route that
+ends with violations is repeated with the held nets that they name
+released. On run r17's antenna database, with the first round's repair of
+trial r17f (repair to +0.327 ns), three probes released 107 of 55,931 held
+nets, the route of 430 nets ended with 2 violations, and the extraction read
+-0.13 ns, against -0.51 ns after trial r17f's rebuilt route (trial r18d).
+
+The repair leaves the test and BIST enables free for the
 slew, capacitance and fanout repair, here and in route repair, since the
 functional case analysis holds scan_en's tree constant and repair_design then
 leaves it: run r14's shift mode found a buffer of that tree driving 499 fF

@@ -49,6 +49,10 @@ r17  74daa65  clock tree (r17c)             +0.04     0         +0.10   -       
 r17  74daa65  detailed route (r17c)         -0.83     -11.49    +0.02   0         -    -                   r17_release_run.rst
 r17  b66cb1a  first ECO route (r17f)        -0.51     -4.77     +0.06   -         -    -                   r17_release_run.rst
 r17  b66cb1a  first ECO route, new tree     -0.50     -2.59     +0.08   -         -    -                   r17_release_run.rst
+r18  cf1d043  antenna stage, extracted      -0.54     -6.91     -0.24   0         -    -                   r18_release_run.rst
+r18  cf1d043  first ECO round's route       -0.31     -2.07     +0.03   -         -    -                   r18_release_run.rst
+r18  cf1d043  GDS, sign-off run in full     -0.229    -0.653    +0.112  0         0    57.74% (routed)     r18_release_run.rst
+r18  238c777  first ECO route, held (r18d)  -0.13     -0.61     +0.08   -         -    -                   r18_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -103,3 +107,10 @@ the leaf buffers, and the detailed route that followed, read back by corner.
 The row of trial r17f is the first ECO round of commit b66cb1a on run r17's
 antenna database, after its route stage, from that stage's own report, and
 the row after it the same round and route on trial r17c's detailed route.
+
+For run r18 the first two rows are make signoff's stages with the extraction
+read back by corner (the antenna stage's as the first ECO round reads it),
+the third the sign-off command's (TNS its sum of misses). The row of trial
+r18d is the first ECO round of commit cf1d043 on run r17's antenna database
+with its route around the held wires, extracted and read back by corner
+before its antenna round; its flow is that of commit 238c777.
