@@ -69,7 +69,8 @@ Utilization, routed                      57.85%                 57.74%
 Slack is the only open check, under its pending row. Every other check of
 the command passes, electrical included. Of the own checks the target check
 (66 of 66), grid_current, scan_shift_sim, bist_sim (14 of 14) and
-four_state_sim pass. scripts/clock_report.tcl fails::
+four_state_sim pass, and make views_check, run afterwards in the same clone,
+passes on every view. scripts/clock_report.tcl fails::
 
     FAIL clock_report: core_clk skew 0.508 ns at slow, over 0.40 ns; u_syndrome_diag.g_diagonal.u_bank_b_high.u_macro offset 0.159 ns at slow, outside 0.35 0.65
 
@@ -127,7 +128,7 @@ of error into about 0.4 ns.
 Commit 238c777 takes trial r18d into the flow, with the antenna rounds inside
 the route session, the held nets' guides copied with their flags, up to six
 probes, and a second route pass when the first ends with violations
-(flow/held_wires.tcl, flow/held_route.tcl). Run r19 is its first run.
+(flow/held_wires.tcl, flow/held_route.tcl).
 
 Not done
 ========

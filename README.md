@@ -10,7 +10,7 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run r17 (commit 4d142ec): two SRAM columns flush with
+The picture shows the routed block of run r18 (commit cf1d043): two SRAM columns flush with
 the west and east edges, the centre logic column, and the stream pins along the south edge.
 
 **Release 1.0 is not signed off.** make signoff ran once, as one command, from a clean clone
@@ -45,93 +45,80 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Since release 1.0
 
-Main has moved on from the release, and the block is still not signed off. Run r17, make
-signoff as one command from a clean clone of commit 4d142ec with build/ empty
-(runs/r17_release_run.rst, 14,185 s), ended SIGNOFF FAIL with 27 checks passed. Slack is open
-on the pending list: setup at slow misses by 0.237 ns on 11 of 16,248 endpoints in func and
-mbist (run r14: 0.947 ns on 157, run r16: 1.084 ns on 141). Electrical fails only because it
-now passes under its pending row, which is removed after the run. Hold (+0.100 ns), antenna,
-clocks, routing, DRC, LVS, ir, power, crossings, lock and the function checks pass. Of the own
-checks the target check, grid_current and the three netlist simulations pass, and the views
-check passes on every view; scripts/clock_report.tcl fails on core_clk skew (0.608 ns at slow)
-and on five east bank macros clocked 0.294 to 0.312 ns ahead of the leaves. The changes, each
-measured by a trial on copies of databases (runs/r15_second_eco.rst, runs/r16_release_run.rst,
-runs/r17_release_run.rst):
+Main has moved on from the release, and the block is still not signed off. Run r18, make
+signoff as one command from a clean clone of commit cf1d043 with build/ empty
+(runs/r18_release_run.rst, 13,135 s), ended SIGNOFF OPEN with 28 checks passed. Slack is the
+one open check, under its pending row: setup at slow misses by 0.229 ns on 4 of 16,248
+endpoints in func and mbist (run r14: 0.947 ns on 157, run r17: 0.237 ns on 11). Hold
+(+0.112 ns), electrical, antenna, clocks, routing, DRC, LVS, ir, power, crossings, lock and
+the function checks pass. Of the own checks the target check, grid_current and the three
+netlist simulations pass; scripts/clock_report.tcl fails on core_clk skew (0.508 ns at slow)
+and on one macro clocked 0.159 ns ahead of the leaves. The changes, each measured by a trial
+on copies of databases (runs/r15_second_eco.rst to runs/r18_release_run.rst):
 
+- Each SRAM clock buffer is fed by a second buffer at its tree net, so that the wires to the
+  macros no longer load the register tree, and registers that the tree builder hangs on a
+  branch buffer get a leaf buffer (commits 1d9b9fc, 74daa65, fd1dee9). Route repair then
+  needed 44 hold buffers instead of 410 (run r18), and the detailed route of trial r17c passed
+  the clock report at 0.363 ns. In run r18 the two ECO routes, which rebuilt every wire, the
+  clock nets' included, brought the skew back to 0.508 ns.
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
-  incremental global route, removes every signal wire with the guides kept, and rebuilds the
-  wires from the guides in a session of its own (commit bf3f98e). A route rebuilt from the same
-  guides moves the worst paths, so in run r17 the first round's route gave back 0.66 ns of what
-  its repair reached and the second round's 0.48 ns.
-- Once the extraction is read back, the ECO's repair takes placement estimates on the flow
-  platform's layer figures as its parasitics source (commit 4d142ec): up to run r16 the nets
-  that it changed were timed with no wire and its buffering failed (RSZ-0075). On run r16's
-  antenna database its setup repair then reached +0.085 ns with 118 buffers (trial r17a); in
-  run r17 the first round's route read -0.56 ns, against -1.11 ns in run r16.
+  incremental global route, with placement estimates on the flow platform's layer figures as
+  the source for the nets that it changes (commit 4d142ec), without a wire length limit
+  (f8cd02e) and to a setup margin of 0.4 ns (b66cb1a). Up to run r18 each round's route
+  rebuilt every wire from the guides and gave back most of the repair: in run r18 +0.125 ns
+  became -0.31 ns, and +0.422 ns became -0.33 ns.
+- From commit 238c777 on, a round routes only the nets that its repair touched, around the
+  wires of every other net, which are held as fixed special shapes in a route session of its
+  own (flow/held_wires.tcl, flow/held_route.tcl). On run r17's antenna database the first
+  round so routed read -0.13 ns, against -0.51 ns with every wire rebuilt (trial r18d). No make
+  signoff run with it has ended yet.
 - Route repair estimates wires from the flow platform's layer figures, scaled by corner
-  (commit e8386d4): run r17's detailed route read -0.89 ns extracted, against -3.49 ns in run
-  r16, with no overflow. Placement and the clock tree keep the LEF's figures (trial r15j).
-- Each ECO round ends its repair with a slew repair on the extraction (flow/slew_eco.tcl,
-  commit bc5c09b), and antenna rounds after the first add diodes only (trials r16a, r16c). Run
-  r17 has no pin over its slew limit at any corner.
-- Every clock trunk gets the double-width rule (commit 30d27e9, trial r15f).
+  (commit e8386d4), each ECO round ends with a slew repair on the extraction, antenna rounds
+  after the first add diodes only, and every clock trunk gets the double-width rule.
 
-After run r17 started, and so not in it, each measured on copies of run r16's or run r17's
-databases:
-
-- Each SRAM clock buffer is fed by a second buffer at its tree net (commit 1d9b9fc), so that
-  the wires to the macros no longer load the register tree, and registers that the tree builder
-  hangs on a branch buffer get a leaf buffer (commit 74daa65). On run r16's placement, with
-  estimates on the platform's figures, core_clk skew fell from 0.499 to 0.238 ns and every
-  macro offset came within 0.433 to 0.578 ns (trials r17b, r17c); route repair on that tree
-  needed 44 hold buffers against run r17's 410, and its detailed route, extracted, passes
-  scripts/clock_report.tcl with 0.363 ns of skew and every offset within 0.428 to 0.552 ns
-  (run r17's detailed route: 0.610 ns, five macros outside), setup -0.83 ns against -0.89 ns.
-- The ECO's repair_design runs without a wire length limit (commit f8cd02e): with it, its
-  buffers on long wires over the macros were moved up to 245 um by legalization after timing
-  repair (trial r17e). The ECO rounds repair setup to a margin of 0.4 ns (commit b66cb1a,
-  trial r17f). With both, run r17's first round repaired to +0.327 ns and its route read
-  -0.51 ns, against -0.56 ns in run r17: the rebuilt route, not the repair, sets what a round
-  keeps.
+What is left on the worst paths: sg13g2_xnor2_1 and sg13g2_o21ai_1 gates, which have no larger
+size, drive 0.09 to 0.16 pF in u_solver's output cone, so a small error in the repair's
+estimate of such a net costs tenths of a nanosecond after the route (trial r18d).
 
 ## Targets and results
 
-Every figure below is from run r17: make signoff at commit 4d142ec from a clean clone, the
+Every figure below is from run r18: make signoff at commit cf1d043 from a clean clone, the
 sign-off command's figures on its own extraction and the own checks' on the same final
 database, unless a row names another run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.237 ns at slow, 11 of 16,248 endpoints in func and mbist (u_syndrome_diag solver set delay into u_solver's output data, through two single-size gates and 0.31 ns of skew); recovery passes; shift +3.96 ns | 4d142ec, r17 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.100 ns worst (shift, fast) | 4d142ec, r17 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at five macros: east bank macros on one tree net 0.294 to 0.312 ns, the other nine 0.448 to 0.572 ns at slow (scripts/clock_report.tcl) | 4d142ec, r17 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 80.9 ps at typical; core_clk skew 0.608 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.22 ns in func) | 4d142ec, r17 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | 4d142ec, r17 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | 4d142ec, r17 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | 4d142ec, r17 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | 4d142ec, r17 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | 4d142ec, r17 |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode (its stale pending row makes the check read FAIL, removed after the run) | 4d142ec, r17 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | 4d142ec, r17 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | 4d142ec, r17 |
-| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | 4d142ec, r17 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | 4d142ec, r17 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | 4d142ec, r17 |
-| Equivalence | netlist against RTL | equiv and rtl pass | 4d142ec, r17 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | 4d142ec, r17 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.85% routed (r17) | 4d142ec, r17 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | 4d142ec, r17 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | 4d142ec, r17 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | 4d142ec, r17 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1; 19.7 to 30.3 mA per pin at 1.25 times (grid_current) | 4d142ec, r17 |
-| Power | peak window of the sustained three-erasure decode | 115.9 mW (estimate 172 mW) | 4d142ec, r17 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 10.95 mV (VDD), 11.67 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.73% against 1.6% | 4d142ec, r17 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 41.9%, Metal4 20.2%, Metal5 19.3%, TopMetal1 12.6%, Via1 to Via4 10.9% and TopVia1 3.4% per cut | 4d142ec, r17 |
-| Routing | no router violation, no short | passes: 0 violations | 4d142ec, r17 |
-| Antennas | clean | passes: 0 nets | 4d142ec, r17 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | 4d142ec, r17 |
-| LVS | clean | passes | 4d142ec, r17 |
-| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | 4d142ec, r17 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.229 ns at slow, 4 of 16,248 endpoints in func and mbist (u_syndrome_diag solver set delay into u_solver's output data, through single-size gates on long nets); recovery passes; shift +4.08 ns | cf1d043, r18 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.112 ns worst (func and shift, fast) | cf1d043, r18 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at one macro: u_syndrome_diag bank B high 0.159 ns, the other thirteen 0.448 to 0.546 ns at slow (scripts/clock_report.tcl) | cf1d043, r18 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 50.4 ps at typical; core_clk skew 0.508 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.355 ns at slow in func) | cf1d043, r18 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | cf1d043, r18 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | cf1d043, r18 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | cf1d043, r18 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | cf1d043, r18 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | cf1d043, r18 |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode | cf1d043, r18 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | cf1d043, r18 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | cf1d043, r18 |
+| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | cf1d043, r18 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | cf1d043, r18 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | cf1d043, r18 |
+| Equivalence | netlist against RTL | equiv and rtl pass | cf1d043, r18 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | cf1d043, r18 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.74% routed (r18) | cf1d043, r18 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | cf1d043, r18 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | cf1d043, r18 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | cf1d043, r18 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | cf1d043, r18 |
+| Power | peak window of the sustained three-erasure decode | 116.7 mW (estimate 172 mW) | cf1d043, r18 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.71 mV (VDD), 11.52 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.78% against 1.6% | cf1d043, r18 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 45.9%, Metal4 20.4%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 10.7% and TopVia1 3.4% per cut | cf1d043, r18 |
+| Routing | no router violation, no short | passes: 0 violations | cf1d043, r18 |
+| Antennas | clean | passes: 0 nets | cf1d043, r18 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | cf1d043, r18 |
+| LVS | clean | passes | cf1d043, r18 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | cf1d043, r18 |
 
 Items that are not met stand in signoff/pending with their figures.
 
