@@ -739,33 +739,29 @@ legalization after timing repair had judged them (trial r17e).
 The ECO runs in two rounds, each in two stages. The repair stage
 (flow/eco_repair.tcl) repairs on the read-back extraction inside an
 incremental global route, so that only the nets of the cells that it adds,
-resizes or moves get new guides, and removes the wires of those nets alone.
-The route stage (flow/eco_reroute.tcl, flow/held_wires.tcl) routes them
-around the wires of every other net. The first round works on the antenna
-stage's database, the second on the first round's. Run r14's ECO routed the
-whole block from a new global route: its repair took the flow's figure from
--3.02 ns to -0.137 ns, and after that route sign-off read -0.947 ns. Up to run
-r18 each round rebuilt every wire from the kept guides, and the rebuilt route
-gave back 0.5 to 0.8 ns of what its repair had reached (runs r17 and r18).
-
-The detailed router takes a stored wire as the start of that net's route and
+resizes or moves get new guides, then removes every signal wire and keeps
+the guides; the route stage (flow/eco_reroute.tcl) rebuilds every wire from
+those guides in a session of its own and repeats the antenna rounds. The
+first round works on the antenna stage's database, the second on the first
+round's. Run r14's ECO routed the whole block from a new global route: its
+repair took the flow's figure from -3.02 ns to -0.137 ns, and after that
+route sign-off read -0.947 ns. A detailed route that keeps some stored wires
 stops on wires that end on off-grid pins (DRT-1010, trials r14c, r15a and
-r15c). The route stage therefore makes every untouched net special for the
-route, with its wire copied into special shapes that the router treats as
-fixed, and writes a DEF. In a session that read the database, the route
-ended in an allocation failure (trial r18a), and the router keeps its view of
-the design from its first call in a session, so a net released in the
-session stays special to it (DRT-0218, trial r18c). The route therefore runs
-in sessions of its own on the DEF (flow/held_route.tcl). Short probe routes of
-three iterations find the held wires that a new connection cannot pass, such
-as a held wire over a new cell's pin, and the next session routes those nets
-too. The route that follows repairs the antennas of the nets that it routed,
-and its wires and diodes are copied back into the database. A route that
-ends with violations is repeated with the held nets that they name
-released. On run r17's antenna database, with the first round's repair of
-trial r17f (repair to +0.327 ns), three probes released 107 of 55,931 held
-nets, the route of 430 nets ended with 2 violations, and the extraction read
--0.13 ns, against -0.51 ns after trial r17f's rebuilt route (trial r18d).
+r15c), so none is kept. The rebuilt route gives back 0.5 to 0.8 ns of what
+each repair reaches (runs r17 and r18).
+
+A route of the touched nets alone, around the other nets' wires held as
+special shapes in a session read from a DEF, kept more of the repair: -0.13
+ns against -0.51 ns on the same first round (trial r18d), and -0.04 ns after
+both rounds in run r19. Run r19's final database failed the sign-off routing
+check, however (302 open nets, 15,471 Metal2 minimum-area markers), and its
+extraction could not order the wire of core_clk (RCX-0114), which the held
+route had kept from the antenna stage, where the same warning stands. The
+held wires are those that the repair session saved after its extraction had
+reordered them in place; on three nets that the check names their shapes
+equal the antenna stage's, so the cause of the opens is not established. The
+flow keeps the rebuilt route until that is settled
+(runs/r19_held_eco_run.rst).
 
 The repair leaves the test and BIST enables free for the
 slew, capacitance and fanout repair, here and in route repair, since the

@@ -4,11 +4,13 @@
 
 # A round repairs the routed database on its extraction, read back by corner
 # as the sign-off command scales it (parasitics.tcl), and gives new guides
-# only to the nets of the cells that it adds, resizes or moves. Only those
-# nets lose their wires. The round's route stage (eco_reroute.tcl) routes them
-# around the wires of every other net, so the timing that the repair read
-# stays. Run r17's rounds rebuilt every wire from the kept guides instead, and
-# each gave back 0.5 to 0.8 ns of what its repair had reached.
+# only to the nets of the cells that it adds, resizes or moves. Every signal
+# wire is then removed, and the round's route stage (eco_reroute.tcl), in a
+# session of its own, rebuilds the wires from the guides, so that the nets
+# that the repair did not touch run in the corridors that they had and the
+# timing that the repair read stays close. Run r14's ECO routed the whole
+# block from a new global route instead: it reached -0.137 ns before that
+# route and sign-off read -0.947 ns after it.
 #
 # The calling script sets previous_stage, eco_stage (the database written)
 # and eco_label (the name of the round in reports and SPEF files).
@@ -79,12 +81,7 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Buffer removal is skipped because removing a buffer on a net that the
 # incremental global route tracks stops the stage (GRT-0703).
-# Pins are not swapped: a swap hands both nets from their extraction to an
-# estimate, which on run r17's antenna database read 0.072 pF for a net that
-# routed at 0.111 pF (trial r18d), so the repair counted a gain that the route
-# did not keep.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-utl::report "[buffer_weak_drivers $eco_setup_margin] weak drivers buffered"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 # Pins that repair_design left over their slew limit on the extraction
 # (slew_eco.tcl), with the enables free again
@@ -128,17 +125,16 @@ foreach inst [$block getInsts] {
 utl::report "$changed cells new, resized or moved, [dict size $touched] nets on them"
 
 # The incremental global route gives the touched nets new guides and keeps
-# every other net's
+# every other net's; every signal wire is then removed (why: eco_reroute.tcl)
 global_route -end_incremental -allow_congestion
 set removed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
 }
-utl::report "[dict size $touched] nets touched, $removed wires on them removed"
+utl::report "$removed signal wires removed, guides kept"
 
 filler_placement $fill_cells
 global_connect

@@ -125,10 +125,12 @@ estimated wire: median 1.03, 10th to 90th percentile 0.71 to 1.30, total
 0.97), but an xnor2_1 or o21ai_1, which have no larger size, turns 0.04 pF
 of error into about 0.4 ns.
 
-Commit 238c777 takes trial r18d into the flow, with the antenna rounds inside
+Commit 238c777 took trial r18d into the flow, with the antenna rounds inside
 the route session, the held nets' guides copied with their flags, up to six
-probes, and a second route pass when the first ends with violations
-(flow/held_wires.tcl, flow/held_route.tcl).
+probes, and a second route pass when the first ends with violations. Its
+first run, r19, reached -0.04 ns after both rounds but failed the sign-off
+routing check, and the flow went back to the rebuilt route
+(runs/r19_held_eco_run.rst).
 
 Not done
 ========

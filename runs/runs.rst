@@ -53,6 +53,9 @@ r18  cf1d043  antenna stage, extracted      -0.54     -6.91     -0.24   0       
 r18  cf1d043  first ECO round's route       -0.31     -2.07     +0.03   -         -    -                   r18_release_run.rst
 r18  cf1d043  GDS, sign-off run in full     -0.229    -0.653    +0.112  0         0    57.74% (routed)     r18_release_run.rst
 r18  238c777  first ECO route, held (r18d)  -0.13     -0.61     +0.08   -         -    -                   r18_release_run.rst
+r19  8253b13  first ECO round's route       -0.68     -3.40     +0.06   -         -    -                   r19_held_eco_run.rst
+r19  8253b13  second ECO round's route      -0.04     -0.04     +0.09   -         -    -                   r19_held_eco_run.rst
+r19  8253b13  sign-off run, routing fails   -         -         -       -         -    -                   r19_held_eco_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -114,3 +117,8 @@ the third the sign-off command's (TNS its sum of misses). The row of trial
 r18d is the first ECO round of commit cf1d043 on run r17's antenna database
 with its route around the held wires, extracted and read back by corner
 before its antenna round; its flow is that of commit 238c777.
+
+For run r19 (stages 01 to 13 taken over from run r18 with equal input
+hashes) the rows are the ECO route stages' own reports, extracted and read
+back by corner. The sign-off command could not time its final database (its
+extraction stopped on core_clk) and its routing check failed.

@@ -1,0 +1,119 @@
+================================================
+Run r19: the ECO rounds routed around held wires
+================================================
+
+Run r19 is make signoff in a clean clone of commit 238c777, with build/
+holding run r18's synthesis and stages 01 to 13. Those stages' input hashes
+are the same at cf1d043 and 238c777, so make rebuilt the ECO stages from
+14_eco on and nothing before them. It is therefore not a run from an empty
+build/. The first ECO route stopped after its route had ended with 0
+violations, on check_placement in the route session (DPL-0010: every cell
+under a held wire reads as blocked there). Commit 8253b13 moved that check to
+the calling session, it was pulled into the clone, and make signoff was
+started again at 00:07 UTC; it went on from 15_eco_route. From then on, trial
+r19a ran beside it on three cores.
+
+How run r19 ran
+===============
+
+==================  ========  ==================================================
+Stage               Time      Outcome
+==================  ========  ==================================================
+14_eco              156 s     as run r18: setup repair to +0.125 ns with 47
+                              buffers, 11 sizes and 61 pin swaps; 272 cells
+                              changed, 514 nets on them
+15_eco_route        1,928 s   nets to route: 636; six probes released 218 held
+                              nets (166, 42, 7, 1, 2 and 0 named); route of 854
+                              nets, 0 violations, 5 diodes; after its route
+                              -0.68 ns, TNS -3.40 ns, hold +0.06 ns (run r18,
+                              every wire rebuilt: -0.31 ns)
+16_eco2             137 s     setup repair -0.681 to +0.313 ns with 20 sizes
+                              and 26 pin swaps, buffering refused on 5 drivers
+                              (RSZ-0075); 25 cells changed
+17_eco2_route       1,134 s   97 nets to route; four probes released 28 held
+                              nets; route of 125 nets, 0 violations, 2
+                              diodes; after its route -0.04 ns, TNS -0.04 ns,
+                              hold +0.09 ns (run r18: -0.33 ns, -1.33 ns)
+==================  ========  ==================================================
+
+The held route worked as intended: the first round's route ended with no
+violation and every wire outside the 854 routed nets kept its extraction. The
+round still lost 0.81 ns against its repair. The worst path after it::
+
+    1    0.147    2.191    1.806    6.045 ^ _61828_/Y (sg13g2_o21ai_1)
+    2    0.114    0.173    0.645    6.690 ^ wire7512/X (sg13g2_buf_8)
+    1    0.007    0.117    0.186    6.876 v _49886_/Y (sg13g2_nand2_1)
+    1    0.188    2.392    1.881    8.757 ^ _49887_/Y (sg13g2_xnor2_1)
+                                     -0.681   slack (VIOLATED)
+
+An o21ai_1 and an xnor2_1, which have no larger size, each take 1.8 ns on
+their nets. The repair had swapped pins on 61 gates. A swap hands both
+nets from their extraction to a placement estimate, which on the worst path
+of trial r18d read 0.072 pF for a net that routed at 0.111 pF, so the
+repair counts a gain that the route does not keep. Its buffering, which
+would have split such nets, fails on nets that keep their extraction
+(RSZ-0075).
+
+Trial r19a: no pin swaps, and buffers after weak drivers
+========================================================
+
+On a copy of run r19's first ECO route, the second round's repair of commit
+3d1a5c1 (no pin swaps; a buffer after each single-size gate that drives
+50 fF or more on one of the 200 worst paths under the setup margin) reached
+-0.035 ns by sizing 32 gates alone, then buffered five weak drivers::
+
+    Weak driver: weak_driver_0 after _49887_/Y (sg13g2_xnor2_1, 0.188 pF)
+    Weak driver: weak_driver_1 after _50440_/Y (sg13g2_xnor2_1, 0.133 pF)
+    Weak driver: weak_driver_2 after _61828_/Y (sg13g2_o21ai_1, 0.146 pF)
+    Weak driver: weak_driver_3 after _61915_/Y (sg13g2_o21ai_1, 0.139 pF)
+    Weak driver: weak_driver_4 after u_syndrome_diag.g_diagonal.u_bank_a_high.read_data[50]_reg/Q (sg13g2_sdfrbpq_2, 0.088 pF)
+
+39 cells changed, 74 nets on them, largest legalization move 30.2 um. The
+buffered nets keep their extraction in the repair's timing until they are
+routed, so the repair's figure does not yet count the buffers.
+
+Trial r19a's route stage (the second round's route around held wires on
+three cores) had not ended when this record was written.
+
+Sign-off
+========
+
+The sign-off command could not time run r19's final database. Its own
+extraction stopped on core_clk, and every timing check failed on the SPEF::
+
+    [WARNING RCX-0114] Net 35823 core_clk does not start from an iterm or a bterm.
+    ERROR clocks       0 of 1 items passed, 66 s
+            error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/slow_1p08V_125C.spef line 1056543, syntax error
+
+The routing check failed as well::
+
+    FAIL  routing      4 of 12 items passed, 820 s
+            fail opens: 302 of 56056 signal nets open: core_clk (clkbuf_0_core_clk/A on Metal1 at 1346.210 788.335 um does not reach port core_clk), clknet_8_5_0_core_clk (...)
+            fail rules/Min_Area/Metal2: 15471 in .../routing/violations.txt
+            fail rules/Min_Width/TopMetal1: 12 in .../routing/violations.txt: clknet_8_73_0_core_clk at 437.880 572.460 um, ...
+
+Slack, clocks, electrical, sdc, constrained, corners, exceptions, power and ir
+therefore read ERROR or OPEN; lock, design, size, structure, placement,
+bench, antenna, grid, equiv, coverage, macros, crossings, gatesim, mutants and
+rtl pass. The run had not ended drc and lvs when this record was written.
+
+The flow's own extraction warns on core_clk in the same way from the first
+ECO repair on, and so did run r18's first repair; in run r18 the rebuilt
+route replaced that wire, while the held route kept it. On _00019_,
+core_clk and clknet_8_5_0_core_clk, three of the nets that the check names,
+the wire shapes of run r19's final database equal those of run r18's antenna
+database. What differs is the encoding: the repair stages extract the
+database before they save it, and the extraction reorders every wire in
+place, with terminal and junction steps that the router's own wires do not
+hold; the held wires are saved so. Whether that encoding is what the check
+reads as open and too small was not established.
+
+Outcome
+=======
+
+The flow goes back to the ECO of commit cf1d043, with every wire rebuilt
+(the revert commit after 3d1a5c1), since that flow's final database passes
+every check but slack (run r18). The held route, the repair without pin
+swaps and the weak-driver buffers stay in the history (commits 238c777,
+8253b13, 3d1a5c1) for a run in which the held nets keep the wires that the
+router wrote and core_clk is routed again.

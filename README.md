@@ -68,18 +68,22 @@ on copies of databases (runs/r15_second_eco.rst to runs/r18_release_run.rst):
   (f8cd02e) and to a setup margin of 0.4 ns (b66cb1a). Up to run r18 each round's route
   rebuilt every wire from the guides and gave back most of the repair: in run r18 +0.125 ns
   became -0.31 ns, and +0.422 ns became -0.33 ns.
-- From commit 238c777 on, a round routes only the nets that its repair touched, around the
-  wires of every other net, which are held as fixed special shapes in a route session of its
-  own (flow/held_wires.tcl, flow/held_route.tcl). On run r17's antenna database the first
-  round so routed read -0.13 ns, against -0.51 ns with every wire rebuilt (trial r18d). No make
-  signoff run with it has ended yet.
+- A round that routes only the nets that its repair touched, around the other nets' wires
+  held as fixed special shapes in a route session of its own, kept more of its repair: -0.13 ns
+  against -0.51 ns on the same first round (trial r18d), and -0.04 ns after both rounds in run
+  r19 (runs/r19_held_eco_run.rst). Run r19's final database failed the sign-off routing check
+  (302 open nets) and its extraction could not order core_clk's wire, so the flow went back to
+  the rebuilt route; the held route stays in the history (commits 238c777, 8253b13).
 - Route repair estimates wires from the flow platform's layer figures, scaled by corner
   (commit e8386d4), each ECO round ends with a slew repair on the extraction, antenna rounds
   after the first add diodes only, and every clock trunk gets the double-width rule.
 
 What is left on the worst paths: sg13g2_xnor2_1 and sg13g2_o21ai_1 gates, which have no larger
 size, drive 0.09 to 0.16 pF in u_solver's output cone, so a small error in the repair's
-estimate of such a net costs tenths of a nanosecond after the route (trial r18d).
+estimate of such a net costs tenths of a nanosecond after the route (trial r18d). A pin swap
+hands both of its nets from their extraction to such an estimate. A repair without pin swaps
+and with a buffer after each such gate (commit 3d1a5c1, taken back with the held route) was
+not measured after a route. The flow on main is that of run r18.
 
 ## Targets and results
 
