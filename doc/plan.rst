@@ -758,10 +758,10 @@ check, however (302 open nets, 15,471 Metal2 minimum-area markers), and its
 extraction could not order the wire of core_clk (RCX-0114), which the held
 route had kept from the antenna stage, where the same warning stands. The
 held wires are those that the repair session saved after its extraction had
-reordered them in place; on three nets that the check names their shapes
-equal the antenna stage's, so the cause of the opens is not established. The
-flow keeps the rebuilt route until that is settled
-(runs/r19_held_eco_run.rst).
+reordered them in place, which drops the router's patch rectangles; the
+minimum-area markers follow from that, and the opens were not traced. The
+flow keeps the rebuilt route until the held nets keep the wires that the
+router wrote (runs/r19_held_eco_run.rst).
 
 The repair leaves the test and BIST enables free for the
 slew, capacitance and fanout repair, here and in route repair, since the

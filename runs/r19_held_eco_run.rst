@@ -99,14 +99,23 @@ rtl pass. The run had not ended drc and lvs when this record was written.
 
 The flow's own extraction warns on core_clk in the same way from the first
 ECO repair on, and so did run r18's first repair; in run r18 the rebuilt
-route replaced that wire, while the held route kept it. On _00019_,
-core_clk and clknet_8_5_0_core_clk, three of the nets that the check names,
-the wire shapes of run r19's final database equal those of run r18's antenna
-database. What differs is the encoding: the repair stages extract the
-database before they save it, and the extraction reorders every wire in
-place, with terminal and junction steps that the router's own wires do not
-hold; the held wires are saved so. Whether that encoding is what the check
-reads as open and too small was not established.
+route replaced that wire, while the held route kept it.
+
+The repair stages extract the database before they save it, and the
+extraction reorders every wire in place. The reordered wire loses the
+router's patch rectangles. The sign-off command reads the wires from a DEF
+that it writes; there, _00019_ in run r18's final database ends with the
+router's patch and in run r19's without it::
+
+    run r18:  NEW Metal2 ( 1734720 380100 ) RECT ( -100 -570 100 0 )  ;
+    run r19:  + ROUTED Metal1 ( 1740480 377160 ) Via1_YY ( * 380100 ) Via2_YX ( 1734720 * ) Via2_YX Via1_YY ;
+
+Run r18's antenna database holds that patch (one rect step in the wire of
+_00019_), so the held wires went into run r19's final database as the
+repair stage had saved them, reordered and without their patches, which
+accounts for the minimum-area markers. The opens and the TopMetal1 width
+markers on clock nets were not traced to a cause; they too are on nets whose
+wires were held.
 
 Outcome
 =======
@@ -116,4 +125,5 @@ The flow goes back to the ECO of commit cf1d043, with every wire rebuilt
 every check but slack (run r18). The held route, the repair without pin
 swaps and the weak-driver buffers stay in the history (commits 238c777,
 8253b13, 3d1a5c1) for a run in which the held nets keep the wires that the
-router wrote and core_clk is routed again.
+router wrote (taken before the repair's extraction, or from the stage before
+it) and core_clk is routed again.
