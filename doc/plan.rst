@@ -763,6 +763,16 @@ minimum-area markers follow from that, and the opens were not traced. The
 flow keeps the rebuilt route until the held nets keep the wires that the
 router wrote (runs/r19_held_eco_run.rst).
 
+The ECO's setup repair swaps no pins, since a swap hands both nets from their
+extraction to a placement estimate, which read 0.072 pF for a net that routed
+at 0.111 pF (trial r18d). After it, each gate that the library has in one
+size only and that drives 50 fF or more on one of the 200 worst paths under
+the setup margin gets a buffer at its output (flow/slew_eco.tcl): such
+gates, sg13g2_xnor2_1 and sg13g2_o21ai_1 among them, took 1.8 ns each on the
+worst path of run r19. With both, the second ECO round on run r19's first
+ECO route read +0.41 ns after its route, against -0.04 ns with pin swaps
+(trial r19a).
+
 The repair leaves the test and BIST enables free for the
 slew, capacitance and fanout repair, here and in route repair, since the
 functional case analysis holds scan_en's tree constant and repair_design then

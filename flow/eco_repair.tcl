@@ -81,7 +81,14 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Buffer removal is skipped because removing a buffer on a net that the
 # incremental global route tracks stops the stage (GRT-0703).
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+# Pins are not swapped: a swap hands both nets from their extraction to an
+# estimate, which on run r17's antenna database read 0.072 pF for a net that
+# routed at 0.111 pF (trial r18d), so the repair counted a gain that the route
+# did not keep. Without swaps, and with the weak drivers below buffered, the
+# second round on run r19's first ECO route read +0.41 ns after its route
+# (trial r19a), where the round with swaps read -0.04 ns.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+utl::report "[buffer_weak_drivers $eco_setup_margin] weak drivers buffered"
 repair_timing -hold -hold_margin $hold_margin
 # Pins that repair_design left over their slew limit on the extraction
 # (slew_eco.tcl), with the enables free again

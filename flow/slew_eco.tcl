@@ -144,3 +144,64 @@ proc repair_extracted_slew {} {
     utl::report "Slew ECO: $resized drivers sized up, $buffered buffers added, [llength $left] pins still over their limit, $unjudged on nets split by a buffer (judged after the route)"
     return $left
 }
+
+# Weak drivers
+# -----------------------------------------------------------------------------
+
+# Gates that the library has in one size only (sg13g2_xnor2_1 and
+# sg13g2_o21ai_1 among them) cannot be sized up, and on a long net a small
+# error in the repair's wire estimate costs tenths of a nanosecond after the
+# route: run r19's first ECO round ended at -0.68 ns on an o21ai_1 driving
+# 0.147 pF (1.81 ns) and an xnor2_1 driving 0.188 pF (1.88 ns). Such a
+# driver on a path below the setup margin gets a buffer at its output, so
+# that the buffer drives the net.
+set weak_driver_load  0.05
+set weak_driver_paths 200
+
+# Output pins of single-size cells that drive at least weak_driver_load on
+# the worst setup paths under MARGIN, as {pin cell capacitance} triples
+proc weak_drivers {margin} {
+    global weak_driver_load weak_driver_paths
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count $weak_driver_paths -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 4
+    set text [sta::redirect_string_end]
+    set found {}
+    set path {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)$} $line -> cap pin cell]} {
+            if {$cap >= $weak_driver_load && [slew_eco_larger $cell] eq "" && ![string match *buf* $cell]} {
+                lappend path [list $pin $cell $cap]
+            }
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$} $line -> slack]} {
+            if {$slack < $margin} {
+                lappend found {*}$path
+            }
+            set path {}
+        }
+    }
+    return [lsort -unique -index 0 $found]
+}
+
+# Buffers the output of each weak driver; returns the count. The driver's
+# net keeps its extracted wire in STA until the route.
+proc buffer_weak_drivers {margin} {
+    global slew_eco_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach entry [weak_drivers $margin] {
+        lassign $entry pin_name cell cap
+        set pin [get_pins $pin_name]
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set name weak_driver_$count
+        insert_buffer -buffer_cell $slew_eco_buffer -net $net_name \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        utl::report "Weak driver: $name after $pin_name ($cell, [format %.3f $cap] pF)"
+        incr count
+    }
+    return $count
+}

@@ -72,8 +72,29 @@ On a copy of run r19's first ECO route, the second round's repair of commit
 buffered nets keep their extraction in the repair's timing until they are
 routed, so the repair's figure does not yet count the buffers.
 
-Trial r19a's route stage (the second round's route around held wires on
-three cores) had not ended when this record was written.
+Its route stage (the second round's route around held wires, three cores)
+released 19 held nets in three probes and ended with 0 violations and 4
+diodes. Extracted and read back by corner after the route::
+
+    worst slack max 0.41
+    worst slack min 0.09
+    tns max 0.00
+
+=============================================  ===========  ===========
+Second ECO round on run r19's first ECO route  Run r19      Trial r19a
+=============================================  ===========  ===========
+Repair's own figure                            +0.313 ns    -0.035 ns
+Setup after the route, extracted               -0.04 ns     +0.41 ns
+TNS after the route                            -0.04 ns     0
+Hold after the route                           +0.09 ns     +0.09 ns
+=============================================  ===========  ===========
+
+The repair without pin swaps reads lower and keeps more: the route added
+0.45 ns to it, where the round with swaps lost 0.35 ns. The held wires of
+this trial carry the same reordered encoding as run r19's, so its database
+would fail the routing check in the same way; the timing on the extraction
+stands. With every wire rebuilt, the flow of commit cf1d043 with this
+repair (taken up again after the revert) has not been run.
 
 Sign-off
 ========
@@ -92,10 +113,18 @@ The routing check failed as well::
             fail rules/Min_Area/Metal2: 15471 in .../routing/violations.txt
             fail rules/Min_Width/TopMetal1: 12 in .../routing/violations.txt: clknet_8_73_0_core_clk at 437.880 572.460 um, ...
 
+The verdict and the layout checks on the GDS::
+
+    SIGNOFF FAIL gentian_ec (not signed off): 16 passed; failed: routing, power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    fail rule/M2.b: 7 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+    fail rule/TM1.a: 12 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.'
+    fail opens: 302 opens: clknet_8_5_0_core_clk is in 2 pieces, ...
+
 Slack, clocks, electrical, sdc, constrained, corners, exceptions, power and ir
-therefore read ERROR or OPEN; lock, design, size, structure, placement,
-bench, antenna, grid, equiv, coverage, macros, crossings, gatesim, mutants and
-rtl pass. The run had not ended drc and lvs when this record was written.
+could not run on the extraction. Lock, design, size, structure, placement,
+bench, antenna, grid, equiv, coverage, macros, crossings, gatesim, mutants,
+rtl and goals pass. The own checks after the sign-off command were not
+looked at, since the database is not a candidate.
 
 The flow's own extraction warns on core_clk in the same way from the first
 ECO repair on, and so did run r18's first repair; in run r18 the rebuilt
@@ -113,17 +142,20 @@ router's patch and in run r19's without it::
 Run r18's antenna database holds that patch (one rect step in the wire of
 _00019_), so the held wires went into run r19's final database as the
 repair stage had saved them, reordered and without their patches, which
-accounts for the minimum-area markers. The opens and the TopMetal1 width
-markers on clock nets were not traced to a cause; they too are on nets whose
-wires were held.
+accounts for the minimum-area markers. The same 302 opens stand in the GDS
+(lvs), and the TopMetal1 width markers sit on clock nets with the
+double-width rule, so the DEF that the flow and the sign-off command write
+from reordered wires also loses connections and widths. Which steps of the
+reordered encoding do so was not traced.
 
 Outcome
 =======
 
 The flow goes back to the ECO of commit cf1d043, with every wire rebuilt
-(the revert commit after 3d1a5c1), since that flow's final database passes
-every check but slack (run r18). The held route, the repair without pin
-swaps and the weak-driver buffers stay in the history (commits 238c777,
-8253b13, 3d1a5c1) for a run in which the held nets keep the wires that the
-router wrote (taken before the repair's extraction, or from the stage before
-it) and core_clk is routed again.
+(commit 3d05a03), since that flow's final database passes every check but
+slack (run r18). The held route stays in the history (commits 238c777 and
+8253b13) for a run in which the held nets keep the wires that the router
+wrote (taken before the repair's extraction, or from the stage before it)
+and core_clk is routed again. The repair without pin swaps and with the
+weak-driver buffers (commit 3d1a5c1) was taken up again on the rebuilt
+route, for the next run.

@@ -55,7 +55,8 @@ r18  cf1d043  GDS, sign-off run in full     -0.229    -0.653    +0.112  0       
 r18  238c777  first ECO route, held (r18d)  -0.13     -0.61     +0.08   -         -    -                   r18_release_run.rst
 r19  8253b13  first ECO round's route       -0.68     -3.40     +0.06   -         -    -                   r19_held_eco_run.rst
 r19  8253b13  second ECO round's route      -0.04     -0.04     +0.09   -         -    -                   r19_held_eco_run.rst
-r19  8253b13  sign-off run, routing fails   -         -         -       -         -    -                   r19_held_eco_run.rst
+r19  8253b13  GDS, SIGNOFF FAIL, 302 opens   -         -         -       -         -    -                   r19_held_eco_run.rst
+r19  3d1a5c1  second ECO route (r19a)       +0.41     0         +0.09   -         -    -                   r19_held_eco_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -121,4 +122,7 @@ before its antenna round; its flow is that of commit 238c777.
 For run r19 (stages 01 to 13 taken over from run r18 with equal input
 hashes) the rows are the ECO route stages' own reports, extracted and read
 back by corner. The sign-off command could not time its final database (its
-extraction stopped on core_clk) and its routing check failed.
+extraction stopped on core_clk) and its routing check failed. The row of
+trial r19a is the second ECO round of commit 3d1a5c1 on a copy of run r19's
+first ECO route, with its route around held wires, from the stage's own
+report.

@@ -82,8 +82,9 @@ What is left on the worst paths: sg13g2_xnor2_1 and sg13g2_o21ai_1 gates, which 
 size, drive 0.09 to 0.16 pF in u_solver's output cone, so a small error in the repair's
 estimate of such a net costs tenths of a nanosecond after the route (trial r18d). A pin swap
 hands both of its nets from their extraction to such an estimate. A repair without pin swaps
-and with a buffer after each such gate (commit 3d1a5c1, taken back with the held route) was
-not measured after a route. The flow on main is that of run r18.
+and with a buffer after each such gate (commit 3d1a5c1) was measured on the held route, where the second ECO round read +0.41 ns after its route against
+-0.04 ns with pin swaps (trial r19a). That repair is on main with the rebuilt route, and no
+make signoff has run it yet.
 
 ## Targets and results
 
