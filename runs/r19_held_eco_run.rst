@@ -159,3 +159,21 @@ wrote (taken before the repair's extraction, or from the stage before it)
 and core_clk is routed again. The repair without pin swaps and with the
 weak-driver buffers (commit 3d1a5c1) was taken up again on the rebuilt
 route, for the next run.
+
+Trial r19b: the same repair with the rebuilt route
+==================================================
+
+The first ECO round of commit d544319 (no pin swaps, weak-driver buffers,
+every wire rebuilt) ran on a copy of run r18's antenna database, ten route
+threads. Its repair reached +0.317 ns by sizing 39 gates and 55 buffers and
+buffered four weak drivers (sg13g2_xnor2_1 at 0.176 and 0.129 pF,
+sg13g2_o21ai_1 at 0.146 and 0.061 pF); 303 cells changed. The rebuilt route
+ended with 0 violations, and one antenna round cleared 31 nets. After the
+route, extracted and read back by corner::
+
+    worst slack max 0.07
+    worst slack min 0.02
+    tns max 0.00
+
+Run r18's first round on the same database read -0.31 ns, TNS -2.07 ns and
+hold +0.03 ns at this point. The second round and sign-off were not run.

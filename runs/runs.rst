@@ -57,6 +57,7 @@ r19  8253b13  first ECO round's route       -0.68     -3.40     +0.06   -       
 r19  8253b13  second ECO round's route      -0.04     -0.04     +0.09   -         -    -                   r19_held_eco_run.rst
 r19  8253b13  GDS, SIGNOFF FAIL, 302 opens   -         -         -       -         -    -                   r19_held_eco_run.rst
 r19  3d1a5c1  second ECO route (r19a)       +0.41     0         +0.09   -         -    -                   r19_held_eco_run.rst
+r19  d544319  first ECO route (r19b)        +0.07     0         +0.02   -         -    -                   r19_held_eco_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -125,4 +126,6 @@ back by corner. The sign-off command could not time its final database (its
 extraction stopped on core_clk) and its routing check failed. The row of
 trial r19a is the second ECO round of commit 3d1a5c1 on a copy of run r19's
 first ECO route, with its route around held wires, from the stage's own
+report; that of trial r19b the first ECO round of commit d544319 (every wire
+rebuilt) on a copy of run r18's antenna database, from the stage's own
 report.

@@ -83,8 +83,9 @@ size, drive 0.09 to 0.16 pF in u_solver's output cone, so a small error in the r
 estimate of such a net costs tenths of a nanosecond after the route (trial r18d). A pin swap
 hands both of its nets from their extraction to such an estimate. A repair without pin swaps
 and with a buffer after each such gate (commit 3d1a5c1) was measured on the held route, where the second ECO round read +0.41 ns after its route against
--0.04 ns with pin swaps (trial r19a). That repair is on main with the rebuilt route, and no
-make signoff has run it yet.
+-0.04 ns with pin swaps (trial r19a). That repair is on main with the rebuilt route: its first
+ECO round on run r18's antenna database read +0.07 ns, TNS 0, hold +0.02 ns after the route,
+against run r18's -0.31 ns (trial r19b). No make signoff has run it yet.
 
 ## Targets and results
 
