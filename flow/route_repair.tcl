@@ -61,6 +61,54 @@ global_route -end_incremental -allow_congestion
 set_case_analysis 0 [get_pins */A_BIST_EN]
 
 # -----------------------------------------------------------------------------
+# Clock trunk diodes
+# -----------------------------------------------------------------------------
+
+# Every buffer input on a clock trunk gets a diode beside it before the final
+# global route. A trunk that breaks an antenna rule after the detailed route
+# is otherwise given its diode then and routed again around the finished
+# signal wires, and that wire becomes its guide for the ECO routes. In run
+# r18 the antenna stage so lengthened seven trunks, one macro's feed from
+# 0.073 to 0.235 pF, and core_clk's skew at slow went from 0.331 ns on the
+# detailed route to 0.672 ns.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set clock_diodes 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set trunk 1
+    foreach iterm $loads {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 0
+        }
+    }
+    if {!$trunk} {
+        continue
+    }
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] -> x y
+        set diode [odb::dbInst_create $block $diode_master "clock_diode_$clock_diodes"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr clock_diodes
+    }
+}
+utl::report "$clock_diodes diodes at clock trunk loads"
+detailed_placement
+global_connect
+
+# -----------------------------------------------------------------------------
 # Final global route
 # -----------------------------------------------------------------------------
 
