@@ -77,10 +77,37 @@ passes on every view. scripts/clock_report.tcl fails::
 Twelve of the thirteen other macros lie at 0.448 to 0.546 ns and u_store_high
 at 0.529 ns. The register leaves span 2.809 to 3.318 ns at slow. Trial r17c's
 detailed route of the same tree, extracted, passed the clock report at
-0.363 ns, so the skew and the late macro came in after the detailed route,
-with the two rebuilt ECO routes. Run r18's own detailed-route database was
-not measured with the clock report, and the late macro's clock path was not
-traced.
+0.363 ns. Run r18's own databases were measured afterwards, see below.
+
+Where run r18's clock skew came from
+====================================
+
+scripts/clock_report.tcl was run on run r18's detailed-route and antenna
+databases, each extracted with the flow's rules at the nominal corner, as
+make clock_report does on the final database:
+
+===============  ==================  =========================  =========================
+Database         core_clk skew slow  u_bank_b_high (diagonal)    Verdict
+===============  ==================  =========================  =========================
+12_detail_route  0.331 ns            0.426 ns offset            PASS
+13_antennas      0.672 ns            0.033 ns offset            FAIL
+final            0.508 ns            0.159 ns offset            FAIL
+===============  ==================  =========================  =========================
+
+The skew came in with the antenna stage, not with the ECO routes. Of the
+1,611 clock nets in both extractions, the seven that grew by more than 0.07 pF between the two
+databases are the seven trunks that the antenna stage's first detailed route
+left over the antenna rule and that its second round gave a diode, among them
+the diagonal syndrome's bank B high macro feed (0.073 to 0.235 pF) and
+clknet_8_186_0_core_clk (0.168 to 0.258 pF). Each was routed again around
+the finished wires, and its new wire became its guide: the feed's guides ran
+468 um at the detailed route and 1,930 um from the antenna stage on, 540 um
+west of the macro column's edge, in the antenna database and in both ECO
+databases alike. The ECO routes, which rebuild every wire from the guides,
+kept those detours, and the final database read 0.508 ns (how the two ECO
+rounds took off the other 0.16 ns was not traced).
+Commit e7d6525 therefore puts a diode beside every buffer input on a clock
+trunk before route repair's final global route.
 
 Trials r18a to r18d: an ECO route that keeps the untouched wires
 ================================================================
@@ -138,5 +165,3 @@ Not done
 - The single-size gates on the worst cone (sg13g2_xnor2_1 and sg13g2_o21ai_1
   driving 0.09 to 0.12 pF) still get no buffer at their output from the
   repair.
-- The clock path of u_syndrome_diag.g_diagonal.u_bank_b_high.u_macro in run
-  r18's final database was not traced.

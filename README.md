@@ -60,8 +60,11 @@ on copies of databases (runs/r15_second_eco.rst to runs/r18_release_run.rst):
   macros no longer load the register tree, and registers that the tree builder hangs on a
   branch buffer get a leaf buffer (commits 1d9b9fc, 74daa65, fd1dee9). Route repair then
   needed 44 hold buffers instead of 410 (run r18), and the detailed route of trial r17c passed
-  the clock report at 0.363 ns. In run r18 the two ECO routes, which rebuilt every wire, the
-  clock nets' included, brought the skew back to 0.508 ns.
+  the clock report at 0.363 ns. Run r18's own detailed route passed it at 0.331 ns. Its
+  antenna stage gave seven clock trunks a diode after the detailed route and routed them again
+  around the finished wires, and those longer wires became their guides for the ECO routes, so
+  the antenna database read 0.672 ns and the final one 0.508 ns. Commit e7d6525 puts a diode
+  beside every buffer input on a clock trunk before route repair's final global route.
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
   incremental global route, with placement estimates on the flow platform's layer figures as
   the source for the nets that it changes (commit 4d142ec), without a wire length limit
