@@ -429,6 +429,13 @@ and 0.55 ns, against 0.610 ns and five macros under 0.35 ns on run r17's
 detailed route (trial r17c). What remains comes from
 branch buffers that the tree builder places over macros and legalization
 moves up to 215 um away, so that their leaves lie up to 700 um from them.
+Run r18's detailed route passed at 0.331 ns and its antenna database failed
+at 0.672 ns: the antenna stage gave seven trunks a diode after the detailed
+route and routed them again around the finished wires, and their new wires
+became their guides for the ECO routes (one macro's feed went from 0.073 to
+0.235 pF). Route repair therefore puts a diode beside every buffer input on
+a clock trunk before its final global route, so that no trunk is repaired
+after the detailed route.
 Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
 corner exceeds 0.4 ns.
 

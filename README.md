@@ -159,6 +159,7 @@ floorplan and scan targets. Other targets:
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
 | make grid_current | supply drop, strap and via current and current per supply pin at 1.25 times peak from the sign-off run |
 | make clock_report | SRAM clock offset, skew and insertion delay at both corners; fails above 0.4 ns of core_clk skew at slow |
+| make macro_timing | SRAM read slack and input hold per macro, one corner a session, and the delay cells by the pin they drive |
 | python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
 | tests/solver/run | solver unit bench against the model |
 
