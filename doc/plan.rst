@@ -400,6 +400,17 @@ two or three. The read path alone would leave about 1.0 ns without the offset
 760 of them at A_DIN, 102 at A_ADDR and 116 at A_BIST_ADDR, against a worst
 hold of -0.417 ns before repair.
 
+With the read registers at the pins the read path no longer needs the
+offset. make macro_timing on run r18's final database gives each macro's
+read path 1.03 to 2.72 ns of slack at slow with offsets of 0.16 to 0.55 ns,
+so without the offset it would keep at least 0.80 ns. The macros' inputs do
+need it. At fast, where the offsets are 0.20 to 0.24 ns, A_DIN hold has 0.10
+to 0.15 ns of slack with one sg13g2_dlygate4sd3_1 on 761 of the 896 A_DIN
+pins, so without the offset most of them would need a second one. The offset
+therefore stays at 0.5 ns, and the hold repair's one delay cell per input is
+the expected result (run r18: 761 at A_DIN, 97 at A_ADDR, 68 at A_BIST_ADDR,
+5 at the enables and 512 between registers).
+
 The core_clk tree's skew target at the slow corner is 0.4 ns, about 5% of the
 period. The tree gave 0.16 ns on placement estimates (run r07), and the target
 leaves room for the routed wires of 17 to 18 buffer levels. The routed skew
