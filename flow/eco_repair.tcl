@@ -90,14 +90,14 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 utl::report "[buffer_weak_drivers $eco_setup_margin] weak drivers buffered"
 repair_timing -hold -hold_margin $hold_margin
-# Pins that repair_design left over their slew limit on the extraction
-# (slew_eco.tcl), with the enables free again
+# Pins that repair_design left over their slew or capacitance limit on the
+# extraction (slew_eco.tcl), with the enables free again
 unset_case_analysis [get_ports {test_mode scan_en}]
 set slew_left [repair_extracted_slew]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_pins */A_BIST_EN]
 foreach entry $slew_left {
-    utl::warn FLW 166 "Still over its slew limit after $eco_label: [join $entry { }]"
+    utl::warn FLW 166 "Still over its limit after $eco_label: [join $entry { }]"
 }
 
 # Only new and resized cells move in legalization

@@ -1,6 +1,6 @@
 # =============================================================================
-# slew_eco.tcl  Slew repair on the extraction read back, sourced by
-#               eco_repair.tcl
+# slew_eco.tcl  Slew and load repair on the extraction read back,
+#               sourced by eco_repair.tcl
 # =============================================================================
 
 # repair_design judges a net on the extraction but sizes its driver on its own
@@ -12,6 +12,9 @@
 # below size those drivers up on the extraction itself, where STA reads the
 # resized driver on the net's extracted wire, and put a buffer right after a
 # driver that has no larger size, so that the buffer drives the net.
+# Pins over their capacitance limit are repaired the same way: in run r20
+# repair_design found u_store_high's A_DOUT[61] at 75 fF against 64 fF on the
+# extraction in both ECO rounds and did not repair it (why was not traced).
 
 # A driver is sized up to at least this drive (or the next one above its own),
 # so that it clears the limit by a margin on the route that the round
@@ -20,29 +23,36 @@ set slew_eco_drive   4
 set slew_eco_rounds  4
 set slew_eco_buffer  sg13g2_buf_4
 
-# Pins over their slew limit at any corner, as {pin limit slew} triples, read
-# from report_check_types. A line that is neither a header nor a pin stops the
-# flow, and so does a pin count other than STA's own violation count.
+# Pins over their slew or capacitance limit at any corner, as
+# {pin limit value check} lists, read from report_check_types. A line that
+# is neither a header nor a pin stops the flow, and so does a pin count
+# other than STA's own violation count.
 proc slew_eco_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
-    set text [sta::redirect_string_end]
     set found {}
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
-            || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
-            continue
+    foreach {check option column count} {
+        slew        -max_slew        Slew sta::max_slew_violation_count
+        capacitance -max_capacitance Cap  sta::max_capacitance_violation_count
+    } {
+        sta::redirect_string_begin
+        report_check_types $option -violators -digits 4
+        set text [sta::redirect_string_end]
+        set listed 0
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || $line eq "max $check" || [regexp {^-+$} $line]
+                || [regexp "^Pin\\s+Limit\\s+$column\\s+Slack\$" $line]} {
+                continue
+            }
+            if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+                lappend found [list $pin $limit $value $check]
+                incr listed
+            } else {
+                utl::error FLW 160 "Unparsed line in the $check report: $line"
+            }
         }
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-            lappend found [list $pin $limit $slew]
-        } else {
-            utl::error FLW 160 "Unparsed line in the slew report: $line"
+        if {$listed != [$count]} {
+            utl::error FLW 161 "The $check report lists $listed pins, STA counts [$count]"
         }
-    }
-    set count [sta::max_slew_violation_count]
-    if {[llength $found] != $count} {
-        utl::error FLW 161 "The slew report lists [llength $found] pins, STA counts $count"
     }
     return $found
 }
@@ -85,7 +95,7 @@ proc repair_extracted_slew {} {
         }
         set done {}
         foreach entry $over {
-            lassign $entry pin_name limit slew
+            lassign $entry pin_name limit value check
             set pin [get_pins -quiet $pin_name]
             if {[llength $pin] != 1} {
                 utl::warn FLW 162 "Slew ECO: $pin_name is no single pin, left"
@@ -116,7 +126,7 @@ proc repair_extracted_slew {} {
             if {$larger ne ""} {
                 replace_cell [$inst getName] $larger
                 incr resized
-                utl::report "Slew ECO: [$inst getName] $master -> $larger ($pin_name [format %.3f $slew] ns, limit $limit)"
+                utl::report "Slew ECO: [$inst getName] $master -> $larger ($pin_name $check [format %.3f $value], limit $limit)"
             } else {
                 set box [[sta::sta_to_db_pin $driver] getBBox]
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -127,7 +137,7 @@ proc repair_extracted_slew {} {
                 incr buffered
                 dict set split $net_name 1
                 dict set split [get_full_name [get_nets -of_objects $driver]] 1
-                utl::report "Slew ECO: $name after [$inst getName] ($master, no larger size) for $pin_name ([format %.3f $slew] ns, limit $limit)"
+                utl::report "Slew ECO: $name after [$inst getName] ($master, no larger size) for $pin_name ($check [format %.3f $value], limit $limit)"
             }
         }
     }
