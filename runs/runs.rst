@@ -58,6 +58,10 @@ r19  8253b13  second ECO round's route      -0.04     -0.04     +0.09   -       
 r19  8253b13  GDS, SIGNOFF FAIL, 302 opens   -         -         -       -         -    -                   r19_held_eco_run.rst
 r19  3d1a5c1  second ECO route (r19a)       +0.41     0         +0.09   -         -    -                   r19_held_eco_run.rst
 r19  d544319  first ECO route (r19b)        +0.07     0         +0.02   -         -    -                   r19_held_eco_run.rst
+r20  e7d6525  route repair, trunk diodes    -0.57     -3.66     +0.05   0         -    -                   r20_release_run.rst
+r20  e7d6525  antenna stage, extracted      -1.10     -23.25    +0.01   0         -    -                   r20_release_run.rst
+r20  e7d6525  first ECO round's route       +0.18     0         +0.07   -         -    -                   r20_release_run.rst
+r20  e7d6525  GDS, sign-off run in full     +0.517    0         +0.118  0         0    57.94% (routed)     r20_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -129,3 +133,11 @@ first ECO route, with its route around held wires, from the stage's own
 report; that of trial r19b the first ECO round of commit d544319 (every wire
 rebuilt) on a copy of run r18's antenna database, from the stage's own
 report.
+
+For run r20 (a clean clone of commit c57c31a brought to commit e7d6525 during
+route repair, see the record) the first row is route repair's final global
+route on the flow platform's layer figures, the next two are make signoff's
+stages with the extraction read back by corner, and the last is the sign-off
+command's (TNS its sum of misses, here none). Its verdict is FAIL on one pin
+over its capacitance limit and on the slack pending row that nothing fails
+under.

@@ -10,7 +10,7 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run r18 (commit cf1d043): two SRAM columns flush with
+The picture shows the routed block of run r20 (commit e7d6525): two SRAM columns flush with
 the west and east edges, the centre logic column, and the stream pins along the south edge.
 
 **Release 1.0 is not signed off.** make signoff ran once, as one command, from a clean clone
@@ -45,91 +45,93 @@ constraints/gentian_ec.pins (commit 9592053), and the target check holds every l
 
 ## Since release 1.0
 
-Main has moved on from the release, and the block is still not signed off. Run r18, make
-signoff as one command from a clean clone of commit cf1d043 with build/ empty
-(runs/r18_release_run.rst, 13,135 s), ended SIGNOFF OPEN with 28 checks passed. Slack is the
-one open check, under its pending row: setup at slow misses by 0.229 ns on 4 of 16,248
-endpoints in func and mbist (run r14: 0.947 ns on 157, run r17: 0.237 ns on 11). Hold
-(+0.112 ns), electrical, antenna, clocks, routing, DRC, LVS, ir, power, crossings, lock and
-the function checks pass. Of the own checks the target check, grid_current and the three
-netlist simulations pass; scripts/clock_report.tcl fails on core_clk skew (0.508 ns at slow)
-and on one macro clocked 0.159 ns ahead of the leaves. The changes, each measured by a trial
-on copies of databases (runs/r15_second_eco.rst to runs/r18_release_run.rst):
+Main has moved on from the release, and the block is still not signed off, now on one pin.
+Run r20, make signoff from a clean clone with build/ empty, brought from commit c57c31a to
+commit e7d6525 during route repair, whose stages 01 to 10 have equal inputs at both commits
+(runs/r20_release_run.rst), ended SIGNOFF FAIL with 27 checks passed. Setup and hold pass in
+every mode at every corner: +0.517 ns at slow in func and mbist (run r18: -0.229 ns on 4
+endpoints) and +0.118 ns of hold. Slack reads FAIL only because its pending row had nothing
+left under it; the row is removed. Electrical fails on one pin: u_store_high's A_DOUT[61]
+drives 75.41 fF at slow against the macro's 64 fF, since its read register was placed 255 um
+from the pin. Routing, antenna, DRC, LVS, clocks (port skew 0.192 ns), ir, power, crossings,
+lock and the function checks pass. Every own check passes, scripts/clock_report.tcl included
+(core_clk skew 0.254 ns at slow, every macro 0.435 to 0.542 ns ahead of the leaves). The
+changes, each measured by a run or a trial on copies of databases (runs/r15_second_eco.rst
+to runs/r20_release_run.rst):
 
 - Each SRAM clock buffer is fed by a second buffer at its tree net, so that the wires to the
   macros no longer load the register tree, and registers that the tree builder hangs on a
   branch buffer get a leaf buffer (commits 1d9b9fc, 74daa65, fd1dee9). Route repair then
-  needed 44 hold buffers instead of 410 (run r18), and the detailed route of trial r17c passed
-  the clock report at 0.363 ns. Run r18's own detailed route passed it at 0.331 ns. Its
-  antenna stage gave seven clock trunks a diode after the detailed route and routed them again
-  around the finished wires, and those longer wires became their guides for the ECO routes, so
-  the antenna database read 0.672 ns and the final one 0.508 ns. Commit e7d6525 puts a diode
-  beside every buffer input on a clock trunk before route repair's final global route.
+  needed 44 hold buffers instead of 410 (run r18).
+- Route repair puts a diode beside every buffer input on a clock trunk before its final
+  global route (commit e7d6525). In run r18 the antenna stage gave seven trunks a diode after
+  the detailed route and routed them again around the finished wires, and the ECO routes kept
+  those wires as their guides, so the skew went from 0.331 ns on the detailed route to 0.508
+  ns on the final database. In run r20 no clock net needed a diode after the detailed route,
+  and the skew read 0.240, 0.273 and 0.254 ns on the same three databases.
 - The ECO runs in two rounds. Each repairs on the extraction read back by corner inside an
   incremental global route, with placement estimates on the flow platform's layer figures as
   the source for the nets that it changes (commit 4d142ec), without a wire length limit
-  (f8cd02e) and to a setup margin of 0.4 ns (b66cb1a). Up to run r18 each round's route
-  rebuilt every wire from the guides and gave back most of the repair: in run r18 +0.125 ns
-  became -0.31 ns, and +0.422 ns became -0.33 ns.
+  (f8cd02e), to a setup margin of 0.4 ns (b66cb1a), without pin swaps and with a buffer after
+  each single-size gate that drives 50 fF or more on the worst paths (d544319). Each round's
+  route rebuilds every wire from the guides. In run r20 the first round read +0.18 ns and the
+  second +0.31 ns after their routes (run r18: -0.31 and -0.33 ns).
 - A round that routes only the nets that its repair touched, around the other nets' wires
-  held as fixed special shapes in a route session of its own, kept more of its repair: -0.13 ns
-  against -0.51 ns on the same first round (trial r18d), and -0.04 ns after both rounds in run
-  r19 (runs/r19_held_eco_run.rst). Run r19's final database failed the sign-off routing check
-  (302 open nets) and its extraction could not order core_clk's wire, so the flow went back to
-  the rebuilt route; the held route stays in the history (commits 238c777, 8253b13).
+  held as fixed special shapes in a route session of its own, kept more of its repair (trial
+  r18d, run r19, runs/r19_held_eco_run.rst), but run r19's final database failed the sign-off
+  routing check (302 open nets), so the flow keeps the rebuilt route; the held route stays in
+  the history (commits 238c777, 8253b13).
 - Route repair estimates wires from the flow platform's layer figures, scaled by corner
   (commit e8386d4), each ECO round ends with a slew repair on the extraction, antenna rounds
   after the first add diodes only, and every clock trunk gets the double-width rule.
 
-What is left on the worst paths: sg13g2_xnor2_1 and sg13g2_o21ai_1 gates, which have no larger
-size, drive 0.09 to 0.16 pF in u_solver's output cone, so a small error in the repair's
-estimate of such a net costs tenths of a nanosecond after the route (trial r18d). A pin swap
-hands both of its nets from their extraction to such an estimate. A repair without pin swaps
-and with a buffer after each such gate (commit 3d1a5c1) was measured on the held route, where the second ECO round read +0.41 ns after its route against
--0.04 ns with pin swaps (trial r19a). That repair is on main with the rebuilt route: its first
-ECO round on run r18's antenna database read +0.07 ns, TNS 0, hold +0.02 ns after the route,
-against run r18's -0.31 ns (trial r19b). No make signoff has run it yet.
+The ECO's slew repair on the extraction now takes pins over their capacitance limit as well
+(commit c63908b): repair_design had found run r20's A_DOUT[61] over its limit in both ECO
+rounds and left it. On a copy of run r20's first ECO route the second round put a buffer
+beside that pin. No make signoff has run commit c63908b to its end yet, so the electrical
+miss of run r20 has no pending row and would fail sign-off if it came back.
 
 ## Targets and results
 
-Every figure below is from run r18: make signoff at commit cf1d043 from a clean clone, the
+Every figure below is from run r20: make signoff of commit e7d6525 from a clean clone, the
 sign-off command's figures on its own extraction and the own checks' on the same final
 database, unless a row names another run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | missed: -0.229 ns at slow, 4 of 16,248 endpoints in func and mbist (u_syndrome_diag solver set delay into u_solver's output data, through single-size gates on long nets); recovery passes; shift +4.08 ns | cf1d043, r18 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.112 ns worst (func and shift, fast) | cf1d043, r18 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | missed at one macro: u_syndrome_diag bank B high 0.159 ns, the other thirteen 0.448 to 0.546 ns at slow (scripts/clock_report.tcl) | cf1d043, r18 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 50.4 ps at typical; core_clk skew 0.508 ns at slow, which scripts/clock_report.tcl fails; sign-off clocks check passes (port skew 0.355 ns at slow in func) | cf1d043, r18 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | cf1d043, r18 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | cf1d043, r18 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | cf1d043, r18 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | cf1d043, r18 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | cf1d043, r18 |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode | cf1d043, r18 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | cf1d043, r18 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | cf1d043, r18 |
-| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | cf1d043, r18 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | cf1d043, r18 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | cf1d043, r18 |
-| Equivalence | netlist against RTL | equiv and rtl pass | cf1d043, r18 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | cf1d043, r18 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.74% routed (r18) | cf1d043, r18 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | cf1d043, r18 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | cf1d043, r18 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | cf1d043, r18 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | cf1d043, r18 |
-| Power | peak window of the sustained three-erasure decode | 116.7 mW (estimate 172 mW) | cf1d043, r18 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.71 mV (VDD), 11.52 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.78% against 1.6% | cf1d043, r18 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 45.9%, Metal4 20.4%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 10.7% and TopVia1 3.4% per cut | cf1d043, r18 |
-| Routing | no router violation, no short | passes: 0 violations | cf1d043, r18 |
-| Antennas | clean | passes: 0 nets | cf1d043, r18 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | cf1d043, r18 |
-| LVS | clean | passes | cf1d043, r18 |
-| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | cf1d043, r18 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | passes: +0.517 ns at slow in func and mbist; recovery passes; shift +4.005 ns | e7d6525, r20 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.118 ns worst (every mode, fast) | e7d6525, r20 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.435 to 0.542 ns at slow for the 14 macros (scripts/clock_report.tcl passes) | e7d6525, r20 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 49.96 ps at typical; core_clk skew 0.254 ns at slow (scripts/clock_report.tcl passes); sign-off clocks check passes (port skew 0.192 ns at slow in func) | e7d6525, r20 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | e7d6525, r20 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | e7d6525, r20 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | e7d6525, r20 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | e7d6525, r20 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | e7d6525, r20 |
+| Slew, capacitance, fanout | Liberty's limits | missed on one pin: u_store_high's A_DOUT[61] drives 75.41 fF at slow and 67.79 fF at typical against 64 fF in every mode; slew and fanout pass (commit c63908b repairs it, not yet run through sign-off) | e7d6525, r20 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | e7d6525, r20 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | e7d6525, r20 |
+| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | e7d6525, r20 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | e7d6525, r20 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | e7d6525, r20 |
+| Equivalence | netlist against RTL | equiv and rtl pass | e7d6525, r20 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | e7d6525, r20 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.94% routed (r20) | e7d6525, r20 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | e7d6525, r20 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | e7d6525, r20 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | e7d6525, r20 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | e7d6525, r20 |
+| Power | peak window of the sustained three-erasure decode | 116.85 mW (estimate 172 mW) | e7d6525, r20 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.82 mV (VDD), 11.57 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.79% against 1.6% | e7d6525, r20 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 40.5%, Metal4 20.3%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 9.8% and TopVia1 3.4% per cut | e7d6525, r20 |
+| Routing | no router violation, no short | passes: 0 violations | e7d6525, r20 |
+| Antennas | clean | passes: 0 nets | e7d6525, r20 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | e7d6525, r20 |
+| LVS | clean | passes | e7d6525, r20 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | e7d6525, r20 |
 
-Items that are not met stand in signoff/pending with their figures.
+The one item that run r20 missed, electrical, is described above. signoff/pending, which lists
+the items that a sign-off run is expected to leave open, is empty at present and therefore absent.
 
 ## Use
 
