@@ -80,7 +80,15 @@ scripts/clock_report.tcl now passes on the final database::
 
 The macros are clocked 0.435 to 0.542 ns ahead of the leaves at slow. The
 target check (66 of 66), grid_current (11.82 mV on VDD and 11.57 mV on VSS at
-1.25 times peak) and scan_shift_sim pass.
+1.25 times peak), scan_shift_sim, bist_sim (14 of 14 macros) and
+four_state_sim pass. make views_check, run afterwards in the same clone,
+passes on every view. make signoff took 1,450 s up to the stop and 11,641 s
+after it.
+
+make macro_timing (from commit b8771d1, run on the final database afterwards)
+gives each macro's read path 1.26 to 2.73 ns of slack at slow and A_DIN hold
+0.102 to 0.125 ns at fast, with 761 delay cells at A_DIN, 97 at A_ADDR, 68 at
+A_BIST_ADDR, 5 at the enables and 516 between registers, as in run r18.
 
 Clock skew by stage
 ===================
