@@ -446,7 +446,9 @@ route and routed them again around the finished wires, and their new wires
 became their guides for the ECO routes (one macro's feed went from 0.073 to
 0.235 pF). Route repair therefore puts a diode beside every buffer input on
 a clock trunk before its final global route, so that no trunk is repaired
-after the detailed route.
+after the detailed route. Run r20 so read 0.240 ns on its detailed route and
+0.254 ns on its final database, with every macro 0.435 to 0.542 ns ahead of
+the leaves.
 Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
 corner exceeds 0.4 ns.
 
