@@ -10,8 +10,18 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run r20 (commit e7d6525): two SRAM columns flush with
+The picture shows the routed block of run r21 (commit c63908b): two SRAM columns flush with
 the west and east edges, the centre logic column, and the stream pins along the south edge.
+
+**Release 1.1 is signed off.** make signoff of commit c63908b (run r21,
+runs/r21_capacitance_eco_run.rst) ended SIGNOFF PASS with 29 checks passed: setup +0.510 ns
+at slow, hold +0.121 ns, every mode at the slow and fast corners, and routing, antenna, DRC,
+LVS, electrical, clocks, ir and power clean. Every own check passes (target check, clock
+report, supply current, scan shift, memory BIST and four-state simulations). The run started
+from a clean clone, but its build/ held the synthesis and stages 01 to 13 of run r20, whose
+inputs are equal at both commits, so make began at the first ECO round. Run r20 had built
+those stages from an empty build/ (runs/r20_release_run.rst). The release commit, tagged
+v1.1, carries the flow and the checks of commit c63908b unchanged and adds the records.
 
 **Release 1.0 is not signed off.** make signoff ran once, as one command, from a clean clone
 of commit e04b8f8 with build/ empty (run r14, runs/r14_release.rst, 12,161 s). The sign-off
@@ -43,9 +53,8 @@ RTL freeze is declared at commit 21396ff on the RTL of commit 83ab9f3. The one c
 the BIST result chain of commit 7677d71, was called for by the channel report of run r11. The outline, the 348 signal pins and the ten supply taps are fixed in
 constraints/gentian_ec.pins (commit 9592053), and the target check holds every layout to it.
 
-## Since release 1.0
+## From release 1.0 to release 1.1
 
-Main has moved on from the release, and the block is still not signed off, now on one pin.
 Run r20, make signoff from a clean clone with build/ empty, brought from commit c57c31a to
 commit e7d6525 during route repair, whose stages 01 to 10 have equal inputs at both commits
 (runs/r20_release_run.rst), ended SIGNOFF FAIL with 27 checks passed. Setup and hold pass in
@@ -87,51 +96,50 @@ to runs/r20_release_run.rst):
 
 The ECO's slew repair on the extraction now takes pins over their capacitance limit as well
 (commit c63908b): repair_design had found run r20's A_DOUT[61] over its limit in both ECO
-rounds and left it. On a copy of run r20's first ECO route the second round put a buffer
-beside that pin. No make signoff has run commit c63908b to its end yet, so the electrical
-miss of run r20 has no pending row and would fail sign-off if it came back.
+rounds and left it. In run r21 the first round put a buffer beside that pin, and sign-off
+passed with no pin over its limits.
 
 ## Targets and results
 
-Every figure below is from run r20: make signoff of commit e7d6525 from a clean clone, the
-sign-off command's figures on its own extraction and the own checks' on the same final
-database, unless a row names another run.
+Every figure below is from run r21: make signoff of commit c63908b, the sign-off command's
+figures on its own extraction and the own checks' on the same final database, unless a row
+names another run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | passes: +0.517 ns at slow in func and mbist; recovery passes; shift +4.005 ns | e7d6525, r20 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.118 ns worst (every mode, fast) | e7d6525, r20 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.435 to 0.542 ns at slow for the 14 macros (scripts/clock_report.tcl passes) | e7d6525, r20 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 49.96 ps at typical; core_clk skew 0.254 ns at slow (scripts/clock_report.tcl passes); sign-off clocks check passes (port skew 0.192 ns at slow in func) | e7d6525, r20 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | e7d6525, r20 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | e7d6525, r20 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | e7d6525, r20 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | e7d6525, r20 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | e7d6525, r20 |
-| Slew, capacitance, fanout | Liberty's limits | missed on one pin: u_store_high's A_DOUT[61] drives 75.41 fF at slow and 67.79 fF at typical against 64 fF in every mode; slew and fanout pass (commit c63908b repairs it, not yet run through sign-off) | e7d6525, r20 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | e7d6525, r20 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | e7d6525, r20 |
-| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | e7d6525, r20 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | e7d6525, r20 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | e7d6525, r20 |
-| Equivalence | netlist against RTL | equiv and rtl pass | e7d6525, r20 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | e7d6525, r20 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.94% routed (r20) | e7d6525, r20 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | e7d6525, r20 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | e7d6525, r20 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | e7d6525, r20 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | e7d6525, r20 |
-| Power | peak window of the sustained three-erasure decode | 116.85 mW (estimate 172 mW) | e7d6525, r20 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.82 mV (VDD), 11.57 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.79% against 1.6% | e7d6525, r20 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 40.5%, Metal4 20.3%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 9.8% and TopVia1 3.4% per cut | e7d6525, r20 |
-| Routing | no router violation, no short | passes: 0 violations | e7d6525, r20 |
-| Antennas | clean | passes: 0 nets | e7d6525, r20 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | e7d6525, r20 |
-| LVS | clean | passes | e7d6525, r20 |
-| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | e7d6525, r20 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | passes: +0.510 ns at slow in func and mbist; recovery passes; shift +4.098 ns | c63908b, r21 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.121 ns worst (every mode, fast) | c63908b, r21 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.427 to 0.548 ns at slow for the 14 macros (scripts/clock_report.tcl passes) | c63908b, r21 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 49.66 ps at typical; core_clk skew 0.249 ns at slow (scripts/clock_report.tcl passes); sign-off clocks check passes (port skew 0.182 ns at slow in func) | c63908b, r21 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | c63908b, r21 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | c63908b, r21 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | c63908b, r21 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | c63908b, r21 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | c63908b, r21 |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode (run r20 missed on one pin, see above) | c63908b, r21 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | c63908b, r21 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | c63908b, r21 |
+| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | c63908b, r21 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | c63908b, r21 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | c63908b, r21 |
+| Equivalence | netlist against RTL | equiv and rtl pass | c63908b, r21 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | c63908b, r21 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.93% routed (r21) | c63908b, r21 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | c63908b, r21 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | c63908b, r21 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | c63908b, r21 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | c63908b, r21 |
+| Power | peak window of the sustained three-erasure decode | 116.83 mW (estimate 172 mW) | c63908b, r21 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.81 mV (VDD), 11.56 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.79% against 1.6% | c63908b, r21 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 40.4%, Metal4 20.3%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 9.8% and TopVia1 3.4% per cut | c63908b, r21 |
+| Routing | no router violation, no short | passes: 0 violations | c63908b, r21 |
+| Antennas | clean | passes: 0 nets | c63908b, r21 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | c63908b, r21 |
+| LVS | clean | passes | c63908b, r21 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | c63908b, r21 |
 
-The one item that run r20 missed, electrical, is described above. signoff/pending, which lists
-the items that a sign-off run is expected to leave open, is empty at present and therefore absent.
+Every target is met in run r21. signoff/pending, which lists the items that a sign-off run is
+expected to leave open, is empty and therefore absent.
 
 ## Use
 
