@@ -140,7 +140,8 @@ VIEW_OPEN    := flow/view_open.tcl flow/config.tcl
 
 VIEWS := $(FLOW)/final.gds \
          $(VIEW_DIR)/gentian_ec.lef $(VIEW_DIR)/gentian_ec.v $(VIEW_DIR)/gentian_ec_physical.v \
-         $(VIEW_DIR)/gentian_ec.spef $(VIEW_DIR)/gentian_ec_slow.lib $(VIEW_DIR)/gentian_ec_fast.lib \
+         $(VIEW_DIR)/gentian_ec_slow.spef $(VIEW_DIR)/gentian_ec_fast.spef \
+         $(VIEW_DIR)/gentian_ec_slow.lib $(VIEW_DIR)/gentian_ec_fast.lib \
          $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/gentian_ec_$(mode).sdc)
 
 $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
@@ -158,19 +159,19 @@ $(VIEW_DIR)/gentian_ec.lef $(VIEW_DIR)/gentian_ec.v $(VIEW_DIR)/gentian_ec_physi
         $(FLOW)/final.odb flow/view_layout.tcl $(VIEW_OPEN)
 	$(call view_session,layout,flow/view_layout.tcl,)
 
-# The rules file holds one corner model, so its one extraction serves both corners
-$(VIEW_DIR)/gentian_ec.spef: $(FLOW)/final.spef
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+# The rules file holds one corner model, so each corner's parasitics are the
+# nominal extraction scaled as the sign-off command scales it
+$(VIEW_DIR)/gentian_ec_%.spef: $(FLOW)/final.spef flow/view_spef.tcl flow/parasitics.tcl $(ROUTE_SETTINGS)
+	VIEW_CORNER=$* FLOW_BUILD=$(FLOW) tclsh flow/view_spef.tcl
 
 # Each mode's session also writes the copy without set_driving_cell that the
 # timing views read
-$(VIEW_DIR)/gentian_ec_%.sdc $(FLOW)/view_model_%.sdc: $(FLOW)/final.odb $(FLOW)/final.spef constraints/%.sdc \
+$(VIEW_DIR)/gentian_ec_%.sdc $(FLOW)/view_model_%.sdc: $(FLOW)/final.odb $(VIEW_DIR)/gentian_ec_slow.spef $(VIEW_DIR)/gentian_ec_fast.spef constraints/%.sdc \
         $(wildcard constraints/*.sdc) flow/view_sdc.tcl scripts/sdc_flatten.tcl $(VIEW_OPEN) $(ROUTE_SETTINGS)
 	$(call view_session,sdc_$*,flow/view_sdc.tcl,VIEW_MODE=$*)
 
 # The timing views model the functional mode
-$(VIEW_DIR)/gentian_ec_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/view_model_func.sdc \
+$(VIEW_DIR)/gentian_ec_%.lib: $(FLOW)/final.odb $(VIEW_DIR)/gentian_ec_%.spef $(FLOW)/view_model_func.sdc \
         flow/views.tcl $(VIEW_OPEN) $(ROUTE_SETTINGS)
 	$(call view_session,lib_$*,flow/views.tcl,VIEW_CORNER=$* VIEW_MODE=func)
 
@@ -183,7 +184,7 @@ views: $(VIEWS)
 views_check: $(VIEWS)
 	@status=0; \
 	VIEW_DIR=$(VIEW_DIR) openroad $(BATCH) scripts/check_abstract.tcl 2>&1 | tee $(FLOW)/logs/views_check_abstract.log || status=1; \
-	for check in liberty netlist physical_netlist spef $(addprefix sdc_,$(VIEW_MODES)); do \
+	for check in liberty netlist physical_netlist spef_slow spef_fast $(addprefix sdc_,$(VIEW_MODES)); do \
 	    VIEW_CHECK=$$check VIEW_DIR=$(VIEW_DIR) FLOW_BUILD=$(FLOW) sta -no_init -no_splash -exit scripts/check_views.tcl 2>&1 \
 	        | tee $(FLOW)/logs/views_check_$$check.out || status=1; \
 	done; \

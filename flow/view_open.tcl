@@ -41,9 +41,9 @@ proc read_checked_sdc {file} {
     }
 }
 
-# Parasitics file, its date and its rules file, for the views' headers. One
-# extraction serves the slow and the fast corner only while the rules file
-# holds one corner model.
+# Parasitics file, its date, rules file and capacitance scale, for the views'
+# headers. Scaling one extraction serves the slow and the fast corner only
+# while the rules file holds one corner model.
 proc extraction {spef} {
     source flow/settings/route.tcl
     set handle [open $rcx_rules]
@@ -54,12 +54,19 @@ proc extraction {spef} {
     }
     set handle [open $spef]
     set date ""
-    while {$date eq "" && [gets $handle line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    set scale ""
+    while {[gets $handle line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
         regexp {^\*DATE "(.*)"} $line -> date
+        regexp {^// Capacitance scale ([0-9.]+) for the (\w+) corner} $line -> scale corner
     }
     close $handle
     if {$date eq ""} {
         utl::error FLW 302 "$spef has no *DATE line"
     }
-    return [dict create spef $spef date $date rules [file tail $rcx_rules]]
+    set result [dict create spef [file tail $spef] date $date rules [file tail $rcx_rules]]
+    if {$scale ne ""} {
+        dict set result scale $scale
+        dict set result corner $corner
+    }
+    return $result
 }

@@ -8,7 +8,7 @@ source flow/view_open.tcl
 source scripts/sdc_flatten.tcl
 
 foreach corner $view_corners {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/views/gentian_ec_$corner.spef
 }
 
 # The mode's files as the sign-off command reads them, so that at_mean_arrival
@@ -35,7 +35,7 @@ dict for {clock pin} $reference_pins {
     lappend note [format "#   %-10s %s" $clock $pin]
 }
 
-set extraction [extraction $build_dir/final.spef]
+set extractions [lmap corner $view_corners {extraction $build_dir/views/gentian_ec_$corner.spef}]
 set description [sdc_flatten::description $mode_file]
 
 # Hand-off copy, and the timing views' copy without set_driving_cell
@@ -48,7 +48,7 @@ foreach {file dropped} [list \
     lappend header \
         "# Mode $view_mode from [join [sdc_flatten::inlined] { and }], as one file" \
         "# that sources nothing. Reference pins from $build_dir/final.odb with" \
-        "# [dict get $extraction spef] of [dict get $extraction date]."
+        "# [join [lmap extraction $extractions {dict get $extraction spef}] { and }] of [dict get [lindex $extractions 0] date]."
     if {[llength $dropped]} {
         lappend header \
             "# set_driving_cell is left out, since write_timing_model counts the clock" \

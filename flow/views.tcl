@@ -14,19 +14,23 @@ source flow/view_open.tcl
 set ::clock_tree_built 1
 set model_sdc $build_dir/view_model_$view_mode.sdc
 read_checked_sdc $model_sdc
-read_spef $build_dir/final.spef
+set spef $build_dir/views/gentian_ec_$view_corner.spef
+read_spef $spef
 
 set lib_file $build_dir/views/gentian_ec_$view_corner.lib
 file mkdir [file dirname $lib_file]
 write_timing_model -library_name gentian_ec_$view_corner -cell_name gentian_ec $lib_file
 
 # Corner, mode and extraction in the library's comment
-set extraction [extraction $build_dir/final.spef]
+set extraction [extraction $spef]
+if {![dict exists $extraction scale]} {
+    utl::error FLW 307 "$spef names no capacitance scale"
+}
 set libraries [lmap lib $corner_libs($view_corner) {file tail $lib}]
 set comment [join [list \
     "gentian_ec from $build_dir/final.odb at corner $view_corner ([join $libraries {, }])" \
     "mode $view_mode ([file tail $model_sdc], constraints/$view_mode.sdc without set_driving_cell)" \
-    "parasitics [dict get $extraction spef] of [dict get $extraction date], extracted by OpenRCX with [dict get $extraction rules], whose only corner model (nominal RC) serves both corners"] \
+    "parasitics [dict get $extraction spef] of [dict get $extraction date], extracted by OpenRCX with [dict get $extraction rules], capacitance scale [dict get $extraction scale] for the [dict get $extraction corner] corner"] \
     "; "]
 
 set handle [open $lib_file]

@@ -2,10 +2,11 @@
 # check_views.tcl  Hand-off Liberty, netlists and constraints in OpenSTA
 # =============================================================================
 
-# VIEW_CHECK names one check: liberty, netlist, physical_netlist, spef or
-# sdc_MODE.
+# VIEW_CHECK names one check: liberty, netlist, physical_netlist,
+# spef_CORNER or sdc_MODE.
 # Each reads its views in a session of its own, with the kit's slow views.
 source flow/config.tcl
+source flow/parasitics.tcl
 foreach variable {VIEW_DIR FLOW_BUILD VIEW_CHECK} {
     if {![info exists ::env($variable)]} {
         puts "FAIL  check_views            $variable is not set"
@@ -138,9 +139,13 @@ if {$view_check eq "liberty"} {
         regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
         regexp {_(\d+)p(\d+)V_} [file tail [lindex $corner_libs($corner) 0]] -> volts hundredths
         set kit_voltage $volts.$hundredths
-        result header_$corner [expr {[string match "*at corner $corner *" $comment] && [string match "*parasitics *.spef*" $comment]
-                                     && $voltage == $kit_voltage}] \
-            "nom_voltage $voltage (kit $kit_voltage), comment: [string range $comment 0 100]..."
+        # Each view rests on its own corner's parasitics
+        set scale $rcx_corner_scale($corner)
+        set parasitics ""
+        regexp {parasitics ([^;]*)} $comment -> parasitics
+        result header_$corner [expr {[string match "*at corner $corner *" $comment] && $voltage == $kit_voltage
+                                     && [string match "${design}_$corner.spef of *, capacitance scale $scale for the $corner corner" $parasitics]}] \
+            "nom_voltage $voltage (kit $kit_voltage), parasitics $parasitics"
         dict set delays $corner [clock_to_output $text]
     }
 
@@ -240,9 +245,25 @@ if {$view_check in {netlist physical_netlist}} {
 # SPEF holds the antenna diodes' pins, so it is read with the netlist that
 # keeps the physical-only cells (with the other one, run r14's views gave
 # 1,975 reader warnings and 85 drivers unannotated).
-if {$view_check eq "spef"} {
-    set spef $view_dir/$design.spef
-    set log $log_dir/views_check_spef.log
+#
+# Each corner's view must hold the nominal extraction's capacitance times
+# that corner's scale, net by net, and say so in its header.
+proc net_capacitances {spef} {
+    set totals {}
+    set handle [open $spef]
+    fconfigure $handle -buffersize 4000000
+    while {[gets $handle line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            dict set totals [lindex $line 1] [lindex $line 2]
+        }
+    }
+    close $handle
+    return $totals
+}
+
+if {[regexp {^spef_(\w+)$} $view_check -> corner]} {
+    set spef $view_dir/${design}_$corner.spef
+    set log $log_dir/views_check_spef_$corner.log
     set linked [link_netlist $view_dir/${design}_physical.v $log.link]
     log_begin $log
     if {[file exists $spef]} {
@@ -267,8 +288,42 @@ if {$view_check eq "spef"} {
         }
     }
     set problems [complaints $log]
-    result spef [expr {$linked && $summaries == 2 && [llength $unannotated] == 0 && [llength $problems] == 0}] \
+    result spef_$corner [expr {$linked && $summaries == 2 && [llength $unannotated] == 0 && [llength $problems] == 0}] \
         "[file tail $spef]: [llength $unannotated] drivers of a net unannotated, $open_outputs outputs on no net, [llength $problems] warnings or errors[expr {[llength $unannotated] ? ", first [lindex $unannotated 0]" : ""}]"
+
+    set scale [expr {[info exists rcx_corner_scale($corner)] ? $rcx_corner_scale($corner) : ""}]
+    set stated ""
+    set stated_corner ""
+    if {[file exists $spef]} {
+        set handle [open $spef]
+        while {[gets $handle line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+            regexp {^// Capacitance scale ([0-9.]+) for the (\w+) corner} $line -> stated stated_corner
+        }
+        close $handle
+    }
+    set nominal $build_dir/final.spef
+    set compared 0
+    set off {}
+    if {$scale ne "" && [file exists $spef] && [file exists $nominal]} {
+        set view_caps    [net_capacitances $spef]
+        set nominal_caps [net_capacitances $nominal]
+        dict for {net cap} $nominal_caps {
+            if {![dict exists $view_caps $net]} {
+                lappend off "$net missing"
+                continue
+            }
+            incr compared
+            set view_cap [dict get $view_caps $net]
+            if {abs($view_cap - $cap * $scale) > 1e-5 * $cap * $scale + 1e-9} {
+                lappend off "$net $view_cap for [expr {$cap * $scale}]"
+            }
+        }
+        if {[dict size $view_caps] != [dict size $nominal_caps]} {
+            lappend off "[dict size $view_caps] nets for [dict size $nominal_caps]"
+        }
+    }
+    result spef_${corner}_scale [expr {$scale ne "" && $stated eq $scale && $stated_corner eq $corner && $compared > 0 && [llength $off] == 0}] \
+        "header states scale [expr {$stated eq "" ? "none" : "$stated for $stated_corner"}] (corner $corner: [expr {$scale eq "" ? "none" : $scale}]); $compared nets against [file tail $nominal], [llength $off] off[expr {[llength $off] ? ": [lindex $off 0]" : ""}]"
 }
 
 # -----------------------------------------------------------------------------
