@@ -130,10 +130,10 @@ workload = "test=decode_workload"
 # Decks
 # =============================================================================
 
-# The kit's extra rules are left out, as a release run leaves them out at this
-# size; they would add over an hour to every run on a die of 4.75 mm2.
+# The kit's extra rules run too, although a release run leaves them out at
+# this size
 [decks]
-extra_rules = false
+extra_rules = true
 
 # =============================================================================
 # Scan
