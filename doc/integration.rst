@@ -3,23 +3,19 @@ Gentian-EC Integration Notes
 ============================
 
 Gentian-EC is delivered as one hard block, gentian_ec, holding 14 SRAM macros
-and 42,999 synthesized cells (run r14), placed flat and routed on Metal1 to
-TopMetal1. It abuts the DMA hub with both 128-bit streams on its south edge in
-the hub's order. The clocks, resets, register ring and test pins are on the west
+and 42,999 synthesized cells, placed flat and routed on Metal1 to TopMetal1.
+It abuts the DMA hub with both 128-bit streams on its south edge in the hub's
+order. The clocks, resets, register ring and test pins are on the west
 edge, and the supply enters through ten taps on the north edge. TopMetal2 over
 the block belongs to the chip. The behaviour at every pin is given in the
 Gentian-EC Interface Specification, and the budgets behind the figures below in
 the Gentian-EC Design Specification.
 
-Release 1.0 is not signed off. make signoff ran once from a clean checkout
-(run r14) and the sign-off command ended SIGNOFF FAIL with 25 checks passed:
-routing, antenna, drc, lvs, clocks, ir, power and crossings pass; setup at the
-slow corner misses by 0.947 ns on 157 endpoints in modes func and mbist, and
-53 pins are over their slew limit at slow. The own clock report fails on the
-core_clk skew (0.832 ns at slow) and on the east bank macros' clock offset.
-The measured figures below are those of run r14 unless a section names
-another run, and the views serve integration trials until the block is
-signed off.
+Release 1.1.1 is signed off. make signoff ran once from a clean checkout of
+commit db7a2b8 with build/ empty (run r22). The sign-off command ended SIGNOFF
+PASS with 29 checks passed, the kit's extra DRC rules included, and every own
+check passed on the same final database. The measured figures below are those
+of run r22 unless a section names another run.
 
 
 1. Outline and pins
@@ -128,33 +124,33 @@ pins. The chip's drop from its supply down to the taps is not part of that
 figure and adds to it, so the chip must budget its own drop on top of the 24 mV
 of the block.
 
-The drop of run r14 is listed below. The sign-off command's ir check gives it at
+The drop of run r22 is listed below. The sign-off command's ir check gives it at
 the workload's own power, against its limit of 1.6%. scripts/grid_current reads
-the ir check's files and scales them to 1.25 times, from the 115.0 mW of the ir
-run to 143.8 mW.
+the ir check's files and scales them to 1.25 times, from the 117.0 mW of the ir
+run to 146.2 mW.
 
 ====  ======================  =================  =====  ======
 Rail  Workload power          1.25 times peak    Limit  Result
 ====  ======================  =================  =====  ======
-VDD   9.80 mV (0.82%)         12.25 mV           24 mV  pass
-VSS   9.63 mV (0.80%)         12.04 mV           24 mV  pass
+VDD   9.45 mV (0.79%)         11.81 mV           24 mV  pass
+VSS   9.25 mV (0.77%)         11.56 mV           24 mV  pass
 ====  ======================  =================  =====  ======
 
-The block thus uses about half of its 24 mV at run r14. grid_current also
-gives the current that leaves each supply pin, from the ir check's segments
-that leave the pin's box, and holds the five pins of a rail to the rail's
-current from the ir log (within 5%; 0.4% apart at run r14). The currents at
-1.25 times are listed below.
+The block thus uses about half of its 24 mV. grid_current also gives the
+current that leaves each supply pin, from the ir check's segments that leave
+the pin's box, and holds the five pins of a rail to the rail's current from
+the ir log (within 5%; 0.1% apart in run r22). The currents at 1.25 times are
+listed below.
 
 ===  ========  ==================  ==================
 Tap  Position  VDD                 VSS
 ===  ========  ==================  ==================
-1    10%       24.05 mA (20.0%)    29.81 mA (24.8%)
-2    30%       24.24 mA (20.2%)    21.33 mA (17.7%)
-3    50%       19.50 mA (16.2%)    19.58 mA (16.3%)
-4    70%       22.20 mA (18.5%)    24.94 mA (20.7%)
-5    90%       30.23 mA (25.1%)    24.58 mA (20.4%)
-All            120.21 mA           120.23 mA
+1    10%       24.26 mA (19.9%)    30.01 mA (24.7%)
+2    30%       24.49 mA (20.1%)    21.64 mA (17.8%)
+3    50%       19.95 mA (16.4%)    20.06 mA (16.5%)
+4    70%       22.51 mA (18.5%)    25.23 mA (20.7%)
+5    90%       30.49 mA (25.1%)    24.78 mA (20.4%)
+All            121.70 mA           121.71 mA
 ===  ========  ==================  ==================
 
 2.3 Current density
@@ -165,24 +161,24 @@ times peak power (Gentian-EC Design Specification, section 10.4). A wire is
 judged per segment in mA per um of drawn width. A via is judged per cut,
 because the SG13G2 Process Specification, section 2.15, gives the cut limits
 in mA per via and the layout rules allow one cut size per via layer. The worst
-use on every supply layer, from grid_current on the ir files of run r14, is
+use on every supply layer, from grid_current on the ir files of run r22, is
 listed below in percent of the LEF's value.
 
 ============  ==============  ===============  ======================  ======
 Layer         LEF limit       Limit (70%)      Worst at 1.25 times     Result
 ============  ==============  ===============  ======================  ======
-TopMetal1     15 mA/um        10.5 mA/um       12.59%                  pass
-TopVia1       1.4 mA per cut  0.98 mA per cut  3.37%                   pass
-Metal5        2 mA/um         1.4 mA/um        19.30%                  pass
-Metal4        2 mA/um         1.4 mA/um        20.15%                  pass
-Via1 to Via4  0.4 mA per cut  0.28 mA per cut  11.73%                  pass
-Metal1        1 mA/um         0.7 mA/um        46.73%                  pass
+TopMetal1     15 mA/um        10.5 mA/um       12.70%                  pass
+TopVia1       1.4 mA per cut  0.98 mA per cut  3.40%                   pass
+Metal5        2 mA/um         1.4 mA/um        19.43%                  pass
+Metal4        2 mA/um         1.4 mA/um        20.34%                  pass
+Via1 to Via4  0.4 mA per cut  0.28 mA per cut  9.83%                   pass
+Metal1        1 mA/um         0.7 mA/um        40.43%                  pass
 ============  ==============  ===============  ======================  ======
 
 A Metal1 segment that lies on cell pin shapes alone is judged at its cells' own
 current. The drop solver joins every pin shape of a cell at one node, so it can
 route rail current through a supply stub that the followpin carries in the
-metal. grid_current passes on run r14.
+metal. grid_current passes in run r22.
 
 
 3. Clocks
@@ -209,25 +205,22 @@ Each clock has its own tree inside the block. The SRAM clock pins are fed from
 an earlier level of the core_clk tree, so that the macros are clocked about
 0.5 ns ahead of the registers that take their read data. scripts/clock_report.tcl
 reports the insertion delay, the skew and this offset on the routed database
-and its extraction at both corners. Its figures of run r14 are listed below,
+and its extraction at both corners. Its figures of run r22 are listed below,
 with the insertion delay taken as the mean clock arrival at the registers.
 
 =========  ======  ===============  ================  ========  ==================
 Clock      Corner  Insertion delay  Register range    Skew      SRAM clock offset
 =========  ======  ===============  ================  ========  ==================
-core_clk   slow    3.002 ns         2.718 to 3.549    0.832 ns  0.21 to 0.57 ns
-core_clk   fast    1.344 ns         1.222 to 1.633    0.411 ns  0.09 to 0.25 ns
-ring_clk   slow    1.203 ns         1.178 to 1.315    0.137 ns  no SRAM
-ring_clk   fast    0.524 ns         0.510 to 0.602    0.091 ns  no SRAM
+core_clk   slow    2.921 ns         2.838 to 3.087    0.249 ns  0.427 to 0.548 ns
+core_clk   fast    1.295 ns         1.253 to 1.390    0.137 ns  0.183 to 0.243 ns
+ring_clk   slow    1.269 ns         1.241 to 1.337    0.096 ns  no SRAM
+ring_clk   fast    0.554 ns         0.534 to 0.601    0.068 ns  no SRAM
 =========  ======  ===============  ================  ========  ==================
 
-The offset at the slow corner must lie within 0.35 to 0.65 ns, and the report
-fails outside that window: the six east bank macros lie at 0.21 to 0.24 ns, the
-store and west bank macros at 0.51 to 0.57 ns. The core_clk skew at the slow
-corner is 0.367 ns with placement estimates after the clock tree and grows in
-the global route and with the trunks' double-width rule (run r14, trial r14b).
-The worst clock pin has 66.8 ps of slew at the typical corner against 150 ps,
-and the sign-off clocks check passes.
+The report fails above 0.4 ns of core_clk skew at the slow corner and when a
+macro's offset at the slow corner lies outside 0.35 to 0.65 ns. The worst clock
+pin has 49.66 ps of slew at the typical corner against 150 ps, and the sign-off
+clocks check passes.
 
 
 4. Port timing
@@ -265,10 +258,10 @@ clock pin of the register whose arrival lies nearest the mean register arrival
 of its clock at both corners (-reference_pin), so the 3.3 ns count from the
 block's insertion delay of section 3 and not from its clock pin. The chip must
 therefore clock the hub's stream registers in phase with that arrival. The
-sign-off command gives a port skew of 0.42 ns in func at the slow corner at run
-r14 (at most 0.5 ns), the spread of the clock arrivals at the 317 port
+sign-off command gives a port skew of 0.182 ns in func at the slow corner in
+run r22 (at most 0.5 ns), the spread of the clock arrivals at the port
 registers, and that spread lies inside the timing of the block. On the same
-database its own extraction gives 3.12 ns of mean clock latency and 0.90 ns of
+database its own extraction gives 3.03 ns of mean clock latency and 0.27 ns of
 skew.
 
 
@@ -324,7 +317,7 @@ Scan shift runs eight chains through scan_in[7:0] and scan_out[7:0]. No chain
 mixes clocks or ends on the first stage of a synchronizer, and the SRAMs are
 held deselected during shift. scan_out is tied low in the RTL and carries the
 chains only in the netlist after scan insertion, where it is defined in shift
-alone. The chains of the routed database are listed below (run r14).
+alone. The chains of the routed database are listed below (run r22).
 
 ======  ========  ==========  ==============================
 Chain   Clock     Flops each  Pins
@@ -334,7 +327,7 @@ Chain   Clock     Flops each  Pins
 ======  ========  ==========  ==============================
 
 scripts/scan_shift_sim shifts a pattern through all eight chains of the final
-netlist in 1,908 shift cycles and passes (run r14).
+netlist in 1,908 shift cycles.
 
 Memory BIST needs no test pin. It is started by COMMAND.BIST_START on the
 register ring and read back from BIST_FAIL, BIST_FAIL_ADDRESS0 to 13 and
@@ -343,9 +336,25 @@ March C- on the 14 macros in two groups of seven at 120 MHz, so that its draw
 stays below the functional peak, and in_ready stays low from the start until
 the bank clear after it has ended. A run takes 10,533 core_clk cycles (87.8 us)
 to BIST_DONE in the core, and BIST_DONE then reaches the register file through
-the status refresh. scripts/bist_sim passes on the final netlist for all 14
-macros (run r14, BIST_DONE 100.6 us after BIST_START in the bench, the
-status refresh included) and fails with one stuck bit (run r09).
+the status refresh.
+
+The netlist simulations were run on the final netlist of run r22, each once as
+built and once with a fault forced into it, which it must catch. Their results
+are listed below.
+
+==============  ========================================  =====================================================================
+Simulation      Fault                                     Result
+==============  ========================================  =====================================================================
+scan_shift_sim  none                                      pass: 8 chains, 1,908 shift cycles at 20 MHz
+scan_shift_sim  SCD of stage 462 of chain 3 held low      fails: chain 3 returns 497 of 986 bits wrong, the other 7 chains pass
+bist_sim        none                                      pass: 14 of 14 macros, BIST_DONE 100.6 us after BIST_START
+bist_sim        bit 17 of word 100 of macro 5 stuck at 1  fails: macro 5 flagged, BIST_FAIL 0020, BIST_FAIL_ADDRESS5 8064
+four_state_sim  none                                      pass: no control output unknown after reset, RTL and netlist
+==============  ========================================  =====================================================================
+
+Macro 5 is u_syndrome_diag's bank A high macro, and BIST_FAIL_ADDRESS5 reads
+its fail flag with word 100. The faults are set by SCAN_BREAK=3 and
+BIST_FAULT=5 (scripts/scan_shift_sim and scripts/bist_sim).
 
 
 7. Power
@@ -356,17 +365,18 @@ testbench's sustained three-erasure decode run, windowed on its steady state.
 That workload keeps every macro and both bank sets busy and sets the peak
 (Gentian-EC Design Specification, section 10.2). The figures are listed below.
 
-========================  ========  ==============================================
-Figure                    Value     Source
-========================  ========  ==============================================
-Sustained decode window   115.4 mW  sign-off power check, run r14
-SRAM macros               44.3 mW   same run, typical-corner SRAM energies
-Clock network             26.1 mW   same run
-Other cells               45.0 mW   same run, by difference
-ir check run              115.0 mW  ir log of run r14
-ir check at 1.25 times    143.8 mW  grid_current on run r14, for drop and current
-Planning estimate         172 mW    typical SRAM energies per access, by hand
-========================  ========  ==============================================
+==========================  =========  ==============================================
+Figure                      Value      Source
+==========================  =========  ==============================================
+Sustained decode window     116.83 mW  sign-off power check, run r22
+SRAM macros                 44.29 mW   same run, typical-corner SRAM energies
+Flops, 7,066                34.02 mW   same run
+Clock network               26.21 mW   same run, tree buffers and their wires
+Combinational cells         12.31 mW   same run
+ir check run                117.0 mW   ir log of run r22
+ir check at 1.25 times      146.2 mW   grid_current on run r22, for drop and current
+Planning estimate           172 mW     typical SRAM energies per access, by hand
+==========================  =========  ==============================================
 
 The SRAM energies are those of the kit's typical-corner Liberty (1.2 V, 25 C),
 so every power figure is an estimate, and so are the drop and current figures
@@ -377,31 +387,30 @@ of section 2, which rest on it.
 =================
 
 make views writes the files listed below from build/flow/final.odb and its
-extraction, each view in an OpenROAD session of its own, and make views_check
-reads every view back. Built from the routed database of run r14 (release
-1.0), they serve integration trials only, since the block is not signed off.
-make views_check passes on every view of run r14: the abstract against the pin
-definition, both Liberty views (headers, pins, fast faster than slow on all
-171 clock-to-output arcs), both netlists, the SPEF (every net driver
-annotated, no reader warning) and the three constraint files. The SPEF holds
-the antenna diodes' pins, so it is read with
-build/flow/views/gentian_ec_physical.v; read with the netlist without
-physical-only cells it gives 1,975 reader warnings.
+extraction, each view in a session of its own, and make views_check reads every
+view back. make views_check passes on every view of run r22: the abstract
+against the pin definition, both Liberty views (headers, pins, fast faster
+than slow on all 171 clock-to-output arcs), both netlists, both SPEF views
+(every net driver annotated, no reader warning, every net's capacitance equal
+to the nominal extraction's times the corner's scale) and the three constraint
+files. The SPEF views hold the antenna diodes' pins, so they are read with
+build/flow/views/gentian_ec_physical.v.
 
 =========================================  ==================================================================
 File                                       Content
 =========================================  ==================================================================
 build/flow/final.gds                       layout, streamed with the kit's layer map and the kit's SRAM and
-                                           cell layouts
+                                           cell layouts, without fill
 build/flow/views/gentian_ec.lef            abstract with the size, the 348 signal pins (Metal3 west, Metal4
                                            south), VDD and VSS with five TopMetal1 taps each, and
                                            obstructions on Metal1 to TopMetal1
-build/flow/views/gentian_ec_slow.lib       timing model at slow_1p08V_125C, mode func
-build/flow/views/gentian_ec_fast.lib       timing model at fast_1p32V_m40C, mode func
+build/flow/views/gentian_ec_slow.lib       timing model at slow_1p08V_125C, mode func, on gentian_ec_slow.spef
+build/flow/views/gentian_ec_fast.lib       timing model at fast_1p32V_m40C, mode func, on gentian_ec_fast.spef
 build/flow/views/gentian_ec_physical.v     final netlist with the physical-only cells (fill, antenna diodes),
                                            as in the DEF streamed to GDS
 build/flow/views/gentian_ec.v              the same netlist without them, for simulation
-build/flow/views/gentian_ec.spef           OpenRCX extraction with the platform's rules file
+build/flow/views/gentian_ec_slow.spef      parasitics at the slow corner, capacitance 1.12 times nominal
+build/flow/views/gentian_ec_fast.spef      parasitics at the fast corner, capacitance 0.88 times nominal
 build/flow/views/gentian_ec_func.sdc       constraints of mode func as timed
 build/flow/views/gentian_ec_shift.sdc      constraints of mode shift as timed
 build/flow/views/gentian_ec_mbist.sdc      constraints of mode mbist as timed
@@ -412,18 +421,71 @@ build/netlist_sim/scan, bist, four_state   scan shift, memory BIST and four-stat
                                            netlist (make netlist_sim)
 =========================================  ==================================================================
 
-Both timing models come from the routed database and its extraction. They are
-written one corner per session from the func constraints without
-set_driving_cell, because write_timing_model would count the clock port's
-driving cell into every arc. The comment attribute of each library names its
-corner, constraints and extraction. The rules file holds one corner model
-(nominal RC), so one SPEF serves both corners. Each constraint file is
-self-contained, with the budgets and the reason of every exception, and
-at_mean_arrival is replaced by a fixed -reference_pin for each clock.
+The extraction rules hold one corner model, nominal RC. Each SPEF view is the
+OpenRCX extraction of the routed database with every capacitance multiplied
+by 1.12 at the slow corner and 0.88 at the fast corner, resistance unchanged,
+which is how the sign-off command times each corner from its own extraction.
+Its header names the extraction and the scale. Each timing model is written
+from its own corner's SPEF, one corner per session, from the func constraints
+without set_driving_cell, because write_timing_model would count the clock
+port's driving cell into every arc. The comment attribute of each library
+names its corner, constraints, SPEF and scale. Against views written on the
+nominal extraction, as up to release 1.1, the slow view's clock-to-output
+arcs are 0.04 to 0.20 ns longer and the fast view's 0.02 to 0.09 ns shorter
+(run r21's database). Each constraint file is self-contained, with the
+budgets and the reason of every exception, and at_mean_arrival is replaced by
+a fixed -reference_pin for each clock, picked on both corners' SPEF views.
 
 
-9. Estimates
-============
+9. Layout checks and fill
+=========================
+
+The sign-off command's drc check of run r22 ran the kit's KLayout deck on the
+streamed GDS, 590 main rules and 272 extra rules, and found no marker. The SRAM
+macros are the kit's and are checked as black boxes, without their inside.
+LVS extracts the GDS with Magic and compares it with the database, and is
+clean. The kit's density rules are not part of the sign-off run, because the
+block is delivered without fill and those rules apply to the filled chip.
+
+The chip's fill must bring the block's area to the kit's density rules. The
+kit's density deck was run on build/flow/final.gds of run r21, which holds the
+same layout as run r22, with the kit's SRAM layouts in place. Its figures
+without fill are listed below, global density over the die and the number of
+800 x 800 um windows (at a 400 um step) under the local minimum.
+
+=========  ============================  ============================  ======  =================
+Layer      Rules                         Kit's range                   Block   Windows under 25%
+=========  ============================  ============================  ======  =================
+Activ      AFil.g, g1, g2, g3            35 to 55%, windows 25 to 65%  31.15%  2
+GatPoly    GFil.g                        at least 15%                  22.17%  -
+Metal1     M1.j, M1.k, M1Fil.h, M1Fil.k  35 to 60%, windows 25 to 75%  26.29%  8
+Metal2     M2.j, M2.k, M2Fil.h, M2Fil.k  35 to 60%, windows 25 to 75%  18.34%  18
+Metal3     M3.j, M3.k, M3Fil.h, M3Fil.k  35 to 60%, windows 25 to 75%  22.73%  14
+Metal4     M4.j, M4.k, M4Fil.h, M4Fil.k  35 to 60%, windows 25 to 75%  21.87%  14
+Metal5     M5.j, M5.k, M5Fil.h, M5Fil.k  35 to 60%, windows 25 to 75%  22.71%  13
+TopMetal1  TM1.c, TM1.d                  25 to 70%                     32.34%  -
+TopMetal2  TM2.c, TM2.d                  25 to 70%                     0%      -
+=========  ============================  ============================  ======  =================
+
+Activ and Metal1 to Metal5 are therefore below the kit's minimum over the
+block and need the chip's fill there. GatPoly and TopMetal1 are within their
+range without fill, and no wide metal breaks the slot rules (Slt.i).
+TopMetal2 over the block belongs to the chip, which fills it with its own
+distribution.
+
+Over each SRAM macro the kit's SRAM layout holds Activ, GatPoly and Metal1 to
+Metal4, and the macros' LEF abstracts obstruct Metal1 to Metal4 over their
+whole outline, so fill must stay out of the macros on those layers. Metal5
+and TopMetal1 over the macros are left to the block, which carries its supply
+straps and the buses across the macros on them, and fill may go between
+those shapes. The block's own abstract obstructs Metal1 to TopMetal1 over the
+whole outline, so a fill step that reads only the abstract places nothing
+inside the block. Fill inside the block must therefore be placed on the
+block's GDS, at the kit's spacing from its shapes.
+
+
+10. Estimates
+=============
 
 The figures that rest on an estimated model, and the models behind the others,
 are listed below.
@@ -436,12 +498,11 @@ Power (section 7)              typical-corner SRAM energies, from the typical vi
 Drop and current (section 2)   that power at 1.25 times, and the SRAMs as their LEF        estimate
                                abstracts, so the drop stops at each macro's supply pins
 Current per tap                that power at 1.25 times, from the ir check's segments      estimate
-Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r14
-Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r14
+Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r22
+Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r22
                                only fast SRAM view
-Liberty views                  nominal RC extraction, against the sign-off command's       optimistic
-                               capacitance at 1.12 times nominal at slow and 0.88 at
-                               fast (run r09: -3.16 ns of setup against -3.84 ns)
+Liberty views                  each corner's SPEF view, capacitance scaled as the          run r22
+                               sign-off command scales it
 Outline, pins and taps         the pin definition                                          fixed
 =============================  ==========================================================  ===========
 

@@ -740,6 +740,12 @@ with no violation.
 The ECO repairs on the routed database's extraction, written as SPEF and read
 back for each corner, with the capacitances times 1.12 at the slow corner and
 0.88 at the fast corner, the spread that sign-off gives the nominal rules file.
+The fast corner's copy is in fact read at 0.786 times nominal: the session
+scales the slow copy first and then applies 0.88 / 1.12, but adjust_rc scales
+the extraction as extracted, not its last scaled state. The ECO's hold repair
+at the fast corner therefore sees 11% less wire capacitance than sign-off,
+whose hold check passes on its own extraction. This is open in the flow. The
+hand-off SPEF views are scaled from the nominal extraction directly.
 Timing on the extraction held in the session read run r13's worst path with
 +4.25 ns, against -1.93 ns from the same extraction read back and -2.40 ns at
 sign-off, so the ECO of run r13 repaired nothing that mattered. Read back and
@@ -1040,8 +1046,9 @@ a report, a review or a failing test.
 
 The targets and the measured results are listed below. A result is entered only
 from a run of the testbench, the model, the flow or the sign-off command. The
-figures come from the sign-off command's run in full on the routed database of
-commit a7f7a6c (run r09).
+figures come from make signoff of commit db7a2b8 from a clean checkout (run
+r22), the sign-off command's run in full and the own checks on its final
+database.
 
 =====================================================  ====================  ===============================
 Figure                                                 Target                Result
@@ -1051,17 +1058,17 @@ tile_cycles, sustained three-erasure decode            8,704 cycles at most  8,7
 solve_cycles, sustained encode                         8,704 cycles at most  2,018
 solve_cycles, sustained three-erasure decode           8,704 cycles at most  2,306
 Worst-case solve over 680 data triples, model and RTL  8,704 cycles at most  pass, section 5.2
-Setup slack at the slow corner, func and mbist         0 ns or more          -3.84 ns, missed
-Setup slack at the slow corner, shift                  0 ns or more          pass
-Hold slack at the slow and fast corners, every mode    0 ns or more          +0.068 ns
-Utilization after placement repair                     54%                   54.43%
-Power, sustained decode window                         172 mW estimate       110.6 mW
-Static IR drop per rail at the workload's power        1.6% or less          0.72% (VDD), 0.73% (VSS)
-Static IR drop per rail at 1.25 times peak             24 mV or less         10.84 mV, 10.93 mV
-Strap and via current at 1.25 times peak               70% of limit or less  19.4% at most; 2 Metal1 pin
-                                                                             links at 84.5%, missed
-Macro clock offset, slow corner                        about 0.5 ns          0.37 to 0.60 ns
-DRC and LVS                                            clean                 285 markers, 165 shorts, missed
+Setup slack at the slow corner, func and mbist         0 ns or more          +0.510 ns
+Setup slack at the slow corner, shift                  0 ns or more          +4.098 ns
+Hold slack at the slow and fast corners, every mode    0 ns or more          +0.121 ns
+Utilization after placement repair                     54%                   54.91%
+Power, sustained decode window                         172 mW estimate       116.83 mW
+Static IR drop per rail at the workload's power        1.6% or less          0.79% (VDD), 0.77% (VSS)
+Static IR drop per rail at 1.25 times peak             24 mV or less         11.81 mV, 11.56 mV
+Strap and via current at 1.25 times peak               70% of limit or less  40.4% at most (Metal1)
+Macro clock offset, slow corner                        about 0.5 ns          0.427 to 0.548 ns
+core_clk skew, slow corner                             0.4 ns or less        0.249 ns
+DRC and LVS                                            clean                 clean, main and extra rules
 =====================================================  ====================  ===============================
 
 solve_cycles runs from a tile's last accepted beat to its last returned beat.

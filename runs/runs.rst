@@ -63,6 +63,7 @@ r20  e7d6525  antenna stage, extracted      -1.10     -23.25    +0.01   0       
 r20  e7d6525  first ECO round's route       +0.18     0         +0.07   -         -    -                   r20_release_run.rst
 r20  e7d6525  GDS, sign-off run in full     +0.517    0         +0.118  0         0    57.94% (routed)     r20_release_run.rst
 r21  c63908b  GDS, SIGNOFF PASS             +0.510    0         +0.121  0         0    57.93% (routed)     r21_capacitance_eco_run.rst
+r22  db7a2b8  GDS, SIGNOFF PASS, full DRC   +0.510    0         +0.121  0         0    57.93% (routed)     r22_release_run.rst
 ===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -145,3 +146,7 @@ under.
 
 For run r21 (stages 01 to 13 taken over from run r20 with equal input
 hashes) the row is the sign-off command's on the final database.
+
+For run r22 (make signoff from a clean clone with build/ empty, its databases
+bit for bit those of run r21) the row is the sign-off command's on the final
+database, with the kit's extra DRC rules run as well.

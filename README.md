@@ -10,10 +10,21 @@ fed only from five supply taps per rail on its north edge.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run r21 (commit c63908b): two SRAM columns flush with
+The picture shows the routed block of run r22 (commit db7a2b8): two SRAM columns flush with
 the west and east edges, the centre logic column, and the stream pins along the south edge.
 
-**Release 1.1 is signed off.** make signoff of commit c63908b (run r21,
+**Release 1.1.1 is signed off.** make signoff ran once, as one command, from a clean clone of
+commit db7a2b8 with build/ empty (run r22, runs/r22_release_run.rst, 14,465 s). The sign-off
+command ended SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules included (862
+rules, no marker), and every own check passed on the same final database. `signoff run
+signoff/gentian_ec.toml --release` on that database ended SIGNOFF PASS with 30 checks passed
+(the command leaves the extra rules out at a release of this size). Every database of
+run r22 is bit for bit the one of run r21, since the flow is unchanged. Release 1.1.1 changes the
+hand-off: a SPEF view and a Liberty view at each corner, each on the extraction scaled as the
+sign-off command scales it, integration notes on the signed-off database, and the fill that the
+chip must place over the block (doc/integration.rst, section 9).
+
+**Release 1.1 was signed off.** make signoff of commit c63908b (run r21,
 runs/r21_capacitance_eco_run.rst) ended SIGNOFF PASS with 29 checks passed: setup +0.510 ns
 at slow, hold +0.121 ns, every mode at the slow and fast corners, and routing, antenna, DRC,
 LVS, electrical, clocks, ir and power clean. Every own check passes (target check, clock
@@ -99,47 +110,73 @@ The ECO's slew repair on the extraction now takes pins over their capacitance li
 rounds and left it. In run r21 the first round put a buffer beside that pin, and sign-off
 passed with no pin over its limits.
 
+## From release 1.1 to release 1.1.1
+
+The flow and the design are those of release 1.1. The changes are in the hand-off and the
+sign-off configuration:
+
+- Timing views at each corner (commit ea29666). The SPEF view of each corner is the nominal
+  extraction with every capacitance times 1.12 at slow and 0.88 at fast, as the sign-off
+  command scales it, and each Liberty view is written from its own corner's SPEF. Up to release
+  1.1 both Liberty views rested on the nominal extraction, so the slow view was optimistic: on
+  run r21's database the new slow view's clock-to-output arcs are 0.04 to 0.20 ns longer and the
+  fast view's 0.02 to 0.09 ns shorter. make views_check compares every net of each SPEF view with
+  the nominal extraction times its corner's scale, and fails on a slow Liberty view built on the
+  fast SPEF and on a fast SPEF view taken from the flow's own fast copy (see below).
+- The kit's extra DRC rules run in every sign-off run (commit db7a2b8). A run of the drc check
+  alone on run r21's database with them, before run r22, took 3,600 s on four cores and found no
+  marker in 862 rules; run r22 repeats it.
+- The integration notes, the plan's results and the pictures give run r22's figures.
+
+The flow's ECO reads its fast-corner extraction at 0.786 times nominal, not at the 0.88 that its
+plan states, because the second adjust_rc of its session scales the extraction as extracted. The
+ECO's hold repair at fast therefore sees 11% less wire capacitance than sign-off, whose hold
+check passes on its own extraction (+0.121 ns). Release 1.1.1 leaves the flow unchanged, so this
+stays open. The hand-off SPEF views are scaled from the nominal extraction directly.
+
 ## Targets and results
 
-Every figure below is from run r21: make signoff of commit c63908b, the sign-off command's
-figures on its own extraction and the own checks' on the same final database, unless a row
-names another run.
+Every figure below is from run r22: make signoff of commit db7a2b8 from a clean clone with
+build/ empty, the sign-off command's figures on its own extraction and the own checks' on the
+same final database, unless a row names another run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | passes: +0.510 ns at slow in func and mbist; recovery passes; shift +4.098 ns | c63908b, r21 |
-| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.121 ns worst (every mode, fast) | c63908b, r21 |
-| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.427 to 0.548 ns at slow for the 14 macros (scripts/clock_report.tcl passes) | c63908b, r21 |
-| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 49.66 ps at typical; core_clk skew 0.249 ns at slow (scripts/clock_report.tcl passes); sign-off clocks check passes (port skew 0.182 ns at slow in func) | c63908b, r21 |
-| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | c63908b, r21 |
-| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | c63908b, r21 |
-| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | c63908b, r21 |
-| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | c63908b, r21 |
-| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | c63908b, r21 |
-| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode (run r20 missed on one pin, see above) | c63908b, r21 |
-| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | c63908b, r21 |
-| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | c63908b, r21 |
-| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | c63908b, r21 |
-| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | c63908b, r21 |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | c63908b, r21 |
-| Equivalence | netlist against RTL | equiv and rtl pass | c63908b, r21 |
-| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | c63908b, r21 |
-| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.93% routed (r21) | c63908b, r21 |
-| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | c63908b, r21 |
-| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | c63908b, r21 |
-| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | c63908b, r21 |
-| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | c63908b, r21 |
-| Power | peak window of the sustained three-erasure decode | 116.83 mW (estimate 172 mW) | c63908b, r21 |
-| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.81 mV (VDD), 11.56 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.79% against 1.6% | c63908b, r21 |
-| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 40.4%, Metal4 20.3%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 9.8% and TopVia1 3.4% per cut | c63908b, r21 |
-| Routing | no router violation, no short | passes: 0 violations | c63908b, r21 |
-| Antennas | clean | passes: 0 nets | c63908b, r21 |
-| DRC | clean, kit's KLayout deck | passes: 0 markers of the main rules; the kit's extra rules are not run and density is not checked (the sign-off command's default at this size) | c63908b, r21 |
-| LVS | clean | passes | c63908b, r21 |
-| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff; make views_check, run afterwards in the same clone, passes on all of them | c63908b, r21 |
+| core_clk setup | 120 MHz (8.333 ns) at slow 1.08 V 125 C with 5% OCV, 0.25 ns uncertainty | passes: +0.510 ns at slow in func and mbist; recovery passes; shift +4.098 ns | db7a2b8, r22 |
+| Hold at slow and fast | 0.05 ns uncertainty, every mode | +0.121 ns worst (every mode, fast) | db7a2b8, r22 |
+| SRAM clock offset | about 0.5 ns ahead of the register leaves at slow | 0.427 to 0.548 ns at slow for the 14 macros (scripts/clock_report.tcl passes) | db7a2b8, r22 |
+| Clock tree | fanout 8, clock-pin slew 150 ps at typical, core_clk skew 0.4 ns at slow | clock-pin slew 49.66 ps at typical; core_clk skew 0.249 ns at slow (scripts/clock_report.tcl passes); sign-off clocks check passes (port skew 0.182 ns at slow in func) | db7a2b8, r22 |
+| ring_clk | 25 MHz, asynchronous to core_clk | crossings passes | db7a2b8, r22 |
+| Scan shift | 20 MHz, eight chains | scan_shift_sim passes on the final netlist: 7 chains of 921 to 922 core_clk flops, 1 of 615 ring_clk flops, 1,908 cycles | db7a2b8, r22 |
+| Memory BIST | all 14 macros at 120 MHz through the ring | bist_sim passes on the final netlist, 14 of 14 macros, BIST_DONE after 100.6 us | db7a2b8, r22 |
+| Four-state reset | no control output unknown after reset | four_state_sim passes on the RTL and the final netlist | db7a2b8, r22 |
+| Constraints | uncertainty, derates, port budgets (stream 3.3 ns, ring 18 ns, scan 20 ns) in modes func, shift, mbist | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 | db7a2b8, r22 |
+| Slew, capacitance, fanout | Liberty's limits | electrical passes: no pin over its limits at any corner or mode (run r20 missed on one pin, see above) | db7a2b8, r22 |
+| Throughput | one beat every two cycles, tile of 4,352 beats in 8,704 cycles | bench_tile_cycles 8,704 | db7a2b8, r22 |
+| Solve time | within the next tile's 8,704 input cycles | bench_solve_cycles 2,306 (three-erasure decode) | db7a2b8, r22 |
+| Testbench | every run passes on the RTL and on both netlists | bench 16 of 16 and gatesim 24 of 24 pass | db7a2b8, r22 |
+| Coverage | 90% of lines and branches | passes: 99.5% of lines, 98.7% of branches | db7a2b8, r22 |
+| Mutants | 26 of 30 overall, 14 of 20 in control logic | passes: 86.7% overall and 90% in control logic; the six survivors of run r10 are argued equivalent in runs/r10_mutant_survivors.rst | db7a2b8, r22 |
+| Equivalence | netlist against RTL | equiv and rtl pass | db7a2b8, r22 |
+| Size | about 31,000 cells planned (62,000 in the limits) | 42,999 synthesized (sign-off count, tie cells included); 7,066 flops | db7a2b8, r22 |
+| Outline | 3:2, long edge south, 54% utilization after placement repair | core 2,649.6 x 1,757.7 um, 54.91% placed (target check of the CI run at fc5d26f), 57.93% routed | db7a2b8, r22 |
+| Pins | streams on the south edge in the hub's order, ring on the west edge | target check passes on the routed database, every box as in the pin definition | db7a2b8, r22 |
+| Layers | Metal1 to TopMetal1 | target check passes, nothing on TopMetal2; signals on Metal2 to TopMetal1 | db7a2b8, r22 |
+| Global route | no overflow before the detailed route | 0 tracks of overflow after route repair | db7a2b8, r22 |
+| Supply taps | five per rail on the north edge at 10 to 90% | target check passes, 5 VDD and 5 VSS pins on TopMetal1 | db7a2b8, r22 |
+| Power | peak window of the sustained three-erasure decode | 116.83 mW (estimate 172 mW) | db7a2b8, r22 |
+| Static IR drop | 2% (24 mV) at 1.25 times peak power | 11.81 mV (VDD), 11.56 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.79% against 1.6% | db7a2b8, r22 |
+| Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 40.4%, Metal4 20.3%, Metal5 19.4%, TopMetal1 12.7%, Via1 to Via4 9.8% and TopVia1 3.4% per cut | db7a2b8, r22 |
+| Routing | no router violation, no short | passes: 0 violations | db7a2b8, r22 |
+| Antennas | clean | passes: 0 nets | db7a2b8, r22 |
+| DRC | clean, kit's KLayout deck | passes: 0 markers in 590 main and 272 extra rules; density is not checked in sign-off, since the block is delivered without fill (integration notes, section 9: Activ and Metal1 to Metal5 below the kit's minimum without fill, from the kit's density deck on run r21's GDS) | db7a2b8, r22 |
+| LVS | clean | passes | db7a2b8, r22 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff, SPEF and Liberty at each corner on that corner's scaled extraction; make views_check, run afterwards in the same clone, passes on all of them | db7a2b8, r22 |
 
-Every target is met in run r21. signoff/pending, which lists the items that a sign-off run is
-expected to leave open, is empty and therefore absent.
+Every target is met in run r22. The drop map of both rails at 1.25 times peak power
+(runs/ir_drop.png, from scripts/grid_current) and the congestion map after route repair
+(runs/congestion.png) are those of run r22. signoff/pending, which lists the items that a
+sign-off run is expected to leave open, is empty and therefore absent.
 
 ## Use
 
@@ -162,7 +199,7 @@ floorplan and scan targets. Other targets:
 | make channel_report | nets across each channel's mouth by class against its tracks |
 | make route, make antennas | detailed route, antenna diodes |
 | make eco, make eco2 | first and second ECO round on the extraction read back by corner, each a repair stage and a route stage (build/flow/15_eco_route.odb, 17_eco2_route.odb) |
-| make final, make gds, make views | routed database, GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF, SDC per mode |
+| make final, make gds, make views | routed database, GDS, LEF, Liberty and SPEF at slow and fast, netlists with and without physical cells, SDC per mode |
 | make views_check | each view read back once |
 | make signoff | every result from a clean checkout, the sign-off command in full and every own check |
 | make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
