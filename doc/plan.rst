@@ -363,8 +363,10 @@ core_clk   8.333 ns                  50 ns                     everything but th
 ring_clk   40 ns                     50 ns                     ring node, register file, status copies
 =========  ========================  ========================  ==========================================
 
-core_clk is a quarter of the stripe buffer's 480 MT/s DDR rate. The design
-has no clock gates, so every register is clocked straight from the tree.
+core_clk is a quarter of the stripe buffer's 480 MT/s DDR rate. Up to release
+1.1.1 the design had no clock gates, so every register was clocked straight
+from the tree. Release 1.2 gates the register groups that the decode workload
+leaves idle (section 6.1.2).
 
 6.1.1 Clock trees
 ^^^^^^^^^^^^^^^^^
@@ -456,6 +458,77 @@ The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock
 offset, the skew and the insertion delay at both corners on the routed
 database.
+
+6.1.2 Clock gates
+^^^^^^^^^^^^^^^^^
+
+The sign-off power check of release 1.1, in the sustained three-erasure
+decode, gives 116.83 mW: 44.29 mW in the SRAM macros, 34.02 mW in the 7,066
+flops, 26.21 mW in the clock network and 12.31 mW in the other cells. Of the
+flops' share, 28.65 mW is drawn at their clock pins, most of it by registers
+that hold their value through a feedback mux. The register groups were
+ranked by that power on the release's power report, and the load enable of
+each large group was measured in decode_workload with a probe bound into the
+bench, over three tile periods of the steady state (core cycles 9,035 to
+35,145). A group is gated where its enable comes from a register or a short
+cone and is high in well under half the cycles. The gated groups are listed
+below with the expected saving, which is the clock-pin power and the leaf
+clock buffers' share of each flop times one less the duty, less the gate's own
+power, in the sign-off command's accounting.
+
+============================  =====  =====  ===============================  ============  ===========
+Group                         Gates  Flops  Enable                           Duty          Saving (mW)
+============================  =====  =====  ===============================  ============  ===========
+Output buffer entries         8      1,152  push into the entry              0.011         7.02
+Syndrome macro write data     12     768    write-back, solver write, clear  0.25 to 0.27  3.66
+BIST collar results           14     364    collar enabled, clear or check   0             2.59
+Solver sequencer set-up       1      258    set-up state, take or tile end   0.003         1.75
+Solver result registers       4      528    return push or destination       0.03 to 0.09  2.96
+Register file status copies   1      545    status load (ring_clk)           0.17          0.69
+Syndrome clear engines        3      29     clear                            0             0.19
+Handshake sources' held data  2      25     start of a transfer              0.035         0.16
+============================  =====  =====  ===============================  ============  ===========
+
+The solver result registers are its output data and tag, the adjuster, the
+chain and the accumulator.
+
+Together the 45 gates are expected to save about 19 mW, 16% of release 1.1's
+power, of which about 6.4 mW are leaf buffers of the clock network that the
+gated groups no longer toggle. The sign-off command sums the Liberty's clock
+pin power group that has no condition on top of the conditional ones, so it
+counts a flop that holds its value at 5.17 uW where the conditional groups
+alone give 2.60 uW. The target is the sign-off figure, so the savings are
+given in its accounting. In the Liberty's own accounting the same gates save
+about 13.9 mW.
+
+The following are left ungated. The SRAM clock pins keep the macro clock
+offset of section 6.1.1. Synchronizers and reset synchronizers are never
+gated. The groups tied to the beat slot (the fan-out copies, head, index,
+stage-one data and previous-beat registers) load in exactly half the cycles
+and would save about 3 mW together, a second step if the first falls short.
+The input column counters and the output register have enables that run
+through long cones (0.73 ns and 0.68 ns of setup slack at slow today, the
+second from the out_ready port). The SRAM read registers, the collar bus
+registers, the solver's pipes and bank addresses and its write data load in
+every cycle today and would need a new enable.
+
+Every gate is a gentian_clock_gate, which instantiates the kit's
+sg13g2_slgcp_1 with its test enable SCE on test_mode, so that every gate is
+open in scan shift. The collar results' gate is also open while the collar is
+enabled, so that memory BIST runs on plain registers. A gate whose registers
+have an asynchronous reset is open during reset as well: a reset that is low
+from the first instant of a simulation gives no falling edge, and the
+registers behind a closed gate would otherwise never take it (every bench
+run failed without this). Synthesis still infers no gate.
+
+On placement estimates, the tree builder puts the 43 core_clk gates on the
+tree that it builds for macro sinks, with their clock pins about 0.8 ns after
+the root, and builds a subtree below each gate. The gated leaves then arrive
+within 1.90 to 2.13 ns at slow against 2.02 to 2.10 ns for the other leaves,
+but each gate is clocked about 1.3 ns ahead of the registers that launch its
+enable, which the enable's setup check loses. The gates are therefore taken
+off that tree and fed from a register tree net near their group, as the
+SRAM clock pins are.
 
 6.2 Crossings
 -------------
@@ -1039,6 +1112,12 @@ reduction over a register stage after the placed design had missed setup by
 the long solver read nets that missed setup at global route were buffered by
 the repair on global-route parasitics. A later RTL change needs a reason from
 a report, a review or a failing test.
+
+The clock gates of section 6.1.2, for release 1.2, are an RTL change after
+freeze. Their reason is the power report of release 1.1's sign-off run, in
+which the flops' clock pins draw 28.65 mW of the 116.83 mW. They change no
+port, no latency and no throughput, and the outline, the pins and the taps
+stay as frozen.
 
 
 14. Results
