@@ -1,6 +1,7 @@
 {
   "top": "gentian_ec",
   "files": [
+    "rtl/gentian_clock_gate.sv",
     "rtl/gentian_sync.sv",
     "rtl/gentian_reset_sync.sv",
     "rtl/gentian_bist_collar.sv",

@@ -15,7 +15,7 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm SCE] ne "NULL"} {
+    if {[$master findMTerm SCD] ne "NULL"} {
         incr scan_flops
     } elseif {[string match sg13g2_dfrbp* [$master getName]]} {
         lappend plain_flops [$inst getName]

@@ -64,7 +64,7 @@ proc first_stage {inst domain} {
             continue
         }
         set clock [$driver findITerm CLK]
-        return [expr {$clock ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source $clock] ne $domain}]
+        return [expr {$clock ne "NULL" && [$driver findITerm SCD] ne "NULL" && [clock_source $clock] ne $domain}]
     }
     return 0
 }
@@ -72,7 +72,7 @@ proc first_stage {inst domain} {
 set flops(core_clk) {}
 set flops(ring_clk) {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
     set domain [clock_source [$inst findITerm CLK]]

@@ -8,6 +8,7 @@ module gentian_bist_collar #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     test_mode,
   input  logic [24:0]              bist_bus,
   input  logic [63:0]              read_data,
   input  logic                     result_select,
@@ -136,7 +137,21 @@ module gentian_bist_collar #(
   // ---------------------------------------------------------------------------
   // Results
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The results change only on a clear or a check. Their clock also runs
+  // while the collar is enabled, so that memory BIST sees plain registers.
+  logic result_clk;
+
+  // The gate is also open in reset. A reset that is low from the first
+  // instant gives a simulator no falling edge, and the registers behind a
+  // closed gate would then never take it.
+  gentian_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (enable_q || clear_q || check_q || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail         <= 1'b0;
       fail_address <= '0;

@@ -7,6 +7,7 @@ module gentian_handshake_source #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             start,
   input  logic [WIDTH-1:0] data,
   output logic             ready,
@@ -49,10 +50,17 @@ module gentian_handshake_source #(
   end
 
   // Held data has no reset, so a reset never changes a word in flight
-  always_ff @(posedge clk) begin
-    if (start && ready) begin
-      held_data <= data;
-    end
+  logic held_clk;
+
+  gentian_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start && ready),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= data;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module gentian_output #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         early_rst_n,
+  input  logic         test_mode,
 
   // Solver push
   input  logic         solver_out_valid,
@@ -45,11 +46,19 @@ module gentian_output #(
   assign load = !out_valid || out_ready;
   assign pop  = load && !empty;
 
+  // An entry takes one beat in every DEPTH pushes, so its clock is gated
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (solver_out_valid && write_select[k]) begin
-        entry[k] <= {solver_out_tag, solver_out_data};
-      end
+    logic entry_clk;
+
+    gentian_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (solver_out_valid && write_select[k]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= {solver_out_tag, solver_out_data};
     end
   end
 

@@ -5,6 +5,7 @@
 module gentian_register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        register_write,
   input  logic [7:0]  register_address,
   input  logic [15:0] register_write_data,
@@ -88,13 +89,26 @@ module gentian_register_file (
   assign index = status_word[21:16];
   assign value = status_word[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Copies load only on a status word
+  logic copies_clk;
+
+  // The gate is also open in reset. A reset that is low from the first
+  // instant gives a simulator no falling edge, and the registers behind a
+  // closed gate would then never take it.
+  gentian_clock_gate u_copies_gate (
+    .clk         (clk),
+    .enable      (status_load || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (copies_clk)
+  );
+
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < STATUS_WORDS - 1; i++) begin
         copies[i] <= '0;
       end
       round_started <= 1'b0;
-    end else if (status_load) begin
+    end else begin
       for (int i = 0; i < STATUS_WORDS - 1; i++) begin
         if (index == 6'(i)) begin
           copies[i] <= value;

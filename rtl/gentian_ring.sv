@@ -81,6 +81,7 @@ module gentian_ring (
   gentian_register_file u_register_file (
     .clk                  (ring_clk),
     .rst_n                (ring_logic_rst_n),
+    .test_mode            (test_mode),
     .register_write       (register_write),
     .register_address     (register_address),
     .register_write_data  (register_write_data),
@@ -106,6 +107,7 @@ module gentian_ring (
   ) u_configuration_source (
     .clk         (ring_clk),
     .rst_n       (ring_logic_rst_n),
+    .test_mode   (test_mode),
     .start       (configuration_start),
     .data        (configuration_word),
     .ready       (configuration_source_ready),
@@ -142,6 +144,7 @@ module gentian_ring (
   ) u_status_source (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .start       (status_start),
     .data        (status_word),
     .ready       (status_source_ready),

@@ -8,6 +8,7 @@ module gentian_solver #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         clear_busy,
 
   // Tile hand-over
@@ -102,6 +103,7 @@ module gentian_solver #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .clear_busy           (clear_busy),
     .tile_end             (tile_end),
     .tile_end_set         (tile_end_set),
@@ -180,18 +182,42 @@ module gentian_solver #(
 
   assign check_mismatch = |check_bytes;
 
-  always_ff @(posedge clk) begin
-    if (return_x_destination == TO_ADJUSTER) begin
-      adjuster <= x_value;
-    end else if (return_y_enable) begin
-      adjuster <= y_value;
-    end
-    if (return_x_destination == TO_ACCUMULATOR) begin
-      accumulator <= x_value;
-    end
-    if (return_x_destination == TO_CHAIN) begin
-      chain <= x_value;
-    end
+  // Each working register takes a result in under a tenth of the cycles
+  logic adjuster_clk;
+  logic accumulator_clk;
+  logic chain_clk;
+
+  gentian_clock_gate u_adjuster_gate (
+    .clk         (clk),
+    .enable      ((return_x_destination == TO_ADJUSTER) || return_y_enable),
+    .test_enable (test_mode),
+    .gated_clk   (adjuster_clk)
+  );
+
+  gentian_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (return_x_destination == TO_ACCUMULATOR),
+    .test_enable (test_mode),
+    .gated_clk   (accumulator_clk)
+  );
+
+  gentian_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (return_x_destination == TO_CHAIN),
+    .test_enable (test_mode),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge adjuster_clk) begin
+    adjuster <= (return_x_destination == TO_ADJUSTER) ? x_value : y_value;
+  end
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= x_value;
+  end
+
+  always_ff @(posedge chain_clk) begin
+    chain <= x_value;
   end
 
   // ===========================================================================
@@ -218,11 +244,18 @@ module gentian_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_push) begin
-      solver_out_data <= x_value;
-      solver_out_tag  <= return_push_tag;
-    end
+  logic out_clk;
+
+  gentian_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (return_push),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    solver_out_data <= x_value;
+    solver_out_tag  <= return_push_tag;
   end
 
   // ===========================================================================
@@ -306,6 +339,7 @@ module gentian_solver #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .request            (macro_request),
     .write              (store_write),
     .address            (macro_address),
@@ -323,6 +357,7 @@ module gentian_solver #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .request            (macro_request),
     .write              (store_write),
     .address            (macro_address),

@@ -7,6 +7,7 @@ module gentian_solver_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear_busy,
 
   // Tile hand-over
@@ -130,7 +131,22 @@ module gentian_solver_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The descriptor, tile context and setup registers change only while a
+  // tile is handed over or set up, a few tens of cycles per tile, so they
+  // share one gated clock. Each keeps its own enable behind it.
+  logic setup_clk;
+
+  // The gate is also open in reset. A reset that is low from the first
+  // instant gives a simulator no falling edge, and the registers behind a
+  // closed gate would then never take it.
+  gentian_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      ((state == STATE_SETUP) || take || tile_end || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (tile_end) begin
       pending_set     <= tile_end_set;
       pending_tile    <= tile_end_tile;
@@ -149,7 +165,7 @@ module gentian_solver_sequencer #(
   logic [16:0] tile_present;
   logic        tile_discard;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_set     <= 1'b0;
       tile_number  <= '0;
@@ -221,7 +237,7 @@ module gentian_solver_sequencer #(
   assign next_erased   = lowest(remaining);
 
   // Erased columns, lowest first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
       found     <= '0;
@@ -237,7 +253,7 @@ module gentian_solver_sequencer #(
   end
 
   // Class and index constants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_lost        <= '0;
       lost_p           <= 1'b0;
@@ -284,7 +300,7 @@ module gentian_solver_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_start       <= '0;
       cross_anti_offset <= '0;
@@ -307,7 +323,7 @@ module gentian_solver_sequencer #(
   end
 
   // Cross count n with n * v = u (mod 17)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_total <= '0;
       search_found <= 1'b0;
@@ -426,7 +442,7 @@ module gentian_solver_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_code    <= {PASS_FIX, PASS_FIX, PASS_FIX};
       pass_anti    <= '0;

@@ -9,6 +9,7 @@ module gentian_syndrome #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     test_mode,
 
   // Bank clear
   input  logic                     clear_all,
@@ -49,8 +50,19 @@ module gentian_syndrome #(
   // Starts by itself out of reset and again on clear_all, and writes zeros to
   // every used word of both sets at once.
   logic [ADDRESS_WIDTH-1:0] clear_address;
+  logic                     clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open in reset. A reset that is low from the first
+  // instant gives a simulator no falling edge, and the registers behind a
+  // closed gate would then never take it.
+  gentian_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_all || clear_busy || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy    <= 1'b1;
       clear_address <= '0;
@@ -86,6 +98,7 @@ module gentian_syndrome #(
     logic        pipeline_read;
     logic        solver_access;
     logic        load_data;
+    logic        data_clk;
     logic [63:0] accumulated;
 
     assign pipeline_read  = read_request && (read_set == SET);
@@ -124,15 +137,21 @@ module gentian_syndrome #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_data) begin
-        if (clear_busy) begin
-          macro_write_data[m] <= '0;
-        end else if (write_slot[m]) begin
-          macro_write_data[m] <= accumulated;
-        end else begin
-          macro_write_data[m] <= solver_write_data[HALF*64 +: 64];
-        end
+    // A port writes in about one cycle in four, so its write data clock is gated
+    gentian_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load_data),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (clear_busy) begin
+        macro_write_data[m] <= '0;
+      end else if (write_slot[m]) begin
+        macro_write_data[m] <= accumulated;
+      end else begin
+        macro_write_data[m] <= solver_write_data[HALF*64 +: 64];
       end
     end
   end
@@ -147,7 +166,7 @@ module gentian_syndrome #(
 
   if (FAMILY == 0) begin : g_row
     gentian_sram_256x64 u_bank_a_low (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[0]), .write (macro_write[0]),
       .address (macro_address[0]), .write_data (macro_write_data[0]),
       .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
@@ -157,7 +176,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_256x64 u_bank_a_high (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[1]), .write (macro_write[1]),
       .address (macro_address[1]), .write_data (macro_write_data[1]),
       .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
@@ -167,7 +186,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_256x64 u_bank_b_low (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[2]), .write (macro_write[2]),
       .address (macro_address[2]), .write_data (macro_write_data[2]),
       .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
@@ -177,7 +196,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_256x64 u_bank_b_high (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[3]), .write (macro_write[3]),
       .address (macro_address[3]), .write_data (macro_write_data[3]),
       .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),
@@ -187,7 +206,7 @@ module gentian_syndrome #(
     );
   end else begin : g_diagonal
     gentian_sram_512x64 u_bank_a_low (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[0]), .write (macro_write[0]),
       .address (macro_address[0]), .write_data (macro_write_data[0]),
       .read_data (macro_read_data[0]), .bist_bus (bist_bus_low),
@@ -197,7 +216,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_512x64 u_bank_a_high (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[1]), .write (macro_write[1]),
       .address (macro_address[1]), .write_data (macro_write_data[1]),
       .read_data (macro_read_data[1]), .bist_bus (bist_bus_high),
@@ -207,7 +226,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_512x64 u_bank_b_low (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[2]), .write (macro_write[2]),
       .address (macro_address[2]), .write_data (macro_write_data[2]),
       .read_data (macro_read_data[2]), .bist_bus (bist_bus_low),
@@ -217,7 +236,7 @@ module gentian_syndrome #(
     );
 
     gentian_sram_512x64 u_bank_b_high (
-      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode),
       .request (macro_request[3]), .write (macro_write[3]),
       .address (macro_address[3]), .write_data (macro_write_data[3]),
       .read_data (macro_read_data[3]), .bist_bus (bist_bus_high),

@@ -454,7 +454,7 @@ proc first_stage {inst domain} {
             continue
         }
         set clock [$driver findITerm CLK]
-        return [expr {$clock ne "NULL" && [$driver findITerm SCE] ne "NULL" && [clock_source $clock] ne $domain}]
+        return [expr {$clock ne "NULL" && [$driver findITerm SCD] ne "NULL" && [clock_source $clock] ne $domain}]
     }
     return 0
 }
@@ -502,7 +502,7 @@ proc port_reached {net name} {
 
 set scan_flops {}
 foreach inst $cells {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL"} {
         lappend scan_flops $inst
     }
 }

@@ -61,6 +61,7 @@ module gentian_solver_tb #(
     .clk                    (clk),
     .rst_n                  (rst_n),
     .scan_en                (1'b0),
+    .test_mode              (1'b0),
     .clear_busy             (clear_busy),
     .tile_end               (tile_end),
     .tile_end_set           (tile_end_set),
@@ -99,9 +100,10 @@ module gentian_solver_tb #(
     .tile_discarded         (tile_discarded),
     .bist_bus_low           (25'd0),
     .bist_bus_high          (25'd0),
+    .bist_result_select     (2'd0),
+    .bist_result_kind       (1'b0),
     .bist_fail              (),
-    .bist_fail_address      (),
-    .bist_signature         ()
+    .bist_result            ()
   );
 
   gentian_output #(
@@ -110,6 +112,7 @@ module gentian_solver_tb #(
     .clk              (clk),
     .rst_n            (rst_n),
     .early_rst_n      (rst_n),
+    .test_mode        (1'b0),
     .solver_out_valid (push_valid),
     .solver_out_data  (push_data),
     .solver_out_tag   (push_tag),
@@ -166,6 +169,7 @@ module gentian_solver_tb #(
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (1'b0),
+      .test_mode         (1'b0),
       .clear_all         (1'b0),
       .clear_busy        (unit_clear_busy[0]),
       .read_request      (1'b0),
@@ -184,9 +188,10 @@ module gentian_solver_tb #(
       .solver_read_data  (row_read_data),
       .bist_bus_low      (25'd0),
       .bist_bus_high     (25'd0),
-      .bist_fail         (),
-      .bist_fail_address (),
-      .bist_signature    ()
+      .bist_result_select (4'd0),
+      .bist_result_kind   (1'b0),
+      .bist_fail          (),
+      .bist_result        ()
     );
 
     gentian_syndrome #(
@@ -195,6 +200,7 @@ module gentian_solver_tb #(
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (1'b0),
+      .test_mode         (1'b0),
       .clear_all         (1'b0),
       .clear_busy        (unit_clear_busy[1]),
       .read_request      (1'b0),
@@ -213,9 +219,10 @@ module gentian_solver_tb #(
       .solver_read_data  (diag_read_data),
       .bist_bus_low      (25'd0),
       .bist_bus_high     (25'd0),
-      .bist_fail         (),
-      .bist_fail_address (),
-      .bist_signature    ()
+      .bist_result_select (4'd0),
+      .bist_result_kind   (1'b0),
+      .bist_fail          (),
+      .bist_result        ()
     );
 
     gentian_syndrome #(
@@ -224,6 +231,7 @@ module gentian_solver_tb #(
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (1'b0),
+      .test_mode         (1'b0),
       .clear_all         (1'b0),
       .clear_busy        (unit_clear_busy[2]),
       .read_request      (1'b0),
@@ -242,9 +250,10 @@ module gentian_solver_tb #(
       .solver_read_data  (anti_read_data),
       .bist_bus_low      (25'd0),
       .bist_bus_high     (25'd0),
-      .bist_fail         (),
-      .bist_fail_address (),
-      .bist_signature    ()
+      .bist_result_select (4'd0),
+      .bist_result_kind   (1'b0),
+      .bist_fail          (),
+      .bist_result        ()
     );
 
     initial begin

@@ -24,6 +24,13 @@ hand-off: a SPEF view and a Liberty view at each corner, each on the extraction 
 sign-off command scales it, integration notes on the signed-off database, and the fill that the
 chip must place over the block (doc/integration.rst, section 9).
 
+**Work toward release 1.2.** The RTL at the head of main adds 45 clock gates to the register
+groups that the decode workload leaves idle, for an expected 19 mW of the 116.83 mW (plan,
+section 6.1.2). The testbench passes on it unchanged, with the same tile and solve cycles, and
+CI's flow reaches a legal placement, but its layout has not been built through sign-off yet, so
+release 1.1.1 (tag v1.1.1) remains the signed-off one, and every figure below is release
+1.1.1's.
+
 **Release 1.1 was signed off.** make signoff of commit c63908b (run r21,
 runs/r21_capacitance_eco_run.rst) ended SIGNOFF PASS with 29 checks passed: setup +0.510 ns
 at slow, hold +0.121 ns, every mode at the slow and fast corners, and routing, antenna, DRC,
