@@ -256,7 +256,60 @@ R19   The rails inside a cleared zone have  minor     Each rail keeps its stacks
 ====  ====================================  ========  ====================================  ========================  ==============================
 
 
-3. Found sound
+3. Clock gates of release 1.2
+=============================
+
+The clock gates of release 1.2 (Gentian-EC Design Specification, section
+6.1.2) change the clocking of the design, so the changed specification was
+reviewed against the requirements and the specification alone, as the plan
+was. Its cases are listed below.
+
+====  ====================================  ========  ====================================  ========================  ==============================
+Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
+====  ====================================  ========  ====================================  ========================  ==============================
+R20   A gate fed from a tree net near its   serious   Each gate gets a clock-pin arrival    gating setup and hold at  open: the clock tree stage for
+      group clocks its registers one gated            target that lines its leaves up with  every gate pin, every     the gates is the next step
+      subtree later, 1.1 to 1.3 ns on                 the ungated ones, and each enable is  mode and corner;
+      placement estimates, about 1.2 ns of            budgeted against the full lead. The   clock_report with gated
+      skew. A gate fed early enough to                lead is cut by a shallower subtree    and ungated leaves apart
+      line its leaves up with the rest is             behind each gate (a buffer after the
+      clocked about 1.3 ns ahead of the               gate, or gates cloned to fewer
+      register that launches its enable,              flops).
+      which the enable loses from its
+      setup check, and a late enable can
+      clip the gated clock.
+R21   With the gates' test enable on        moderate  Open. The gates follow the block's    netlist capture           open
+      test_mode, every gate is open in                test plan, in which test_mode opens   simulation with
+      scan capture as well as in shift, so            them for shift. A test enable on      test_mode 1 and scan_en
+      a gate enable stuck at 0 passes                 scan_en would let capture test the    0
+      every scan pattern. Output buffer               enables.
+      entry 3 with its enable stuck would
+      then never load in operation.
+R22   The plan gave the clear engines'      moderate  No change to the design. The enable   test=mbist, and every     pass: bench 16 of 16 on the
+      enable as "clear", which would not              is the clear start (clear_all),       bench run after BIST      gated RTL
+      start the clear after memory BIST,              busy, or reset, and the
+      since busy is low then.                         specification now says so.
+R23   The savings table did not add up to   minor     The specification now gives the       sign-off power check on   open: to be measured
+      the stated total, since the gates'              parts of the total: clock pins, leaf  the gated routed
+      own power, the leaf buffers and the             buffers, gates, and the               database
+      ring-side handshake gate were not               configuration source's gate on
+      split out.                                      ring_clk apart.
+R24   Section 3.1 still said that the       minor     Corrected.                            reading of the            fixed in the specification
+      design has no clock gates.                                                            specification
+====  ====================================  ========  ====================================  ========================  ==============================
+
+
+The review found sound: the latch hold at the gates, the forwarding path
+through a gated write data register, the fixed latencies and the throughput,
+the crossing into the gated status copies (at least 80 ns of margin), the
+resets alone and in mid-traffic, scan shift with every gate open, memory BIST
+with the collar results open, and the port registers' skew. It could not judge
+without a run the BIST draw against the lower decode peak, the utilization,
+hold at the SRAM write data pins at fast behind the gated clocks, and the slew
+of the gates' outputs.
+
+
+4. Found sound
 ==============
 
 The review worked the following through the plan and found no fault:

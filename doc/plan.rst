@@ -96,9 +96,9 @@ u_mbist            gentian_mbist          memory BIST controller
 =================  =====================  ==========================================================
 
 The syndrome module takes a parameter FAMILY (0 row, 1 diagonal, 2
-anti-diagonal). SRAMs and synchronizers are used only through their
-wrappers (gentian_sram_256x64, gentian_sram_512x64, gentian_sync,
-gentian_reset_sync). The design has no clock gates. The BIST collars sit
+anti-diagonal). SRAMs, synchronizers and clock gates are used only
+through their wrappers (gentian_sram_256x64, gentian_sram_512x64,
+gentian_sync, gentian_reset_sync, gentian_clock_gate). The BIST collars sit
 inside the SRAM wrappers.
 
 3.2 Addressing
@@ -476,25 +476,29 @@ below with the expected saving, which is the clock-pin power and the leaf
 clock buffers' share of each flop times one less the duty, less the gate's own
 power, in the sign-off command's accounting.
 
-============================  =====  =====  ===============================  ============  ===========
-Group                         Gates  Flops  Enable                           Duty          Saving (mW)
-============================  =====  =====  ===============================  ============  ===========
-Output buffer entries         8      1,152  push into the entry              0.011         7.02
-Syndrome macro write data     12     768    write-back, solver write, clear  0.25 to 0.27  3.66
-BIST collar results           14     364    collar enabled, clear or check   0             2.59
-Solver sequencer set-up       1      258    set-up state, take or tile end   0.003         1.75
-Solver result registers       4      528    return push or destination       0.03 to 0.09  2.96
-Register file status copies   1      545    status load (ring_clk)           0.17          0.69
-Syndrome clear engines        3      29     clear                            0             0.19
-Handshake sources' held data  2      25     start of a transfer              0.035         0.16
-============================  =====  =====  ===============================  ============  ===========
+==============================  =====  =====  ===============================  ============  ===========
+Group                           Gates  Flops  Enable                           Duty          Saving (mW)
+==============================  =====  =====  ===============================  ============  ===========
+Output buffer entries           8      1,152  push into the entry              0.011         7.02
+Syndrome macro write data       12     768    write-back, solver write, clear  0.25 to 0.27  3.66
+BIST collar results             14     364    collar enabled, clear or check   0             2.59
+Solver sequencer set-up         1      258    set-up state, take or tile end   0.003         1.75
+Solver result registers         4      528    return push or destination       0.03 to 0.09  2.96
+Register file status copies     1      545    status load (ring_clk)           0.17          0.69
+Syndrome clear engines          3      29     clear start, busy or reset       0             0.19
+Status source held data         1      22     start of a transfer              0.035         0.16
+Configuration source held data  1      3      start of a transfer (ring_clk)   under 0.01    under 0.01
+==============================  =====  =====  ===============================  ============  ===========
 
 The solver result registers are its output data and tag, the adjuster, the
 chain and the accumulator.
 
 Together the 45 gates are expected to save about 19 mW, 16% of release 1.1's
-power, of which about 6.4 mW are leaf buffers of the clock network that the
-gated groups no longer toggle. The sign-off command sums the Liberty's clock
+power. Of that, about 13.1 mW are the gated flops' clock pins and 6.4 mW the
+leaf clock buffers that the gated groups no longer toggle, less about 0.2 mW
+for the gates themselves and 0.2 mW for data pins that toggle once their
+feedback mux is gone. Feed buffers that the tree may add at the gates are not
+counted. The sign-off command sums the Liberty's clock
 pin power group that has no condition on top of the conditional ones, so it
 counts a flop that holds its value at 5.17 uW where the conditional groups
 alone give 2.60 uW. The target is the sign-off figure, so the savings are
@@ -621,9 +625,9 @@ macro uses while A_BIST_EN is high.
 The flops are replaced by scan flops and stitched into eight chains by the
 project's own scripts after placement. Chain 7 holds the ring_clk flops and
 chains 0 to 6 the core_clk flops, balanced, so no chain mixes clocks. No chain
-ends on the first stage of a synchronizer. Clock gates are enabled in test by
-test_mode or scan_en, and the SRAMs are held deselected during shift. Shift runs
-at 20 MHz.
+ends on the first stage of a synchronizer. Clock gates are open while
+test_mode is 1, and the SRAMs are held deselected during shift. Shift runs at
+20 MHz.
 
 8.2 Memory BIST
 ---------------
