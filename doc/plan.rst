@@ -530,9 +530,17 @@ tree that it builds for macro sinks, with their clock pins about 0.8 ns after
 the root, and builds a subtree below each gate. The gated leaves then arrive
 within 1.90 to 2.13 ns at slow against 2.02 to 2.10 ns for the other leaves,
 but each gate is clocked about 1.3 ns ahead of the registers that launch its
-enable, which the enable's setup check loses. The gates are therefore taken
-off that tree and fed from a register tree net near their group, as the
-SRAM clock pins are.
+enable, which the enable's setup check loses. Each gate is therefore to be
+taken off that tree and fed from a register tree net near its group, as the
+SRAM clock pins are, at a clock-pin arrival that lines its leaves up with the
+ungated ones, and with a shallower subtree behind it, so that its enable
+keeps its setup margin (case R20 of the design review).
+
+On the same trial clock tree, OpenROAD's power report at the typical corner,
+on placement estimates and with the activity of the decode workload's bench
+run on that netlist, gives 96.2 mW against 114 mW for release 1.1.1's clock
+tree stage by the same method (flops 22.6 against 34.6 mW). That is no
+sign-off figure, which needs the routed database.
 
 6.2 Crossings
 -------------

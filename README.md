@@ -26,7 +26,9 @@ chip must place over the block (doc/integration.rst, section 9).
 
 **Work toward release 1.2.** The RTL at the head of main adds 45 clock gates to the register
 groups that the decode workload leaves idle, for an expected 19 mW of the 116.83 mW (plan,
-section 6.1.2). The testbench passes on it unchanged, with the same tile and solve cycles, and
+section 6.1.2). On a trial clock tree of it, a power report on placement estimates gives
+96.2 mW against 114 mW for release 1.1.1's clock tree stage by the same method; the sign-off
+figure needs the routed database. The testbench passes on it unchanged, with the same tile and solve cycles, and
 CI's flow reaches a legal placement, but its layout has not been built through sign-off yet, so
 release 1.1.1 (tag v1.1.1) remains the signed-off one, and every figure below is release
 1.1.1's.
