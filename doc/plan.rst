@@ -825,12 +825,14 @@ with no violation.
 The ECO repairs on the routed database's extraction, written as SPEF and read
 back for each corner, with the capacitances times 1.12 at the slow corner and
 0.88 at the fast corner, the spread that sign-off gives the nominal rules file.
-The fast corner's copy is in fact read at 0.786 times nominal: the session
-scales the slow copy first and then applies 0.88 / 1.12, but adjust_rc scales
-the extraction as extracted, not its last scaled state. The ECO's hold repair
-at the fast corner therefore sees 11% less wire capacitance than sign-off,
-whose hold check passes on its own extraction. This is open in the flow. The
-hand-off SPEF views are scaled from the nominal extraction directly.
+Up to release 1.1.1 the fast corner's copy was read at 0.786 times nominal:
+the session scaled the slow copy first and then applied 0.88 / 1.12, but
+adjust_rc scales the extraction as extracted, not its last scaled state. The
+ECO's hold repair at the fast corner therefore saw 11% less wire capacitance
+than sign-off, whose hold check passed on its own extraction. Each corner now
+takes its own factor (on run r22's final database the fast copy holds 724.38
+pF against 823.16 pF nominal). The hand-off SPEF views are scaled from the
+nominal extraction directly.
 Timing on the extraction held in the session read run r13's worst path with
 +4.25 ns, against -1.93 ns from the same extraction read back and -2.40 ns at
 sign-off, so the ECO of run r13 repaired nothing that mattered. Read back and

@@ -90,14 +90,15 @@ proc read_corner_parasitics {dir name {nominal ""}} {
     if {$nominal ne ""} {
         write_checked_spef $dir/${name}_nominal_written.spef $nominal nominal
     }
-    set factor 1.0
+    # adjust_rc scales the extraction as extracted, not its last scaled state,
+    # so each corner takes its own factor. Up to release 1.1.1 the fast corner
+    # took 0.88 / 1.12 after the slow one and was read at 0.786 times nominal.
     foreach corner $flow_corners {
         if {![info exists rcx_corner_scale($corner)]} {
             utl::error FLW 151 "no capacitance scale for corner $corner"
         }
-        set step [expr {$rcx_corner_scale($corner) / $factor}]
-        adjust_rc -cc_factor $step -gndc_factor $step
         set factor $rcx_corner_scale($corner)
+        adjust_rc -cc_factor $factor -gndc_factor $factor
         write_checked_spef $dir/${name}_${corner}_written.spef $dir/${name}_${corner}.spef $corner
         read_spef -corner $corner $dir/${name}_${corner}.spef
     }

@@ -5,8 +5,7 @@
 # Run by tclsh. The view is the nominal extraction with every capacitance
 # multiplied by the corner's scale, which is how the sign-off command times
 # each corner from its own extraction (a *C_UNIT of 1.12 PF at slow and
-# 0.88 PF at fast). The flow's final_fast.spef is not used: two adjust_rc
-# steps in one session left it at 0.786 times nominal, not 0.88.
+# 0.88 PF at fast).
 set view_corner $::env(VIEW_CORNER)
 source flow/config.tcl
 source flow/settings/route.tcl

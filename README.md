@@ -141,7 +141,9 @@ The flow's ECO reads its fast-corner extraction at 0.786 times nominal, not at t
 plan states, because the second adjust_rc of its session scales the extraction as extracted. The
 ECO's hold repair at fast therefore sees 11% less wire capacitance than sign-off, whose hold
 check passes on its own extraction (+0.121 ns). Release 1.1.1 leaves the flow unchanged, so this
-stays open. The hand-off SPEF views are scaled from the nominal extraction directly.
+stays open there. The flow at the head of main gives each corner its own factor (on run r22's
+final database its fast copy now holds 0.88 times nominal), for the next release run. The
+hand-off SPEF views are scaled from the nominal extraction directly.
 
 ## Targets and results
 
