@@ -5,6 +5,7 @@
 set previous_stage 08_detail_place
 set flow_corners   {slow fast}
 source flow/open.tcl
+source flow/settings/place.tcl
 source flow/settings/clock.tcl
 
 set block [ord::get_db_block]
@@ -55,16 +56,187 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates off the tree
+# -----------------------------------------------------------------------------
+
+# Left on the clock, the tree builder takes the gates' clock pins for macro
+# sinks and hangs all of them on one early tree from the root, so that each
+# gate is clocked about 1.3 ns ahead of the register that launches its
+# enable (Design Specification, section 6.1.2). They are taken off the clock
+# here, their registers get a tree of their own below each gate, and each
+# gate is then hung on the register tree net whose arrival lines its
+# registers up with the free ones.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_cell [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clk [$inst findITerm CLK]
+    set clock [[$clk getNet] getName]
+    if {$clock ni {core_clk ring_clk}} {
+        utl::error FLW 103 "[$inst getName]/CLK is on $clock, not on a clock port"
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    lappend gates [list $inst $clock $gated]
+    $clk disconnect
+}
+utl::report "[llength $gates] clock gates taken off the clock"
+
+# -----------------------------------------------------------------------------
 # Register trees
 # -----------------------------------------------------------------------------
 
-clock_tree_synthesis \
+set cts_flags [list \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
+    -distance_between_buffers $cts_buffer_distance]
+# One call builds the register trees of both clocks and a tree below each
+# gate, rooted at the gate's output: a second call stopped with CTS-0065
+# (trial cg3).
+set clock_nets {core_clk ring_clk}
+foreach gate $gates {
+    lappend clock_nets [[lindex $gate 2] getName]
+}
+clock_tree_synthesis {*}$cts_flags -clk_nets [join $clock_nets " "]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock gates in the register tree
+# -----------------------------------------------------------------------------
+
+# Register tree nets of a clock that can take one more load, as {net driver
+# x y} lists. Nets below the gates, the macro feeds and the root net are left
+# out.
+proc tree_net_list {clock} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf*_${clock}* [[$driver getInst] getName]]} {
+            continue
+        }
+        # Leaf buffers given to gated registers bear the clock's name too
+        if {[gate_of [[$driver getInst] findITerm A]] ne ""} {
+            continue
+        }
+        if {[llength [$net getITerms]] > $::cts_cluster_size} {
+            continue
+        }
+        lassign [$driver getAvgXY] -> x y
+        lappend found [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $x $y]
+    }
+    return $found
+}
+
+# The same with the arrival at each driver: {net driver arrival x y}
+proc tree_nets {clock} {
+    set found {}
+    foreach entry [tree_net_list $clock] {
+        lassign $entry net name x y
+        lappend found [list $net $name [rise_arrival $name] $x $y]
+    }
+    return $found
+}
+
+# Late arrivals at the slow corner of a clock's register leaves on the tree
+# itself, and the leaves behind each gate
+proc leaf_arrivals {clock} {
+    set free {}
+    set gated [dict create]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} {
+            continue
+        }
+        set gate [gate_of [sta::sta_to_db_pin $pin]]
+        if {$gate eq ""} {
+            lappend free [rise_arrival $name]
+        } else {
+            dict lappend gated $gate $name
+        }
+    }
+    return [list $free $gated]
+}
+
+# The clock gate above a register's clock pin, or nothing
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match $::clock_gate_cell [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc gated_mean {pins} {
+    set values {}
+    foreach pin $pins {
+        lappend values [rise_arrival $pin]
+    }
+    return [mean $values]
+}
+
+proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $values]}]
+}
+
+# Each gate first hangs on the nearest register tree net of its clock, so
+# that its registers are clocked while their tree is padded and measured;
+# hung on the root net, the 43 core_clk gates' wire slowed the whole tree by
+# about 0.9 ns (trial cg5).
+foreach clock {core_clk ring_clk} {
+    set nets [tree_net_list $clock]
+    foreach gate $gates {
+        lassign $gate inst gate_clock
+        if {$gate_clock ne $clock} {
+            continue
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        set best ""
+        foreach entry $nets {
+            lassign $entry net -> x y
+            if {[llength [$net getITerms]] > $cts_cluster_size} {
+                continue
+            }
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 106 "no $clock tree net can take clock gate [$inst getName]"
+        }
+        [$inst findITerm CLK] connect [lindex $best 1]
+    }
+}
+estimate_parasitics -placement
 
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -106,6 +278,86 @@ utl::report "$padded register groups given a leaf buffer"
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Clock gate arrivals
+# -----------------------------------------------------------------------------
+
+# Each gate is hung on the tree net nearest in arrival to its target, with
+# a first estimate of its own wire's delay; once all are hung, the delay is
+# measured and gates outside the window are moved once more
+set report [open $build_dir/reports/clock_gates.rpt w]
+puts $report [format "%-56s %-9s %6s %-44s %8s %8s %8s %8s" \
+    Gate Clock Leaves Source "CLK (ns)" "Target" "Leaves" "Free"]
+foreach clock {core_clk ring_clk} {
+    set clock_gates {}
+    foreach gate $gates {
+        if {[lindex $gate 1] eq $clock} {
+            lappend clock_gates [lindex $gate 0]
+        }
+    }
+    if {[llength $clock_gates] == 0} {
+        continue
+    }
+    lassign [leaf_arrivals $clock] free gated
+    if {[llength $free] == 0} {
+        utl::error FLW 104 "no free $clock register leaves"
+    }
+    set free_mean [mean $free]
+    set candidates [tree_nets $clock]
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        if {![dict exists $gated $name]} {
+            utl::error FLW 105 "clock gate $name clocks no register"
+        }
+        # Depth: from the gate's clock pin to the mean of its leaves
+        set gate_leaves($name) [dict get $gated $name]
+        set gate_target($name) [expr {$free_mean - ([gated_mean $gate_leaves($name)] - [rise_arrival "$name/CLK"])}]
+        set gate_estimate($name) 0.02
+    }
+    for {set pass 0} {$pass < $feed_passes} {incr pass} {
+        foreach inst $clock_gates {
+            set name [$inst getName]
+            if {$pass > 0 && abs($gate_measured($name) - $gate_target($name)) <= $gate_target_window} {
+                continue
+            }
+            set clk [$inst findITerm CLK]
+            lassign [$inst getLocation] gate_x gate_y
+            set best ""
+            foreach entry $candidates {
+                lassign $entry tree_net net_name arrival x y
+                if {[llength [$tree_net getITerms]] > $cts_cluster_size && [$clk getNet] ne $tree_net} {
+                    continue
+                }
+                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                set error [expr {abs($arrival + $gate_estimate($name) - $gate_target($name)) + $gate_distance_weight * $distance}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $tree_net $net_name $arrival]
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 106 "no $clock tree net can take clock gate $name"
+            }
+            lassign $best -> tree_net gate_source($name) gate_source_arrival($name)
+            $clk disconnect
+            $clk connect $tree_net
+        }
+        estimate_parasitics -placement
+        foreach inst $clock_gates {
+            set name [$inst getName]
+            set gate_measured($name) [rise_arrival "$name/CLK"]
+            set gate_estimate($name) [expr {$gate_measured($name) - $gate_source_arrival($name)}]
+        }
+    }
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        puts $report [format "%-56s %-9s %6d %-44s %8.3f %8.3f %8.3f %8.3f" $name $clock \
+            [llength $gate_leaves($name)] $gate_source($name) $gate_measured($name) $gate_target($name) \
+            [gated_mean $gate_leaves($name)] $free_mean]
+    }
+}
+close $report
+puts [exec cat $build_dir/reports/clock_gates.rpt]
+
+# -----------------------------------------------------------------------------
 # SRAM clock offset
 # -----------------------------------------------------------------------------
 
@@ -124,25 +376,9 @@ set macro_target [expr {$leaf_mean - $macro_clock_offset}]
 utl::report [format "core_clk register leaves: %d, mean arrival %.3f ns, SRAM target %.3f ns" \
     $leaf_count $leaf_mean $macro_target]
 
-# Tree nets that can take one more load, with the arrival at their driver
-set tree_nets {}
-foreach net [$block getNets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || ![string match clkbuf*core_clk* [[$driver getInst] getName]]} {
-        continue
-    }
-    if {[llength [$net getITerms]] > $cts_cluster_size} {
-        continue
-    }
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    lassign [$driver getAvgXY] -> x y
-    lappend tree_nets [list $net $name [rise_arrival $name] $x $y]
-}
+# Register tree nets that can take one more load, with the arrival at their
+# driver; nets behind a clock gate are left out
+set tree_nets [tree_nets core_clk]
 
 # One buffer at each macro's clock pins, fed over its own wire by a second
 # buffer at the tree net whose arrival with both buffers' delay comes nearest
@@ -175,7 +411,7 @@ foreach inst $macros {
 
     set estimate 0.3
     set source ""
-    for {set pass 0} {$pass < 2} {incr pass} {
+    for {set pass 0} {$pass < $feed_passes} {incr pass} {
         set best ""
         foreach entry $tree_nets {
             lassign $entry tree_net name arrival x y
@@ -222,7 +458,7 @@ estimate_parasitics -placement
 # the scan flops' SCD checks carry no condition on SCE in the kit's Liberty.
 unset_case_analysis [get_pins */A_BIST_EN]
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

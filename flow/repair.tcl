@@ -16,7 +16,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins */A_BIST_EN]
 
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_pins */A_BIST_EN]

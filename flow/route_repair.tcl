@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_pins */A_BIST_EN]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
@@ -64,7 +64,7 @@ set_case_analysis 0 [get_pins */A_BIST_EN]
 # Clock trunk diodes
 # -----------------------------------------------------------------------------
 
-# Every buffer input on a clock trunk gets a diode beside it before the final
+# Every buffer and clock gate input on a clock trunk gets a diode beside it before the final
 # global route. A trunk that breaks an antenna rule after the detailed route
 # is otherwise given its diode then and routed again around the finished
 # signal wires, and that wire becomes its guide for the ECO routes. In run
@@ -88,7 +88,8 @@ foreach net [$block getNets] {
     }
     set trunk 1
     foreach iterm $loads {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match $clock_gate_cell $master]} {
             set trunk 0
         }
     }

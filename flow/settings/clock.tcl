@@ -17,9 +17,24 @@ set cts_buffer_distance  120
 set macro_clock_buffer   sg13g2_buf_8
 set macro_clock_offset   0.5
 set macro_offset_window  0.1
+# Each macro feed and each clock gate is placed, measured and moved up to
+# this many times (two passes left two macros 0.14 ns off their target
+# once the gates shared the tree nets, trial cg6)
+set feed_passes          3
 set setup_margin         0.10
 set hold_margin          0.10
 
 # The ECO rounds rebuild every wire after their repair, and run r17's first
 # round lost 0.66 ns of setup in that route, so they repair to a wider margin.
 set eco_setup_margin     0.40
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Each gate is hung on the register tree net whose arrival lines its leaves
+# up with the free leaves, within the window, and a tree net 100 um further
+# off costs as much as 0.05 ns of error.
+set clock_gate_cell      sg13g2_slgcp_*
+set gate_target_window   0.05
+set gate_distance_weight 0.0005
