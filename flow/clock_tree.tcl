@@ -135,13 +135,22 @@ proc tree_net_list {clock} {
     return $found
 }
 
-# The same with the arrival at each driver: {net driver arrival x y}
+# The same with the arrival at each driver and the weight of the distance
+# to it: {net driver arrival x y weight}. The clock's root net is one more,
+# at its port with no arrival, for a gate whose leaves lie deeper than the
+# free leaves (ring_clk's copies gate: 545 leaves against 67 free ones). Its
+# distance carries no weight, since its feed buffer's wire leaves the root
+# net unloaded and no tree net is earlier.
 proc tree_nets {clock} {
     set found {}
     foreach entry [tree_net_list $clock] {
         lassign $entry net name x y
-        lappend found [list $net $name [rise_arrival $name] $x $y]
+        lappend found [list $net $name [rise_arrival $name] $x $y 1.0]
     }
+    set port [[ord::get_db_block] findBTerm $clock]
+    set box  [$port getBBox]
+    lappend found [list [$port getNet] $clock 0.0 \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0.0]
     return $found
 }
 
@@ -207,10 +216,15 @@ proc mean {values} {
     return [expr {$sum / [llength $values]}]
 }
 
-# Each gate first hangs on the nearest register tree net of its clock, so
-# that its registers are clocked while their tree is padded and measured;
-# hung on the root net, the 43 core_clk gates' wire slowed the whole tree by
-# about 0.9 ns (trial cg5).
+# Each gate is fed by a buffer of its own, placed at the driver of the
+# register tree net that it hangs on, so that the wire to the gate loads the
+# feed buffer and not the tree: hung on tree nets directly, the gates' wires
+# spread the free leaves over 0.40 ns at slow against 0.14 ns without gates
+# (run r23a, stopped at the route repair stage). Each feed buffer first hangs
+# on the register tree net nearest its gate, so that the gate's registers are
+# clocked while their tree is padded and measured; hung on the root net, the
+# 43 core_clk gates' wire slowed the whole tree by about 0.9 ns (trial cg5).
+set gate_buffer_master [[ord::get_db] findMaster $gate_clock_buffer]
 foreach clock {core_clk ring_clk} {
     set nets [tree_net_list $clock]
     foreach gate $gates {
@@ -227,13 +241,24 @@ foreach clock {core_clk ring_clk} {
             }
             set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
+                set best [list $distance $net $x $y]
             }
         }
         if {$best eq ""} {
             utl::error FLW 106 "no $clock tree net can take clock gate [$inst getName]"
         }
-        [$inst findITerm CLK] connect [lindex $best 1]
+        lassign $best -> net x y
+        set base [string map [list . _ "\\\[" _ "\\\]" _ "\[" _ "\]" _] [$inst getName]]
+        set feed     [odb::dbInst_create $block $gate_buffer_master "${base}_clock_feed_buffer"]
+        set feed_net [odb::dbNet_create $block "${base}_clock_feed"]
+        $feed_net setSigType CLOCK
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        [$feed findITerm X] connect $feed_net
+        [$inst findITerm CLK] connect $feed_net
+        [$feed findITerm A] connect $net
+        set gate_feed([$inst getName]) $feed
+        set gate_base([$inst getName]) $base
     }
 }
 estimate_parasitics -placement
@@ -278,102 +303,21 @@ utl::report "$padded register groups given a leaf buffer"
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Clock gate arrivals
-# -----------------------------------------------------------------------------
-
-# Each gate is hung on the tree net nearest in arrival to its target, with
-# a first estimate of its own wire's delay; once all are hung, the delay is
-# measured and gates outside the window are moved once more
-set report [open $build_dir/reports/clock_gates.rpt w]
-puts $report [format "%-56s %-9s %6s %-44s %8s %8s %8s %8s" \
-    Gate Clock Leaves Source "CLK (ns)" "Target" "Leaves" "Free"]
-foreach clock {core_clk ring_clk} {
-    set clock_gates {}
-    foreach gate $gates {
-        if {[lindex $gate 1] eq $clock} {
-            lappend clock_gates [lindex $gate 0]
-        }
-    }
-    if {[llength $clock_gates] == 0} {
-        continue
-    }
-    lassign [leaf_arrivals $clock] free gated
-    if {[llength $free] == 0} {
-        utl::error FLW 104 "no free $clock register leaves"
-    }
-    set free_mean [mean $free]
-    set candidates [tree_nets $clock]
-    foreach inst $clock_gates {
-        set name [$inst getName]
-        if {![dict exists $gated $name]} {
-            utl::error FLW 105 "clock gate $name clocks no register"
-        }
-        # Depth: from the gate's clock pin to the mean of its leaves
-        set gate_leaves($name) [dict get $gated $name]
-        set gate_target($name) [expr {$free_mean - ([gated_mean $gate_leaves($name)] - [rise_arrival "$name/CLK"])}]
-        set gate_estimate($name) 0.02
-    }
-    for {set pass 0} {$pass < $feed_passes} {incr pass} {
-        foreach inst $clock_gates {
-            set name [$inst getName]
-            if {$pass > 0 && abs($gate_measured($name) - $gate_target($name)) <= $gate_target_window} {
-                continue
-            }
-            set clk [$inst findITerm CLK]
-            lassign [$inst getLocation] gate_x gate_y
-            set best ""
-            foreach entry $candidates {
-                lassign $entry tree_net net_name arrival x y
-                if {[llength [$tree_net getITerms]] > $cts_cluster_size && [$clk getNet] ne $tree_net} {
-                    continue
-                }
-                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-                set error [expr {abs($arrival + $gate_estimate($name) - $gate_target($name)) + $gate_distance_weight * $distance}]
-                if {$best eq "" || $error < [lindex $best 0]} {
-                    set best [list $error $tree_net $net_name $arrival]
-                }
-            }
-            if {$best eq ""} {
-                utl::error FLW 106 "no $clock tree net can take clock gate $name"
-            }
-            lassign $best -> tree_net gate_source($name) gate_source_arrival($name)
-            $clk disconnect
-            $clk connect $tree_net
-        }
-        estimate_parasitics -placement
-        foreach inst $clock_gates {
-            set name [$inst getName]
-            set gate_measured($name) [rise_arrival "$name/CLK"]
-            set gate_estimate($name) [expr {$gate_measured($name) - $gate_source_arrival($name)}]
-        }
-    }
-    foreach inst $clock_gates {
-        set name [$inst getName]
-        puts $report [format "%-56s %-9s %6d %-44s %8.3f %8.3f %8.3f %8.3f" $name $clock \
-            [llength $gate_leaves($name)] $gate_source($name) $gate_measured($name) $gate_target($name) \
-            [gated_mean $gate_leaves($name)] $free_mean]
-    }
-}
-close $report
-puts [exec cat $build_dir/reports/clock_gates.rpt]
-
-# -----------------------------------------------------------------------------
 # SRAM clock offset
 # -----------------------------------------------------------------------------
 
-# Mean register leaf arrival of core_clk at the slow corner
-set leaf_sum   0.0
-set leaf_count 0
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set leaf_sum [expr {$leaf_sum + [rise_arrival [get_full_name $pin]]}]
-    incr leaf_count
-}
+# Mean arrival of core_clk's free register leaves at the slow corner. The
+# gates are placed after the macros, each to line its leaves up with this
+# mean, so that the macros take their tree nets first: placed after the
+# gates, one macro stayed 0.12 ns off its target (trials cg7 and cg9).
+lassign [leaf_arrivals core_clk] free_leaves
+set leaf_count [llength $free_leaves]
 if {$leaf_count == 0} {
     utl::error FLW 102 "no core_clk register leaves"
 }
-set leaf_mean [expr {$leaf_sum / $leaf_count}]
+set leaf_mean [mean $free_leaves]
 set macro_target [expr {$leaf_mean - $macro_clock_offset}]
-utl::report [format "core_clk register leaves: %d, mean arrival %.3f ns, SRAM target %.3f ns" \
+utl::report [format "core_clk free register leaves: %d, mean arrival %.3f ns, SRAM target %.3f ns" \
     $leaf_count $leaf_mean $macro_target]
 
 # Register tree nets that can take one more load, with the arrival at their
@@ -385,7 +329,8 @@ set tree_nets [tree_nets core_clk]
 # the target. The feed buffer keeps that wire, up to 800 um long, off the
 # register tree: hung on the tree net directly, five east macros slowed their
 # branch of the tree by about 0.15 ns (trial r17b). The delay is estimated,
-# measured, and the choice made once more with the measured delay.
+# measured, and the choice made again with the measured delay, and each
+# macro keeps the best of its placements.
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set report [open $build_dir/reports/macro_clock.rpt w]
 puts $report [format "%-52s %-40s %9s %9s %9s" Macro Source Arrival Offset Leaf]
@@ -436,15 +381,188 @@ foreach inst $macros {
         estimate_parasitics -placement
         set measured [rise_arrival "[$inst getName]/A_CLK"]
         set estimate [expr {$measured - $arrival}]
-        if {abs($measured - $macro_target) <= $macro_offset_window} {
+        set error [expr {abs($measured - $macro_target)}]
+        if {$pass == 0 || $error < [lindex $kept 0]} {
+            set kept [list $error $tree_net $name $source_x $source_y]
+        }
+        if {$error <= $macro_offset_window} {
             break
         }
+    }
+    # Back to the best placement where a later pass did worse
+    if {[lindex $kept 0] < $error} {
+        lassign $kept -> tree_net name source_x source_y
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $tree_net
+        $feed setLocation $source_x $source_y
+        set source $name
+        estimate_parasitics -placement
+        set measured [rise_arrival "[$inst getName]/A_CLK"]
     }
     puts $report [format "%-52s %-40s %9.3f %9.3f %9.3f" [$inst getName] $source $measured \
         [expr {$leaf_mean - $measured}] $leaf_mean]
 }
 close $report
 puts [exec cat $build_dir/reports/macro_clock.rpt]
+
+# -----------------------------------------------------------------------------
+# Clock gate arrivals
+# -----------------------------------------------------------------------------
+
+# Each gate's feed buffer is hung on the tree net nearest in arrival to the
+# gate's target, with a first estimate of the feed's delay; once all are
+# hung, the delay is measured and feeds outside the window are moved again.
+# Each gate keeps the best of its placements.
+set report [open $build_dir/reports/clock_gates.rpt w]
+puts $report [format "%-56s %-9s %6s %-44s %8s %8s %8s %8s" \
+    Gate Clock Leaves Source "CLK (ns)" "Target" "Leaves" "Free"]
+foreach clock {core_clk ring_clk} {
+    set clock_gates {}
+    foreach gate $gates {
+        if {[lindex $gate 1] eq $clock} {
+            lappend clock_gates [lindex $gate 0]
+        }
+    }
+    if {[llength $clock_gates] == 0} {
+        continue
+    }
+    lassign [leaf_arrivals $clock] free gated
+    if {[llength $free] == 0} {
+        utl::error FLW 104 "no free $clock register leaves"
+    }
+    set free_mean [mean $free]
+    set candidates [tree_nets $clock]
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        if {![dict exists $gated $name]} {
+            utl::error FLW 105 "clock gate $name clocks no register"
+        }
+        # Depth: from the gate's clock pin to the mean of its leaves
+        set gate_leaves($name) [dict get $gated $name]
+        set gate_target($name) [expr {$free_mean - ([gated_mean $gate_leaves($name)] - [rise_arrival "$name/CLK"])}]
+        set gate_estimate($name) $gate_feed_estimate
+        set gate_best($name) ""
+    }
+    for {set pass 0} {$pass < $feed_passes} {incr pass} {
+        set moved 0
+        foreach inst $clock_gates {
+            set name [$inst getName]
+            if {$pass > 0 && abs($gate_measured($name) - $gate_target($name)) <= $gate_target_window} {
+                continue
+            }
+            set feed_pin [$gate_feed($name) findITerm A]
+            lassign [$inst getLocation] gate_x gate_y
+            set best ""
+            foreach entry $candidates {
+                lassign $entry tree_net net_name arrival x y weight
+                if {[llength [$tree_net getITerms]] > $cts_cluster_size && [$feed_pin getNet] ne $tree_net} {
+                    continue
+                }
+                set distance [expr {$weight * (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                set error [expr {abs($arrival + $gate_estimate($name) - $gate_target($name)) + $gate_distance_weight * $distance}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $tree_net $net_name $arrival $x $y]
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 106 "no $clock tree net can take clock gate $name"
+            }
+            lassign $best -> tree_net gate_source($name) gate_source_arrival($name) x y
+            set gate_place($name) [list $tree_net $gate_source($name) $gate_source_arrival($name) $x $y]
+            $feed_pin disconnect
+            $feed_pin connect $tree_net
+            $gate_feed($name) setLocation $x $y
+            incr moved
+        }
+        if {$moved == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        foreach inst $clock_gates {
+            set name [$inst getName]
+            set gate_measured($name) [rise_arrival "$name/CLK"]
+            set gate_estimate($name) [expr {$gate_measured($name) - $gate_source_arrival($name)}]
+            set error [expr {abs($gate_measured($name) - $gate_target($name))}]
+            if {$gate_best($name) eq "" || $error < [lindex $gate_best($name) 0]} {
+                set gate_best($name) [list $error $gate_measured($name) {*}$gate_place($name)]
+            }
+        }
+    }
+    # Back to the best placement where a later pass did worse
+    set restored 0
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        lassign $gate_best($name) error measured tree_net source source_arrival x y
+        if {$error < abs($gate_measured($name) - $gate_target($name))} {
+            set feed_pin [$gate_feed($name) findITerm A]
+            $feed_pin disconnect
+            $feed_pin connect $tree_net
+            $gate_feed($name) setLocation $x $y
+            set gate_source($name) $source
+            incr restored
+        }
+    }
+    if {$restored > 0} {
+        estimate_parasitics -placement
+        foreach inst $clock_gates {
+            set gate_measured([$inst getName]) [rise_arrival "[$inst getName]/CLK"]
+        }
+    }
+    # A gate still early by more than the window gets a second buffer ahead
+    # of its feed buffer, at the same place, and keeps it where that brings
+    # its clock pin nearer the target
+    set leads {}
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        if {$gate_measured($name) >= $gate_target($name) - $gate_target_window} {
+            continue
+        }
+        set feed_pin [$gate_feed($name) findITerm A]
+        set tree_net [$feed_pin getNet]
+        set lead     [odb::dbInst_create $block $gate_buffer_master "$gate_base($name)_clock_lead_buffer"]
+        set lead_net [odb::dbNet_create $block "$gate_base($name)_clock_lead"]
+        $lead_net setSigType CLOCK
+        $lead setLocation {*}[$gate_feed($name) getLocation]
+        $lead setPlacementStatus PLACED
+        [$lead findITerm X] connect $lead_net
+        $feed_pin disconnect
+        $feed_pin connect $lead_net
+        [$lead findITerm A] connect $tree_net
+        lappend leads [list $name $lead $lead_net $tree_net]
+    }
+    if {[llength $leads] > 0} {
+        estimate_parasitics -placement
+        set reverted 0
+        foreach entry $leads {
+            lassign $entry name lead lead_net tree_net
+            set measured [rise_arrival "$name/CLK"]
+            if {abs($measured - $gate_target($name)) < abs($gate_measured($name) - $gate_target($name))} {
+                set gate_measured($name) $measured
+                set gate_source($name) "$gate_source($name)+lead"
+                continue
+            }
+            set feed_pin [$gate_feed($name) findITerm A]
+            $feed_pin disconnect
+            $feed_pin connect $tree_net
+            odb::dbInst_destroy $lead
+            odb::dbNet_destroy $lead_net
+            incr reverted
+        }
+        if {$reverted > 0} {
+            estimate_parasitics -placement
+        }
+        utl::report "[expr {[llength $leads] - $reverted}] of [llength $leads] early $clock gates keep a lead buffer"
+    }
+    foreach inst $clock_gates {
+        set name [$inst getName]
+        puts $report [format "%-56s %-9s %6d %-44s %8.3f %8.3f %8.3f %8.3f" $name $clock \
+            [llength $gate_leaves($name)] $gate_source($name) $gate_measured($name) $gate_target($name) \
+            [gated_mean $gate_leaves($name)] $free_mean]
+    }
+}
+close $report
+puts [exec cat $build_dir/reports/clock_gates.rpt]
+
 
 detailed_placement
 estimate_parasitics -placement
