@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report macro_timing final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report unit_report macro_timing final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -225,6 +225,10 @@ grid_current: $(FLOW)/final.odb
 clock_report: $(FLOW)/final.odb
 	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef openroad -exit -no_init scripts/clock_report.tcl \
 	    2>&1 | tee $(FLOW)/logs/clock_report.log
+
+# Cells, flops, clock gates and area by unit
+unit_report: $(FLOW)/final.odb
+	UNIT_DB=$(FLOW)/final.odb openroad -exit -no_init scripts/unit_report.tcl 2>&1 | tee $(FLOW)/logs/unit_report.log
 
 # SRAM read slack, input hold and delay cells, one corner a session
 macro_timing: $(FLOW)/final.odb

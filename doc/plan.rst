@@ -525,16 +525,36 @@ from the first instant of a simulation gives no falling edge, and the
 registers behind a closed gate would otherwise never take it (every bench
 run failed without this). Synthesis still infers no gate.
 
-On placement estimates, the tree builder puts the 43 core_clk gates on the
-tree that it builds for macro sinks, with their clock pins about 0.8 ns after
-the root, and builds a subtree below each gate. The gated leaves then arrive
-within 1.90 to 2.13 ns at slow against 2.02 to 2.10 ns for the other leaves,
-but each gate is clocked about 1.3 ns ahead of the registers that launch its
-enable, which the enable's setup check loses. Each gate is therefore to be
-taken off that tree and fed from a register tree net near its group, as the
-SRAM clock pins are, at a clock-pin arrival that lines its leaves up with the
-ungated ones, and with a shallower subtree behind it, so that its enable
-keeps its setup margin (case R20 of the design review).
+Left on the clock, the tree builder takes the 43 core_clk gates' clock pins
+for macro sinks and builds one early tree for them from the root: on
+placement estimates their clock pins are about 0.8 ns after the root, and
+each gate is clocked about 1.3 ns ahead of the registers that launch its
+enable, which the enable's setup check loses (trial cg1, case R20 of the
+design review). The clock tree stage therefore takes every gate off the
+clock before the tree is built. One tree builder call builds both clocks'
+register trees and a tree below each gate, rooted at the gate's output. Each
+gate is then fed by a buffer of its own, placed at the driver of a register
+tree net, so that the wire to the gate loads the feed buffer and not the
+tree (hung on tree nets directly, the gates' wires spread the free leaves
+over 0.38 ns at slow, run r23a). The tree net is the one whose arrival, plus
+the feed's delay and the gate's own depth to its leaves, lines the gate's
+leaves up with the mean of the free ones, with a tree net 100 um further off
+costing as much as 0.05 ns of error. The feed is placed, measured and moved
+up to three times, each gate keeps its best placement, and a gate still
+early by more than 0.03 ns gets a second buffer ahead of its feed where that
+brings it nearer. The SRAM feeds are placed first, on the free leaves' mean,
+so that they take their tree nets before the gates. A gate whose group is
+spread wide keeps a deep subtree and sits higher in the tree: on trial
+cg10's placement estimates the output entry gates are clocked at about 1.4
+to 1.6 ns and the collar result gates at about 2.0 to 2.1 ns, against a
+free-leaf mean of 2.67 ns, which the enables' setup checks lose. By the own
+clock report on the flow's wire estimates, core_clk's leaves then spread over
+0.194 ns at slow (free 0.192 ns, gated 0.139 ns) and the macros are clocked
+0.455 to 0.574 ns ahead. ring_clk's copies gate, with 545 leaves against 67
+free ones, cannot be fed early enough: its leaves arrive about 0.3 ns after
+the free ones. ring_clk has no skew target of its own, and its port
+registers (u_ring.u_node) are free leaves. The trials are listed in
+runs/cg_clock_gate_trials.rst.
 
 On the same trial clock tree, OpenROAD's power report at the typical corner,
 on placement estimates and with the activity of the decode workload's bench
