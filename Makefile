@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report unit_report macro_timing final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -229,6 +229,15 @@ clock_report: $(FLOW)/final.odb
 # Cells, flops, clock gates and area by unit
 unit_report: $(FLOW)/final.odb
 	UNIT_DB=$(FLOW)/final.odb openroad -exit -no_init scripts/unit_report.tcl 2>&1 | tee $(FLOW)/logs/unit_report.log
+
+# Setup and hold of the clock gates' enables, one corner a session
+gate_timing: $(FLOW)/final.odb
+	for corner in slow fast; do \
+	    MACRO_DB=$(FLOW)/final.odb MACRO_SPEF=$(FLOW)/final_$$corner.spef MACRO_CORNER=$$corner \
+	        openroad -exit -no_init scripts/gate_timing.tcl > $(FLOW)/logs/gate_timing_$$corner.log 2>&1 \
+	        || { tail -n 5 $(FLOW)/logs/gate_timing_$$corner.log; exit 1; }; \
+	    grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' $(FLOW)/logs/gate_timing_$$corner.log; \
+	done
 
 # SRAM read slack, input hold and delay cells, one corner a session
 macro_timing: $(FLOW)/final.odb
