@@ -216,7 +216,10 @@ floorplan and scan targets. Other targets:
 | make check, make final_check | the floorplan, pin and scan target check on the placed or the routed database |
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
 | make grid_current | supply drop, strap and via current and current per supply pin at 1.25 times peak from the sign-off run |
-| make clock_report | SRAM clock offset, skew and insertion delay at both corners; fails above 0.4 ns of core_clk skew at slow |
+| make clock_report | SRAM clock offset, skew and insertion delay at both corners, over free leaves and the leaves behind each clock gate apart; fails above 0.4 ns of core_clk skew at slow, on a macro offset outside 0.35 to 0.65 ns, on a gate without leaves or a gate count other than 45 |
+| make gate_timing | each clock gate's clock arrival and its enable's worst setup and hold slack, one corner a session |
+| make unit_report | cells, flops, clock gates and area by unit on the final database |
+| scripts/power_split | the sign-off power check's parts, the flops' power by unit and the clock gates' power |
 | make macro_timing | SRAM read slack and input hold per macro, one corner a session, and the delay cells by the pin they drive |
 | python3 model/gentian_model.py --check | reference model over all 1,351 erasure patterns |
 | tests/solver/run | solver unit bench against the model |
