@@ -84,14 +84,20 @@ foreach inst [$block getInsts] {
     }
     incr gates
     set name [$inst getName]
+    # Each path is read before the next search, which frees it
     set setup_path [lindex [find_timing_paths -to [get_pins $name/GATE] -path_delay max] 0]
-    set hold_path  [lindex [find_timing_paths -to [get_pins $name/GATE] -path_delay min] 0]
-    if {$setup_path eq "" || $hold_path eq ""} {
-        lappend failures "$name/GATE is not timed"
+    if {$setup_path eq ""} {
+        lappend failures "$name/GATE is not timed for setup"
         continue
     }
     set setup [expr {[$setup_path slack] * 1e9}]
-    set hold  [expr {[$hold_path slack] * 1e9}]
+    set start [get_full_name [get_property $setup_path startpoint]]
+    set hold_path [lindex [find_timing_paths -to [get_pins $name/GATE] -path_delay min] 0]
+    if {$hold_path eq ""} {
+        lappend failures "$name/GATE is not timed for hold"
+        continue
+    }
+    set hold [expr {[$hold_path slack] * 1e9}]
     if {$setup < 0 || $hold < 0} {
         lappend failures [format "%s setup %.3f hold %.3f ns" $name $setup $hold]
     }
@@ -103,8 +109,7 @@ foreach inst [$block getInsts] {
     }
     set arrival [late_arrival $name/CLK]
     puts [format "%-58s %-6s %8s %9.3f %9.3f  %s" $name $corner \
-        [expr {$arrival eq "" ? "-" : [format %.3f $arrival]}] $setup $hold \
-        [get_full_name [get_property $setup_path startpoint]]]
+        [expr {$arrival eq "" ? "-" : [format %.3f $arrival]}] $setup $hold $start]
 }
 if {$gates == 0} {
     lappend failures "no clock gate in $::env(MACRO_DB)"
