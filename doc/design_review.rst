@@ -267,17 +267,17 @@ was. Its cases are listed below.
 ====  ====================================  ========  ====================================  ========================  ==============================
 Case  Failing case                          Severity  Fix, or reason for none               Covered by                Status
 ====  ====================================  ========  ====================================  ========================  ==============================
-R20   A gate fed from a tree net near its   serious   Each gate gets a clock-pin arrival    gating setup and hold at  open: the clock tree stage for
-      group clocks its registers one gated            target that lines its leaves up with  every gate pin, every     the gates is the next step
-      subtree later, 1.1 to 1.3 ns on                 the ungated ones, and each enable is  mode and corner;
-      placement estimates, about 1.2 ns of            budgeted against the full lead. The   clock_report with gated
-      skew. A gate fed early enough to                lead is cut by a shallower subtree    and ungated leaves apart
-      line its leaves up with the rest is             behind each gate (a buffer after the
-      clocked about 1.3 ns ahead of the               gate, or gates cloned to fewer
-      register that launches its enable,              flops).
-      which the enable loses from its
-      setup check, and a late enable can
-      clip the gated clock.
+R20   A gate fed from a tree net near its   serious   Each gate is fed by a buffer of its   gate_timing at both       open: run r23 enables pass
+      group clocks its registers one gated            own from the register tree net whose  corners; clock_report     (setup +0.732 ns at slow, hold
+      subtree later, 1.1 to 1.3 ns on                 arrival lines its leaves up with the  with gated and free       +0.375 ns at fast), but
+      placement estimates, about 1.2 ns of            free ones (commits 7c26622 and        leaves apart              core_clk skew is 0.546 ns at
+      skew. A gate fed early enough to                12a265f); the lead is what the                                  slow against 0.4 ns
+      line its leaves up with the rest is             gate's own subtree needs, 0.6 to 1.3
+      clocked about 1.3 ns ahead of the               ns, and the enables are timed
+      register that launches its enable,              against it. The feed's distance is
+      which the enable loses from its                 not bounded, and one feed 647 um
+      setup check, and a late enable can              long arrived 0.48 ns late on the
+      clip the gated clock.                           extraction.
 R21   With the gates' test enable on        moderate  Open. The gates follow the block's    netlist capture           open
       test_mode, every gate is open in                test plan, in which test_mode opens   simulation with
       scan capture as well as in shift, so            them for shift. A test enable on      test_mode 1 and scan_en
@@ -289,11 +289,12 @@ R22   The plan gave the clear engines'      moderate  No change to the design. T
       enable as "clear", which would not              is the clear start (clear_all),       bench run after BIST      gated RTL
       start the clear after memory BIST,              busy, or reset, and the
       since busy is low then.                         specification now says so.
-R23   The savings table did not add up to   minor     The specification now gives the       sign-off power check on   open: to be measured
-      the stated total, since the gates'              parts of the total: clock pins, leaf  the gated routed
-      own power, the leaf buffers and the             buffers, gates, and the               database
-      ring-side handshake gate were not               configuration source's gate on
-      split out.                                      ring_clk apart.
+R23   The savings table did not add up to   minor     The specification now gives the       sign-off power check on   measured in run r23: 98.59 mW
+      the stated total, since the gates'              parts of the total: clock pins, leaf  the gated routed          against 116.83 mW, 18.24 mW
+      own power, the leaf buffers and the             buffers, gates, and the               database                  less (flops 11.97, clock
+      ring-side handshake gate were not               configuration source's gate on                                  network 6.04, combinational
+      split out.                                      ring_clk apart.                                                 0.23 mW); the gates draw 0.12
+                                                                                                                      mW
 R24   Section 3.1 still said that the       minor     Corrected.                            reading of the            fixed in the specification
       design has no clock gates.                                                            specification
 ====  ====================================  ========  ====================================  ========================  ==============================

@@ -556,6 +556,17 @@ the free ones. ring_clk has no skew target of its own, and its port
 registers (u_ring.u_node) are free leaves. The trials are listed in
 runs/cg_clock_gate_trials.rst.
 
+Run r23 (make signoff of commit e19a4f6 from a clean clone) gives 98.59 mW
+in the sign-off power check, 18.24 mW or 15.6% below release 1.1: flops 22.05
+against 34.02 mW, clock network 20.17 against 26.21 mW, other cells 12.08
+against 12.31 mW, macros unchanged, the gates themselves 0.12 mW. The gate
+enables pass with +0.732 ns of setup at slow and +0.375 ns of hold at fast.
+core_clk's skew at slow is 0.546 ns on the extraction, over the 0.4 ns
+target: one gate's feed buffer sits 647 um from its gate, and the free leaves
+alone spread over 0.336 ns, 1.75 times their spread on placement estimates.
+The clock tree stage must therefore bound each feed's distance and reach
+about 0.22 ns of skew on its estimates (runs/r23_clock_gate_run.rst).
+
 On the same trial clock tree, OpenROAD's power report at the typical corner,
 on placement estimates and with the activity of the decode workload's bench
 run on that netlist, gives 96.2 mW against 114 mW for release 1.1.1's clock

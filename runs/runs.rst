@@ -8,63 +8,67 @@ uncertainty, with ideal clocks up to placement and propagated clocks from the
 clock tree on. Hold is the worst of the slow and fast corners. A dash means
 that the run did not produce the figure.
 
-===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
-Run  Commit   Stage reached                 WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area                Record
-===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
-r01  ca17323  placement, ABC comparison     +0.95     0         -       -         -    619,272 um2 cells   r01_synthesis_script.rst
-r02  5304808  bench, 12 of 12 runs          -         -         -       -         -    -                   r02_bench_mbist.rst
-r03  5304808  crossings on the netlist      -         -         -       -         -    -                   r03_reset_crossing.rst
-r04  d1ff688  CI, detailed placement        -0.73     -0.73     -       -         -    54.41% utilization  r04_ci_clean_clone.rst
-r05  83ab9f3  trial global route            +0.96     0         -       267       -    54.43% utilization  r05_trial_place_route.rst
-r05  83ab9f3  (global-route parasitics)     -3.24     -292.66   -       267       -    -                   r05_trial_place_route.rst
-r06  1daea2e  trial global route            -2.94     -38.64    -       60        -    54.43% utilization  r06_wider_channels.rst
-r07  91d0aad  clock tree                    +1.00     0         +0.10   -         -    -                   r07_clock_tree_route.rst
-r07  91d0aad  global route with repair      -0.99     -4.37     +0.10   58        -    -                   r07_clock_tree_route.rst
-r08  21396ff  global route, bounded repair  +0.76     0         +0.10   58        -    -                   r07_clock_tree_route.rst
-r09  a7f7a6c  GDS, sign-off run in full     -3.84     -120.3    +0.068  58        285  56.38% (routed)     r09_first_routed.rst
-r10  1e14dda  bench, coverage, mutants      -         -         -       -         -    -                   r10_mutant_survivors.rst
-r11  a2cfb42  short global route, fences    +0.14     0         +0.10   222       -    54.51% utilization  r11_bit_slice_fences.rst
-r11  5f2fbde  short global route, stable    +0.15     0         +0.10   227       -    54.47% utilization  r11_bit_slice_fences.rst
-r12  7677d71  short global route, chain     +0.16     0         +0.10   86        -    -                   r12_result_chain_and_route.rst
-r12  57fc54b  short global route, Metal3    +0.16     0         +0.10   0         -    54.91% utilization  r12_result_chain_and_route.rst
-r12  6edb361  route repair, stopped         -0.16     -2.11     -0.21   199       -    -                   r12_result_chain_and_route.rst
-r12  d157184  route repair, stopped         -         -         -       168       -    -                   r12_result_chain_and_route.rst
-r13  34fb6a1  route repair (trial r13b)     +0.18     0         +0.07   0         -    -                   r13_mouth_stacks_and_route.rst
-r13  850c050  GDS, sign-off run in full     -2.40     -         +0.018  0         0    57.39% (routed)     r13_mouth_stacks_and_route.rst
-r14  96c188e  ECO trial, r13 antenna stage   -1.58     -28.44    +0.05   0         -    -                   r14_release.rst
-r14  e04b8f8  GDS, sign-off run in full     -0.947    -68.79    +0.042  0         0    57.16% (routed)     r14_release.rst
-r15  bf3f98e  second ECO round (r15d)       -0.456    -2.68     +0.108  -         -    57% (routed)        r15_second_eco.rst
-r15  30d27e9  detailed route (r15f)         -3.49     -         +0.05   0         -    -                   r15_second_eco.rst
-r15  bf3f98e  third ECO round (r15h)        -0.593    -3.06     +0.110  -         -    -                   r15_second_eco.rst
-r15  bf3f98e  both ECO rounds (r15g)        -0.420    -2.77     +0.107  -         -    -                   r15_second_eco.rst
-r15  d96eca8  clock tree (r15j)             -0.10     -0.30     +0.10   > 0       -    55.22% utilization  r15_second_eco.rst
-r16  bc5c09b  detailed route, extracted     -3.49     -723.55   +0.05   0         -    -                   r16_release_run.rst
-r16  bc5c09b  first ECO round's route       -1.11     -34.28    +0.05   -         -    -                   r16_release_run.rst
-r16  e8386d4  detailed route (r16b)         -0.89     -11.77    +0.05   0         -    -                   r16_release_run.rst
-r16  bc5c09b  GDS, sign-off run in full     -1.084    -80.97    +0.11   0         0    -                   r16_release_run.rst
-r17  4d142ec  detailed route, extracted     -0.89     -11.77    +0.05   0         -    -                   r17_release_run.rst
-r17  4d142ec  first ECO round's route       -0.56     -3.78     +0.06   -         -    -                   r17_release_run.rst
-r17  4d142ec  GDS, sign-off run in full     -0.237    -1.229    +0.100  0         0    57.85% (routed)     r17_release_run.rst
-r17  74daa65  clock tree (r17c)             +0.04     0         +0.10   -         -    -                   r17_release_run.rst
-r17  74daa65  detailed route (r17c)         -0.83     -11.49    +0.02   0         -    -                   r17_release_run.rst
-r17  b66cb1a  first ECO route (r17f)        -0.51     -4.77     +0.06   -         -    -                   r17_release_run.rst
-r17  b66cb1a  first ECO route, new tree     -0.50     -2.59     +0.08   -         -    -                   r17_release_run.rst
-r18  cf1d043  antenna stage, extracted      -0.54     -6.91     -0.24   0         -    -                   r18_release_run.rst
-r18  cf1d043  first ECO round's route       -0.31     -2.07     +0.03   -         -    -                   r18_release_run.rst
-r18  cf1d043  GDS, sign-off run in full     -0.229    -0.653    +0.112  0         0    57.74% (routed)     r18_release_run.rst
-r18  238c777  first ECO route, held (r18d)  -0.13     -0.61     +0.08   -         -    -                   r18_release_run.rst
-r19  8253b13  first ECO round's route       -0.68     -3.40     +0.06   -         -    -                   r19_held_eco_run.rst
-r19  8253b13  second ECO round's route      -0.04     -0.04     +0.09   -         -    -                   r19_held_eco_run.rst
-r19  8253b13  GDS, SIGNOFF FAIL, 302 opens   -         -         -       -         -    -                   r19_held_eco_run.rst
-r19  3d1a5c1  second ECO route (r19a)       +0.41     0         +0.09   -         -    -                   r19_held_eco_run.rst
-r19  d544319  first ECO route (r19b)        +0.07     0         +0.02   -         -    -                   r19_held_eco_run.rst
-r20  e7d6525  route repair, trunk diodes    -0.57     -3.66     +0.05   0         -    -                   r20_release_run.rst
-r20  e7d6525  antenna stage, extracted      -1.10     -23.25    +0.01   0         -    -                   r20_release_run.rst
-r20  e7d6525  first ECO round's route       +0.18     0         +0.07   -         -    -                   r20_release_run.rst
-r20  e7d6525  GDS, sign-off run in full     +0.517    0         +0.118  0         0    57.94% (routed)     r20_release_run.rst
-r21  c63908b  GDS, SIGNOFF PASS             +0.510    0         +0.121  0         0    57.93% (routed)     r21_capacitance_eco_run.rst
-r22  db7a2b8  GDS, SIGNOFF PASS, full DRC   +0.510    0         +0.121  0         0    57.93% (routed)     r22_release_run.rst
-===  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
+====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
+Run   Commit   Stage reached                 WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area                Record
+====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
+r01   ca17323  placement, ABC comparison     +0.95     0         -       -         -    619,272 um2 cells   r01_synthesis_script.rst
+r02   5304808  bench, 12 of 12 runs          -         -         -       -         -    -                   r02_bench_mbist.rst
+r03   5304808  crossings on the netlist      -         -         -       -         -    -                   r03_reset_crossing.rst
+r04   d1ff688  CI, detailed placement        -0.73     -0.73     -       -         -    54.41% utilization  r04_ci_clean_clone.rst
+r05   83ab9f3  trial global route            +0.96     0         -       267       -    54.43% utilization  r05_trial_place_route.rst
+r05   83ab9f3  (global-route parasitics)     -3.24     -292.66   -       267       -    -                   r05_trial_place_route.rst
+r06   1daea2e  trial global route            -2.94     -38.64    -       60        -    54.43% utilization  r06_wider_channels.rst
+r07   91d0aad  clock tree                    +1.00     0         +0.10   -         -    -                   r07_clock_tree_route.rst
+r07   91d0aad  global route with repair      -0.99     -4.37     +0.10   58        -    -                   r07_clock_tree_route.rst
+r08   21396ff  global route, bounded repair  +0.76     0         +0.10   58        -    -                   r07_clock_tree_route.rst
+r09   a7f7a6c  GDS, sign-off run in full     -3.84     -120.3    +0.068  58        285  56.38% (routed)     r09_first_routed.rst
+r10   1e14dda  bench, coverage, mutants      -         -         -       -         -    -                   r10_mutant_survivors.rst
+r11   a2cfb42  short global route, fences    +0.14     0         +0.10   222       -    54.51% utilization  r11_bit_slice_fences.rst
+r11   5f2fbde  short global route, stable    +0.15     0         +0.10   227       -    54.47% utilization  r11_bit_slice_fences.rst
+r12   7677d71  short global route, chain     +0.16     0         +0.10   86        -    -                   r12_result_chain_and_route.rst
+r12   57fc54b  short global route, Metal3    +0.16     0         +0.10   0         -    54.91% utilization  r12_result_chain_and_route.rst
+r12   6edb361  route repair, stopped         -0.16     -2.11     -0.21   199       -    -                   r12_result_chain_and_route.rst
+r12   d157184  route repair, stopped         -         -         -       168       -    -                   r12_result_chain_and_route.rst
+r13   34fb6a1  route repair (trial r13b)     +0.18     0         +0.07   0         -    -                   r13_mouth_stacks_and_route.rst
+r13   850c050  GDS, sign-off run in full     -2.40     -         +0.018  0         0    57.39% (routed)     r13_mouth_stacks_and_route.rst
+r14   96c188e  ECO trial, r13 antenna stage   -1.58     -28.44    +0.05   0         -    -                   r14_release.rst
+r14   e04b8f8  GDS, sign-off run in full     -0.947    -68.79    +0.042  0         0    57.16% (routed)     r14_release.rst
+r15   bf3f98e  second ECO round (r15d)       -0.456    -2.68     +0.108  -         -    57% (routed)        r15_second_eco.rst
+r15   30d27e9  detailed route (r15f)         -3.49     -         +0.05   0         -    -                   r15_second_eco.rst
+r15   bf3f98e  third ECO round (r15h)        -0.593    -3.06     +0.110  -         -    -                   r15_second_eco.rst
+r15   bf3f98e  both ECO rounds (r15g)        -0.420    -2.77     +0.107  -         -    -                   r15_second_eco.rst
+r15   d96eca8  clock tree (r15j)             -0.10     -0.30     +0.10   > 0       -    55.22% utilization  r15_second_eco.rst
+r16   bc5c09b  detailed route, extracted     -3.49     -723.55   +0.05   0         -    -                   r16_release_run.rst
+r16   bc5c09b  first ECO round's route       -1.11     -34.28    +0.05   -         -    -                   r16_release_run.rst
+r16   e8386d4  detailed route (r16b)         -0.89     -11.77    +0.05   0         -    -                   r16_release_run.rst
+r16   bc5c09b  GDS, sign-off run in full     -1.084    -80.97    +0.11   0         0    -                   r16_release_run.rst
+r17   4d142ec  detailed route, extracted     -0.89     -11.77    +0.05   0         -    -                   r17_release_run.rst
+r17   4d142ec  first ECO round's route       -0.56     -3.78     +0.06   -         -    -                   r17_release_run.rst
+r17   4d142ec  GDS, sign-off run in full     -0.237    -1.229    +0.100  0         0    57.85% (routed)     r17_release_run.rst
+r17   74daa65  clock tree (r17c)             +0.04     0         +0.10   -         -    -                   r17_release_run.rst
+r17   74daa65  detailed route (r17c)         -0.83     -11.49    +0.02   0         -    -                   r17_release_run.rst
+r17   b66cb1a  first ECO route (r17f)        -0.51     -4.77     +0.06   -         -    -                   r17_release_run.rst
+r17   b66cb1a  first ECO route, new tree     -0.50     -2.59     +0.08   -         -    -                   r17_release_run.rst
+r18   cf1d043  antenna stage, extracted      -0.54     -6.91     -0.24   0         -    -                   r18_release_run.rst
+r18   cf1d043  first ECO round's route       -0.31     -2.07     +0.03   -         -    -                   r18_release_run.rst
+r18   cf1d043  GDS, sign-off run in full     -0.229    -0.653    +0.112  0         0    57.74% (routed)     r18_release_run.rst
+r18   238c777  first ECO route, held (r18d)  -0.13     -0.61     +0.08   -         -    -                   r18_release_run.rst
+r19   8253b13  first ECO round's route       -0.68     -3.40     +0.06   -         -    -                   r19_held_eco_run.rst
+r19   8253b13  second ECO round's route      -0.04     -0.04     +0.09   -         -    -                   r19_held_eco_run.rst
+r19   8253b13  GDS, SIGNOFF FAIL, 302 opens   -         -         -       -         -    -                   r19_held_eco_run.rst
+r19   3d1a5c1  second ECO route (r19a)       +0.41     0         +0.09   -         -    -                   r19_held_eco_run.rst
+r19   d544319  first ECO route (r19b)        +0.07     0         +0.02   -         -    -                   r19_held_eco_run.rst
+r20   e7d6525  route repair, trunk diodes    -0.57     -3.66     +0.05   0         -    -                   r20_release_run.rst
+r20   e7d6525  antenna stage, extracted      -1.10     -23.25    +0.01   0         -    -                   r20_release_run.rst
+r20   e7d6525  first ECO round's route       +0.18     0         +0.07   -         -    -                   r20_release_run.rst
+r20   e7d6525  GDS, sign-off run in full     +0.517    0         +0.118  0         0    57.94% (routed)     r20_release_run.rst
+r21   c63908b  GDS, SIGNOFF PASS             +0.510    0         +0.121  0         0    57.93% (routed)     r21_capacitance_eco_run.rst
+r22   db7a2b8  GDS, SIGNOFF PASS, full DRC   +0.510    0         +0.121  0         0    57.93% (routed)     r22_release_run.rst
+cg10  12a265f  clock tree of the gates       +0.16     0         +0.10   -         -    -                   cg_clock_gate_trials.rst
+r23a  7c26622  route repair, stopped         -         -         -       -         -    -                   cg_clock_gate_trials.rst
+r23   e19a4f6  route repair                  -0.18     -0.30     -0.13   0         -    -                   r23_clock_gate_run.rst
+r23   e19a4f6  GDS, SIGNOFF PASS, own FAIL   +0.271    0         +0.086  0         0    59.04% (routed)     r23_clock_gate_run.rst
+====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
 extraction at the slow and fast corners in every mode, and DRC is the kit's
@@ -150,3 +154,10 @@ hashes) the row is the sign-off command's on the final database.
 For run r22 (make signoff from a clean clone with build/ empty, its databases
 bit for bit those of run r21) the row is the sign-off command's on the final
 database, with the kit's extra DRC rules run as well.
+
+For trial cg10 the figures are the flow's after the clock tree's repair, on
+placement estimates. Run r23a was stopped by hand in its route repair stage.
+The first row of run r23 is the flow's at route repair (global-route
+parasitics), the second the sign-off command's on its own extraction; the own
+clock report fails on that database (core_clk skew 0.546 ns at slow against
+0.4 ns), so run r23 is not a release.

@@ -24,14 +24,14 @@ hand-off: a SPEF view and a Liberty view at each corner, each on the extraction 
 sign-off command scales it, integration notes on the signed-off database, and the fill that the
 chip must place over the block (doc/integration.rst, section 9).
 
-**Work toward release 1.2.** The RTL at the head of main adds 45 clock gates to the register
-groups that the decode workload leaves idle, for an expected 19 mW of the 116.83 mW (plan,
-section 6.1.2). On a trial clock tree of it, a power report on placement estimates gives
-96.2 mW against 114 mW for release 1.1.1's clock tree stage by the same method; the sign-off
-figure needs the routed database. The testbench passes on it unchanged, with the same tile and solve cycles, and
-CI's flow reaches a legal placement, but its layout has not been built through sign-off yet, so
-release 1.1.1 (tag v1.1.1) remains the signed-off one, and every figure below is release
-1.1.1's.
+**Work toward release 1.2: not released.** The RTL at the head of main adds 45 clock gates to
+the register groups that the decode workload leaves idle (plan, section 6.1.2). make signoff
+of commit e19a4f6 from a clean clone with build/ empty (run r23, runs/r23_clock_gate_run.rst)
+brings the sign-off power to 98.59 mW, 15.6% below release 1.1's 116.83 mW, and the sign-off command ends SIGNOFF PASS with 29 checks passed (the kit's extra DRC rules included),
+but the own clock report fails on core_clk skew: 0.546 ns at slow against 0.4 ns. Release 1.2
+is therefore not made, release 1.1.1 (tag v1.1.1) remains the released and signed-off one, and
+every figure of the table below is release 1.1.1's. Section "Toward release 1.2" below gives
+run r23's figures and what is open.
 
 **Release 1.1 was signed off.** make signoff of commit c63908b (run r21,
 runs/r21_capacitance_eco_run.rst) ended SIGNOFF PASS with 29 checks passed: setup +0.510 ns
@@ -144,6 +144,117 @@ check passes on its own extraction (+0.121 ns). Release 1.1.1 leaves the flow un
 stays open there. The flow at the head of main gives each corner its own factor (on run r22's
 final database its fast copy now holds 0.88 times nominal), for the next release run. The
 hand-off SPEF views are scaled from the nominal extraction directly.
+
+## Toward release 1.2 (run r23)
+
+The work toward release 1.2 gates the clocks of the register groups that the decode workload
+leaves idle, to bring the peak power at least 10% below release 1.1's 116.83 mW with every
+release 1.1 target held. make signoff ran once, as one command, from a clean clone of commit
+e19a4f6 with build/ empty (run r23, runs/r23_clock_gate_run.rst, 18,053 s). The sign-off
+command ended SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules included, at
+98.59 mW. Of the own checks, the target check, grid_current, scan_shift_sim, bist_sim and
+four_state_sim pass, and clock_report fails on core_clk skew (0.546 ns at slow against
+0.4 ns), so make signoff exits non-zero. Release 1.2 is therefore not made: release 1.1.1
+remains the released one, and the skew is listed as open below. `signoff run
+signoff/gentian_ec.toml --release` on the same database ended SIGNOFF FAIL on the record
+check alone (29 passed), because runs/signoff.csv then held run r22's figures; the make
+signoff run's --record rewrote that file, and it is committed with run r23's figures.
+
+What changed since release 1.1.1:
+
+- RTL (commit 50e3950): 45 clock gates, each a gentian_clock_gate around the kit's
+  sg13g2_slgcp_1 with its test enable on test_mode, on eight register groups (plan, section
+  6.1.2). The bench passes unchanged (tile 8,704 and solve 2,306 cycles), coverage and mutants
+  at their bars with the same six survivors; synthesis gives 37,553 cells (sign-off count)
+  against 42,999.
+- Clock tree (commits 7c26622 and 12a265f): the gates are taken off the clock, one tree
+  builder call builds the register trees and a tree below each gate, and each gate is fed by a
+  buffer of its own from the register tree net that lines its leaves up with the free ones;
+  the SRAM feeds are placed first (trials cg1 to cg10 and run r23a,
+  runs/cg_clock_gate_trials.rst).
+- Placement (commit 7c26622): an SRAM read register more than 100 um from its pin after global
+  placement is moved beside it. Release 1.1.1's u_store_high read_data[61] register lay 274 um
+  from its pin because its wire length is the same anywhere between its pin and its loads,
+  which all lie beyond the pin; 895 of the 896 read registers lay within 100 um. In run r23
+  three were moved (u_store_high's read_data[62] by 271 um and [63] by 223 um, u_syndrome_anti's
+  bank A high read_data[62] by 107 um).
+- Repair (commit 7c26622): repair_design keeps 30% slew and 20% capacitance margin, so that no
+  data net rides near the Liberty's 2.51 ns slew limit (release 1.1.1's worst setup path ran
+  through an o21ai_1 at 2.05 ns of slew behind six single-drive fanout buffers).
+- Own reports: clock_report counts the leaves behind each gate and fails on a database
+  without them (seen on run r22's: "0 clock gates, 45 expected"); gate_timing, unit_report and
+  power_split are new (commits 7c26622 to 2cb7216).
+
+The sign-off power check's split on the same workload, before and after (scripts/power_split):
+
+| Part | Release 1.1.1, run r22 (mW) | Run r23 (mW) |
+|---|---|---|
+| SRAM macros | 44.29 | 44.29 |
+| Flops (sequential), 7,066 | 34.02 | 22.05 |
+| Clock network | 26.21 | 20.17 |
+| Combinational | 12.31 | 12.08 |
+| Total | 116.83 | 98.59 (15.6% less) |
+
+The flops' power by unit falls from 7.17 to 3.84 mW in u_solver, from 5.68 to 1.09 mW in
+u_output and from 4.28 to 4.33 mW to 3.09 to 3.16 mW in each syndrome unit; the 45 gates draw
+0.12 mW. Cells and area by unit (make unit_report; combinational cells by the input cone they
+lie in, clock tree apart):
+
+| Unit | Cells r22 | Cells r23 | Area r22 (um2) | Area r23 (um2) | Gates |
+|---|---|---|---|---|---|
+| u_input | 3,112 | 3,105 | 59,411 | 59,284 | 0 |
+| u_fanout | 2,220 | 2,322 | 49,453 | 52,246 | 0 |
+| u_syndrome_row | 6,151 | 5,558 | 102,446 | 102,693 | 9 |
+| u_syndrome_diag | 6,284 | 5,701 | 106,034 | 106,542 | 9 |
+| u_syndrome_anti | 6,265 | 5,541 | 106,144 | 104,001 | 9 |
+| u_solver | 11,615 | 10,857 | 198,227 | 191,477 | 7 |
+| u_output | 6,186 | 3,485 | 123,657 | 103,292 | 8 |
+| u_ring | 4,366 | 4,280 | 78,562 | 77,762 | 3 |
+| u_mbist | 328 | 324 | 6,935 | 6,786 | 0 |
+| clock tree | 1,610 | 2,923 | 38,367 | 80,915 | - |
+| top (ports, ties, hold buffers) | 7,198 | 9,164 | 58,788 | 88,568 | - |
+| total | 55,335 | 53,260 | 928,024 | 973,565 | 45 |
+
+Run r23's other figures against release 1.1 targets:
+
+| Target | Run r23 | Release 1.1.1 (r22) |
+|---|---|---|
+| Setup at slow | +0.271 ns (func and mbist); shift +4.182 ns | +0.510 ns |
+| Hold | +0.086 ns (fast) | +0.121 ns |
+| Clock gate enables (make gate_timing) | setup +0.732 ns at slow, hold +0.375 ns at fast, all 45 gates | no gates |
+| core_clk skew at slow, 0.4 ns (clock_report) | **fails: 0.546 ns** (free leaves 0.336 ns, gated 0.511 ns) | 0.249 ns |
+| SRAM clock offset, 0.35 to 0.65 ns at slow | 0.456 to 0.582 ns | 0.427 to 0.548 ns |
+| Clock-pin slew at typical, 150 ps | 85.36 ps | 49.66 ps |
+| Port skew (sign-off clocks check) | core_clk 0.152 ns (at most 0.5), ring_clk 0.509 ns (at most 1.2) | 0.182 ns |
+| Static drop at 1.25 times, 24 mV | 8.66 mV (VDD), 9.03 mV (VSS); sign-off ir 0.60% | 11.81 / 11.56 mV |
+| Strap and via current, 70% | Metal1 33.3%, Metal4 17.8%, Metal5 17.1%, TopMetal1 11.1%, Via1 to Via4 8.4%, TopVia1 3.0% | Metal1 40.4% |
+| Current per tap at 1.25 times | VDD 15.0 to 26.7 mA, VSS 15.0 to 26.5 mA of 102.7 mA per rail | 20.0 to 30.5 mA of 121.7 mA |
+| Scan chains | 7 of 921 or 922 core_clk flops, 1 of 615 ring_clk flops; scan_shift_sim passes, 1,908 cycles | same |
+| Memory BIST, four-state reset | bist_sim passes (14 of 14 macros, BIST_DONE 100.6 us); four_state_sim passes on the RTL and the final netlist; SCAN_BREAK=3 and BIST_FAULT=5 fail as they must | pass |
+| Target check on the routed database | passes, 66 of 66 | 66 of 66 |
+| Utilization after route | 59.04% | 57.93% |
+
+What stays open, with its figure:
+
+- core_clk skew: 0.546 ns at slow against 0.4 ns (clock_report fails). The 26 leaves behind
+  u_syndrome_diag's bank A high collar result gate arrive 0.2 ns after every other leaf, since
+  that gate's feed buffer sits 647 um away and its feed net holds 0.287 pF on the extraction
+  (0.48 ns later than on the clock tree stage's estimates); the clock tree stage does not bound
+  a feed's distance. The free leaves alone spread over 0.336 ns, 1.75 times their spread on
+  the clock tree stage's estimates (0.192 ns), the same ratio as run r22's whole tree, so the
+  stage must reach about 0.22 ns on its estimates. Neither is repaired in run r23.
+- ring_clk's 545 leaves behind the register file's copies gate arrive about 0.5 ns after its
+  67 free leaves; ring_clk has no skew target, its port registers are free leaves and the
+  sign-off clocks check passes (port skew 0.509 ns against 1.2 ns).
+- Setup margin at slow fell from +0.510 to +0.271 ns and hold at fast from +0.121 to
+  +0.086 ns; both pass.
+- Design review case R21: with the gates' test enable on test_mode, as the plan asks, the gate
+  enables are not exercised in scan capture.
+- The core reset's fanout to the collars' fail address registers still runs through a chain
+  of single-drive buffers (recovery +1.38 ns at slow): the repair margin keeps every net off
+  the slew limit but does not rebuild that tree.
+- The integration notes, the views and the pictures are release 1.1.1's; run r23's views were
+  built and are not handed off.
 
 ## Targets and results
 
