@@ -71,8 +71,8 @@ cg9   root net's distance without weight, window   core_clk skew 0.198 ns at slo
                                                    nothing (clock pin 0.47 ns); one macro 0.347 ns ahead
                                                    by the own clock report, outside 0.35 to 0.65 ns
 cg10  macros placed before the gates, on the free  stage complete in 501 s: core_clk skew 0.194 ns at
-      leaves' mean (the flow of the release run    slow (free 0.192 ns, gated 0.139 ns), 0.103 ns at
-      r23)                                         fast; each gate's leaves 2.68 to 2.80 ns on
+      leaves' mean (the flow of run r23)           slow (free 0.192 ns, gated 0.139 ns), 0.103 ns at
+                                                   fast; each gate's leaves 2.68 to 2.80 ns on
                                                    average against a free mean of 2.68 ns (flow's
                                                    figures); 6 of 16 early gates keep a lead buffer;
                                                    macros 0.455 to 0.574 ns ahead; ring_clk's copies
