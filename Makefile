@@ -71,7 +71,7 @@ $(eval $(call stage,06_global_place,flow/global_place.tcl,flow/channels.tcl flow
 $(eval $(call stage,07_repair,flow/repair.tcl,$(PLACE_SETTINGS),06_global_place,$(BATCH)))
 $(eval $(call stage,08_detail_place,flow/detail_place.tcl,$(PLACE_SETTINGS),07_repair,$(BATCH)))
 $(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS),08_detail_place,$(BATCH)))
-$(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),09_clock_tree,$(BATCH)))
+$(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),09_clock_tree,$(BATCH)))
 $(eval $(call stage,11_route_repair,flow/route_repair.tcl,flow/layer_rc.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
 $(eval $(call stage,13_antennas,flow/antennas.tcl,flow/antenna_rounds.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))

@@ -7,7 +7,6 @@ set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/place.tcl
-source flow/settings/clock.tcl
 source flow/settings/route.tcl
 
 set block [ord::get_db_block]
@@ -33,10 +32,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # dense channels, and the macro columns' leaves came 0.5 to 0.75 ns later
 # routed than placed against 0.4 ns in the centre; with it the leaves' spread
 # at the detailed route fell from 1.00 to 0.75 ns at slow (trial r15f).
-# A clock gate's feed net, 40 to 1,300 um from its buffer at the tree to the
-# gate, is a trunk too. On the default rule run r23's feeds read up to
-# 0.32 pF, against 0.07 to 0.10 pF for the SRAM feeds of the same length on
-# the rule, and one gate's leaves came 0.48 ns later routed than placed.
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_count 0
 foreach net [$block getNets] {
@@ -48,8 +43,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] || [$iterm isClocked]} {
             incr loads
-            set master [[[$iterm getInst] getMaster] getName]
-            if {![string match sg13g2_buf_* $master] && ![string match $clock_gate_cell $master]} {
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
                 set trunk 0
             }
         }
