@@ -536,7 +536,9 @@ register trees and a tree below each gate, rooted at the gate's output. Each
 gate is then fed by a buffer of its own, placed at the driver of a register
 tree net, so that the wire to the gate loads the feed buffer and not the
 tree (hung on tree nets directly, the gates' wires spread the free leaves
-over 0.38 ns at slow, run r23a). The tree net is the one whose arrival, plus
+over 0.38 ns at slow, run r23a). The feed buffer, an sg13g2_buf_4, drives an
+sg13g2_buf_8 beside it, and that buffer drives the wire to the gate, up to
+1,300 um long. The tree net is the one whose arrival, plus
 the feed's delay and the gate's own depth to its leaves, lines the gate's
 leaves up with the mean of the free ones, with a tree net 100 um further off
 costing as much as 0.05 ns of error. The feed is placed, measured and moved
@@ -562,10 +564,16 @@ against 34.02 mW, clock network 20.17 against 26.21 mW, other cells 12.08
 against 12.31 mW, macros unchanged, the gates themselves 0.12 mW. The gate
 enables pass with +0.732 ns of setup at slow and +0.375 ns of hold at fast.
 core_clk's skew at slow is 0.546 ns on the extraction, over the 0.4 ns
-target: one gate's feed buffer sits 647 um from its gate, and the free leaves
-alone spread over 0.336 ns, 1.75 times their spread on placement estimates.
-The clock tree stage must therefore bound each feed's distance and reach
-about 0.22 ns of skew on its estimates (runs/r23_clock_gate_run.rst).
+target. The free leaves alone spread over 0.336 ns, 1.75 times their spread
+on placement estimates, and the 26 leaves behind u_syndrome_diag's bank A
+high collar gate came last, 0.48 ns later than on the estimates: that gate's
+feed, then an sg13g2_buf_4 alone, was routed over 1,495 um for 647 um of
+distance (0.32 pF), where its twin in the same channel took 634 um
+(runs/r23_clock_gate_run.rst). The double-width rule on the gate feeds did
+not clear the global route (run r24a), and a stronger feed buffer at the
+tree net loaded the tree nets with its input (trial cg11), so the feed now
+has two stages: on run r23's placement the clock tree stage so gives 0.207
+ns of skew on its estimates (free 0.181 ns, gated 0.132 ns, trial cg12).
 
 On the same trial clock tree, OpenROAD's power report at the typical corner,
 on placement estimates and with the activity of the decode workload's bench

@@ -1,13 +1,14 @@
-========================================================
-Trials cg1 to cg10 and run r23a: clock gates in the tree
-========================================================
+=====================================================================
+Trials cg1 to cg12 and runs r23a and r24a: clock gates in the tree
+=====================================================================
 
 The trials built the clock tree stage (09_clock_tree) of the gated RTL of
 commit 50e3950 in a build folder of their own, on placement estimates, at
 eight threads (cg1 at four). No trial went past the clock tree stage. Trials
 cg1 to cg6 ran on the placement of commit 50e3950's flow, trials cg7 to cg10
 on run r23a's placement (commit 7c26622: read registers moved to their pins,
-repair margins). Arrivals are late rising edges at the slow corner from the
+repair margins), and trials cg11 and cg12 on run r23's placement, rebuilt in
+the trials' own folder from the same inputs. Arrivals are late rising edges at the slow corner from the
 flow's own session and its wire estimates (flow/open.tcl), which run about
 0.8 ns longer than those of the same tree read with OpenROAD's default wire
 estimates.
@@ -78,10 +79,27 @@ cg10  macros placed before the gates, on the free  stage complete in 501 s: core
                                                    macros 0.455 to 0.574 ns ahead; ring_clk's copies
                                                    gate's leaves 0.30 ns after the free ones; worst
                                                    setup +0.16 ns and hold +0.10 ns after repair
+r24a  make signoff of commit 2b121d1 (run r23's    stopped by hand in the first global route after 38
+      flow with the double-width rule on the gate  minutes and 139 extra iterations (run r23: 30 in
+      feeds), clean clone, build/ empty            7.5 minutes): the router dropped the rule from one
+                                                   net after another in the diagonal channels
+                                                   (GRT-0273), without clearing its overflow: one
+                                                   SRAM feed and two gate feeds of u_syndrome_diag's
+                                                   diagonal banks and one tree net
+cg11  each gate feed an sg13g2_buf_8 in place of   core_clk skew 0.255 ns at slow (free 0.247 ns, gated
+      sg13g2_buf_4                                 0.217 ns): the stronger buffers' inputs load the
+                                                   tree nets, free leaves' mean 2.617 ns against 2.580
+                                                   ns; u_syndrome_anti's bank B low collar gate took a
+                                                   later tree net than in run r23 and its leaves came
+                                                   0.2 ns after the free ones
+cg12  the sg13g2_buf_4 feed buffer at the tree net stage complete in 501 s: core_clk skew 0.207 ns at
+      drives an sg13g2_buf_8 beside it, which      slow (free 0.181 ns, gated 0.132 ns), 0.107 ns at
+      drives the wire to the gate (the flow of run fast; macros 0.455 to 0.574 ns ahead; ring_clk's
+      r24)                                         copies gate's leaves 0.3 ns after the free ones
 ===== ============================================ =====================================================
 
 
-Arrivals in rows r23a to cg9 that come from the own clock report were read
+Arrivals in rows r23a to cg12 that come from the own clock report were read
 with the flow's wire estimates (scripts/clock_report.tcl with
 estimate_parasitics in place of the extraction, the same layers as
 flow/open.tcl), not from an extraction, and are no sign-off figures.
