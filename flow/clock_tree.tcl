@@ -224,13 +224,7 @@ proc mean {values} {
 # on the register tree net nearest its gate, so that the gate's registers are
 # clocked while their tree is padded and measured; hung on the root net, the
 # 43 core_clk gates' wire slowed the whole tree by about 0.9 ns (trial cg5).
-# A stronger buffer beside the feed buffer drives the wire to the gate, up to
-# 1,300 um long: on sg13g2_buf_4 alone one of run r23's feeds detoured to
-# 1,495 um (0.32 pF) and its gate came 0.48 ns later routed than placed. A
-# stronger feed buffer on its own loads the tree nets with its input and
-# spread the free leaves from 0.192 to 0.247 ns at slow (trial cg11).
 set gate_buffer_master [[ord::get_db] findMaster $gate_clock_buffer]
-set gate_drive_master  [[ord::get_db] findMaster $gate_drive_buffer]
 foreach clock {core_clk ring_clk} {
     set nets [tree_net_list $clock]
     foreach gate $gates {
@@ -255,23 +249,15 @@ foreach clock {core_clk ring_clk} {
         }
         lassign $best -> net x y
         set base [string map [list . _ "\\\[" _ "\\\]" _ "\[" _ "\]" _] [$inst getName]]
-        set feed      [odb::dbInst_create $block $gate_buffer_master "${base}_clock_feed_buffer"]
-        set feed_net  [odb::dbNet_create $block "${base}_clock_feed"]
-        set drive     [odb::dbInst_create $block $gate_drive_master "${base}_clock_drive_buffer"]
-        set drive_net [odb::dbNet_create $block "${base}_clock_drive"]
+        set feed     [odb::dbInst_create $block $gate_buffer_master "${base}_clock_feed_buffer"]
+        set feed_net [odb::dbNet_create $block "${base}_clock_feed"]
         $feed_net setSigType CLOCK
-        $drive_net setSigType CLOCK
-        foreach buffer [list $feed $drive] {
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        }
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
         [$feed findITerm X] connect $feed_net
-        [$drive findITerm A] connect $feed_net
-        [$drive findITerm X] connect $drive_net
-        [$inst findITerm CLK] connect $drive_net
+        [$inst findITerm CLK] connect $feed_net
         [$feed findITerm A] connect $net
         set gate_feed([$inst getName]) $feed
-        set gate_drive([$inst getName]) $drive
         set gate_base([$inst getName]) $base
     }
 }
@@ -486,7 +472,6 @@ foreach clock {core_clk ring_clk} {
             $feed_pin disconnect
             $feed_pin connect $tree_net
             $gate_feed($name) setLocation $x $y
-            $gate_drive($name) setLocation $x $y
             incr moved
         }
         if {$moved == 0} {
@@ -513,7 +498,6 @@ foreach clock {core_clk ring_clk} {
             $feed_pin disconnect
             $feed_pin connect $tree_net
             $gate_feed($name) setLocation $x $y
-            $gate_drive($name) setLocation $x $y
             set gate_source($name) $source
             incr restored
         }

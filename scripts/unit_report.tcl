@@ -99,8 +99,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $owner $name]} {
         set unit [dict get $owner $name]
     } elseif {[string match clkbuf_* $name] || [string match *_clock_buffer $name]
-              || [string match *_clock_feed_buffer $name] || [string match *_clock_drive_buffer $name]
-              || [string match *_clock_lead_buffer $name]
+              || [string match *_clock_feed_buffer $name] || [string match *_clock_lead_buffer $name]
               || [string match clock_diode_* $name]} {
         set unit clock_tree
     } else {

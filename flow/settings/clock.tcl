@@ -34,13 +34,11 @@ set eco_setup_margin     0.40
 
 # Each gate is fed by its own buffer from the register tree net whose
 # arrival lines its leaves up with the free leaves, within the window, and a
-# stronger buffer beside it drives the wire to the gate. A tree net 100 um
-# further off costs as much as 0.05 ns of error. The feed's delay is first
-# taken as the estimate and then measured. A gate still early by more than
-# the window gets a lead buffer ahead of its feed.
+# tree net 100 um further off costs as much as 0.05 ns of error. The feed's
+# delay is first taken as the estimate and then measured. A gate still early
+# by more than the window gets a lead buffer ahead of its feed.
 set clock_gate_cell      sg13g2_slgcp_*
 set gate_clock_buffer    sg13g2_buf_4
-set gate_drive_buffer    sg13g2_buf_8
-set gate_feed_estimate   0.25
+set gate_feed_estimate   0.15
 set gate_target_window   0.03
 set gate_distance_weight 0.0005
