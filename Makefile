@@ -75,9 +75,9 @@ $(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(RO
 $(eval $(call stage,11_route_repair,flow/route_repair.tcl,flow/layer_rc.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
 $(eval $(call stage,13_antennas,flow/antennas.tcl,flow/antenna_rounds.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))
-$(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
 $(eval $(call stage,15_eco_route,flow/eco_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),14_eco,$(BATCH)))
-$(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
+$(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
 $(eval $(call stage,17_eco2_route,flow/eco2_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),16_eco2,$(BATCH)))
 $(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
 

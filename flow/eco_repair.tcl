@@ -24,6 +24,7 @@ source flow/settings/route.tcl
 source flow/parasitics.tcl
 source flow/slew_eco.tcl
 source flow/layer_rc.tcl
+source flow/gate_feed_eco.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -64,6 +65,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_route -start_incremental -allow_congestion
+
+utl::report "[resize_late_gate_feeds] clock gate feeds resized"
 
 # Slew, capacitance and fanout are repaired with the test enables and the
 # BIST enables free, so that the nets that only switch in shift or BIST

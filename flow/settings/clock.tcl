@@ -42,3 +42,6 @@ set gate_clock_buffer    sg13g2_buf_4
 set gate_feed_estimate   0.15
 set gate_target_window   0.03
 set gate_distance_weight 0.0005
+# An ECO round gives a gate whose leaves come after every free leaf the next
+# larger feed buffer (gate_feed_eco.tcl)
+set gate_feed_sizes      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
