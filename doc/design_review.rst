@@ -271,13 +271,15 @@ R20   A gate fed from a tree net near its   serious   Each gate is fed by a buff
       group clocks its registers one gated            own from the register tree net whose  corners; clock_report     (setup +0.732 ns at slow, hold
       subtree later, 1.1 to 1.3 ns on                 arrival lines its leaves up with the  with gated and free       +0.375 ns at fast), but
       placement estimates, about 1.2 ns of            free ones (commits 7c26622 and        leaves apart              core_clk skew is 0.546 ns at
-      skew. A gate fed early enough to                12a265f); the lead is what the                                  slow against 0.4 ns
-      line its leaves up with the rest is             gate's own subtree needs, 0.6 to 1.3
-      clocked about 1.3 ns ahead of the               ns, and the enables are timed
-      register that launches its enable,              against it. The feed's distance is
-      which the enable loses from its                 not bounded, and one feed 647 um
-      setup check, and a late enable can              long arrived 0.48 ns late on the
-      clip the gated clock.                           extraction.
+      skew. A gate fed early enough to                12a265f); the lead is what the                                  slow against 0.4 ns; the ECO
+      line its leaves up with the rest is             gate's own subtree needs, 0.6 to 1.3                            feed resize is not yet in a
+      clocked about 1.3 ns ahead of the               ns, and the enables are timed                                   full run
+      register that launches its enable,              against it. One feed, routed over
+      which the enable loses from its                 1,495 um for 647 um, arrived 0.48
+      setup check, and a late enable can              ns late in run r23, so each ECO
+      clip the gated clock.                           round gives a gate whose leaves
+                                                      come after every free leaf a larger
+                                                      feed buffer.
 R21   With the gates' test enable on        moderate  Open. The gates follow the block's    netlist capture           open
       test_mode, every gate is open in                test plan, in which test_mode opens   simulation with
       scan capture as well as in shift, so            them for shift. A test enable on      test_mode 1 and scan_en

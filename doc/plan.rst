@@ -536,9 +536,7 @@ register trees and a tree below each gate, rooted at the gate's output. Each
 gate is then fed by a buffer of its own, placed at the driver of a register
 tree net, so that the wire to the gate loads the feed buffer and not the
 tree (hung on tree nets directly, the gates' wires spread the free leaves
-over 0.38 ns at slow, run r23a). The feed buffer, an sg13g2_buf_4, drives an
-sg13g2_buf_8 beside it, and that buffer drives the wire to the gate, up to
-1,300 um long. The tree net is the one whose arrival, plus
+over 0.38 ns at slow, run r23a). The tree net is the one whose arrival, plus
 the feed's delay and the gate's own depth to its leaves, lines the gate's
 leaves up with the mean of the free ones, with a tree net 100 um further off
 costing as much as 0.05 ns of error. The feed is placed, measured and moved
@@ -570,10 +568,15 @@ high collar gate came last, 0.48 ns later than on the estimates: that gate's
 feed, then an sg13g2_buf_4 alone, was routed over 1,495 um for 647 um of
 distance (0.32 pF), where its twin in the same channel took 634 um
 (runs/r23_clock_gate_run.rst). The double-width rule on the gate feeds did
-not clear the global route (run r24a), and a stronger feed buffer at the
-tree net loaded the tree nets with its input (trial cg11), so the feed now
-has two stages: on run r23's placement the clock tree stage so gives 0.207
-ns of skew on its estimates (free 0.181 ns, gated 0.132 ns, trial cg12).
+not clear the first global route (run r24a). A stronger feed buffer at the
+tree net loaded the tree nets with its input (trial cg11), and a feed in two
+stages kept the estimates (0.207 ns, trial cg12) but the route repair stage's
+global route did not clear its overflow (run r24). The feeds therefore stay
+as in run r23, and each ECO round gives a core_clk gate whose latest leaf on
+the extraction comes after the latest free leaf the next larger feed buffer
+(flow/gate_feed_eco.tcl). On run r23's final database and extraction, an
+sg13g2_buf_8 at the late gate's feed brought its leaves from 3.315 to 3.113
+ns and core_clk's skew to 0.344 ns (runs/r24_gate_feed_run.rst).
 
 On the same trial clock tree, OpenROAD's power report at the typical corner,
 on placement estimates and with the activity of the decode workload's bench

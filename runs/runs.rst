@@ -68,6 +68,10 @@ cg10  12a265f  clock tree of the gates       +0.16     0         +0.10   -      
 r23a  7c26622  route repair, stopped         -         -         -       -         -    -                   cg_clock_gate_trials.rst
 r23   e19a4f6  route repair                  -0.18     -0.30     -0.13   0         -    -                   r23_clock_gate_run.rst
 r23   e19a4f6  GDS, SIGNOFF PASS, own FAIL   +0.271    0         +0.086  0         0    59.04% (routed)     r23_clock_gate_run.rst
+r24a  2b121d1  first global route, stopped   -         -         -       -         -    -                   r24_gate_feed_run.rst
+cg12  b2a8b13  clock tree, two-stage feeds   +0.26     0         +0.10   -         -    -                   cg_clock_gate_trials.rst
+r24   b2a8b13  first global route            -0.01     -0.01     +0.06   0         -    -                   r24_gate_feed_run.rst
+r24   b2a8b13  route repair, stopped         -         -         -       -         -    -                   r24_gate_feed_run.rst
 ====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -161,3 +165,8 @@ The first row of run r23 is the flow's at route repair (global-route
 parasitics), the second the sign-off command's on its own extraction; the own
 clock report fails on that database (core_clk skew 0.546 ns at slow against
 0.4 ns), so run r23 is not a release.
+
+Runs r24a and r24 were stopped in a global route that did not clear its
+overflow. The figures of trial cg12 are the flow's after the clock tree's
+repair, and run r24's first row is the flow's after its first global route
+(global-route parasitics).

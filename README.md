@@ -30,8 +30,11 @@ of commit e19a4f6 from a clean clone with build/ empty (run r23, runs/r23_clock_
 brings the sign-off power to 98.59 mW, 15.6% below release 1.1's 116.83 mW, and the sign-off command ends SIGNOFF PASS with 29 checks passed (the kit's extra DRC rules included),
 but the own clock report fails on core_clk skew: 0.546 ns at slow against 0.4 ns. Release 1.2
 is therefore not made, release 1.1.1 (tag v1.1.1) remains the released and signed-off one, and
-every figure of the table below is release 1.1.1's. Section "Toward release 1.2" below gives
-run r23's figures and what is open.
+every figure of the table below is release 1.1.1's. Runs r24a and r24, two changes to the gate
+feeds, were stopped before the detailed route (runs/r24_gate_feed_run.rst). The flow at the
+head of main keeps run r23's clock tree and gives late gates a stronger feed buffer in each ECO
+round; no full run has been made with it. Section "Toward release 1.2" below gives run r23's
+figures and what is open.
 
 **Release 1.1 was signed off.** make signoff of commit c63908b (run r21,
 runs/r21_capacitance_eco_run.rst) ended SIGNOFF PASS with 29 checks passed: setup +0.510 ns
@@ -145,7 +148,7 @@ stays open there. The flow at the head of main gives each corner its own factor 
 final database its fast copy now holds 0.88 times nominal), for the next release run. The
 hand-off SPEF views are scaled from the nominal extraction directly.
 
-## Toward release 1.2 (run r23)
+## Toward release 1.2 (runs r23 and r24)
 
 The work toward release 1.2 gates the clocks of the register groups that the decode workload
 leaves idle, to bring the peak power at least 10% below release 1.1's 116.83 mW with every
@@ -237,12 +240,16 @@ Run r23's other figures against release 1.1 targets:
 What stays open, with its figure:
 
 - core_clk skew: 0.546 ns at slow against 0.4 ns (clock_report fails). The 26 leaves behind
-  u_syndrome_diag's bank A high collar result gate arrive 0.2 ns after every other leaf, since
-  that gate's feed buffer sits 647 um away and its feed net holds 0.287 pF on the extraction
-  (0.48 ns later than on the clock tree stage's estimates); the clock tree stage does not bound
-  a feed's distance. The free leaves alone spread over 0.336 ns, 1.75 times their spread on
-  the clock tree stage's estimates (0.192 ns), the same ratio as run r22's whole tree, so the
-  stage must reach about 0.22 ns on its estimates. Neither is repaired in run r23.
+  u_syndrome_diag's bank A high collar result gate arrive 0.2 ns after every other leaf: that
+  gate's feed, an sg13g2_buf_4 647 um away, was routed over 1,495 um (0.32 pF), where its twin
+  in bank B took 634 um, and its gate came 0.48 ns later than on the clock tree stage's
+  estimates. The free leaves alone spread over 0.336 ns, 1.75 times their spread on the
+  estimates (0.192 ns), the same ratio as run r22's whole tree. The double-width rule on the
+  gate feeds (run r24a) and two-stage feeds (run r24) each left a global route that did not
+  clear, and both runs were stopped. With the late gate's feed buffer swapped to an
+  sg13g2_buf_8 on run r23's final database and extraction, the own clock report reads
+  0.344 ns and passes (trial cg13); the flow now makes that change in each ECO round
+  (flow/gate_feed_eco.tcl, commit 87f0155), which no full run has yet confirmed.
 - ring_clk's 545 leaves behind the register file's copies gate arrive about 0.5 ns after its
   67 free leaves; ring_clk has no skew target, its port registers are free leaves and the
   sign-off clocks check passes (port skew 0.509 ns against 1.2 ns).
