@@ -77,11 +77,11 @@ module gentian_register_file (
   // 4 TILE_COUNT, 5 BIST_FAIL, 6..19 BIST_SIGNATURE0..13,
   // 20..33 BIST_FAIL_ADDRESS0..13, 34 STATUS.
   // STATUS is last in every round. Its copy is taken only after word 0 has
-  // arrived since the ring reset, and is held clear while the core needs its
-  // configuration, so BIST_DONE never reads 1 beside a result word older than
-  // the end of the BIST.
+  // arrived since the ring reset, so BIST_DONE never reads 1 beside a result
+  // word older than the end of the BIST. It is one whole word of the core and
+  // is kept through a core reset until the core sends STATUS again.
   logic [15:0] copies [STATUS_WORDS-1];
-  logic [5:0]  status_copy;
+  logic [6:0]  status_copy;
   logic        round_started;
   logic [5:0]  index;
   logic [15:0] value;
@@ -123,24 +123,20 @@ module gentian_register_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_copy <= '0;
-    end else if (configuration_needed) begin
-      status_copy <= '0;
     end else if (status_load && index == INDEX_STATUS && round_started) begin
-      status_copy <= {value[6:2], value[0]};
+      status_copy <= value[6:0];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Read multiplexer
   // ---------------------------------------------------------------------------
-  // CONFIG_NEEDED is the synchronized level, so it is valid during a core
-  // reset, when no status word can cross.
   always_comb begin
     register_read_data = '0;
     case (register_address)
       ADDRESS_ID:      register_read_data = IDENTIFIER;
       ADDRESS_CONTROL: register_read_data = {15'd0, control};
-      ADDRESS_STATUS:  register_read_data = {9'd0, status_copy[5:1], configuration_needed, status_copy[0]};
+      ADDRESS_STATUS:  register_read_data = {9'd0, status_copy};
       8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16: begin
         register_read_data = copies[{3'd0, register_address[2:0]} - 6'd1];
       end
