@@ -80,7 +80,9 @@ unset_case_analysis [get_pins */A_BIST_EN]
 # buffers on 164 long wires, most of them over macros, which legalization
 # then moved up to 242 um. Without it the repair added 7 buffers, the largest
 # move was 29 um and setup repair ended as before (trial r17e).
-repair_design
+# The margins are the other repairs' (settings/place.tcl), as this is the
+# last repair on the routed wires.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Buffer removal is skipped because removing a buffer on a net that the
 # incremental global route tracks stops the stage (GRT-0703).
