@@ -223,7 +223,8 @@ grid_current: $(FLOW)/final.odb
 	GRID_OUT=build/grid_check GRID_ODB=$(FLOW)/final.odb scripts/grid_current $(SIGNOFF_OUT)
 
 clock_report: $(FLOW)/final.odb
-	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef openroad -exit -no_init scripts/clock_report.tcl \
+	CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF_SLOW=$(FLOW)/final_slow.spef CLOCK_SPEF_FAST=$(FLOW)/final_fast.spef \
+	    openroad -exit -no_init scripts/clock_report.tcl \
 	    2>&1 | tee $(FLOW)/logs/clock_report.log
 
 # Cells, flops, clock gates and area by unit

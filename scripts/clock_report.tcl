@@ -2,7 +2,8 @@
 # clock_report.tcl  SRAM clock offset, skew and insertion delay
 # =============================================================================
 
-# Usage: CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final.spef \
+# Usage: CLOCK_DB=build/flow/final.odb CLOCK_SPEF_SLOW=build/flow/final_slow.spef \
+#            CLOCK_SPEF_FAST=build/flow/final_fast.spef \
 #            openroad -exit -no_init scripts/clock_report.tcl
 # CLOCK_OFFSET_WINDOW (two numbers in ns) bounds the slow-corner offset.
 # CLOCK_GATES is the number of clock gates that the netlist must hold (45).
@@ -24,7 +25,7 @@ foreach corner $flow_corners {
     }
 }
 
-foreach variable {CLOCK_DB CLOCK_SPEF} {
+foreach variable {CLOCK_DB CLOCK_SPEF_SLOW CLOCK_SPEF_FAST} {
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
         puts "FAIL clock_report: $variable is not set or names no file"
         exit 1
@@ -32,7 +33,10 @@ foreach variable {CLOCK_DB CLOCK_SPEF} {
 }
 read_db $::env(CLOCK_DB)
 read_sdc $sdc_file
-read_spef $::env(CLOCK_SPEF)
+
+# Each corner on its own scaled extraction, as the flow's timing reads it
+read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
+read_spef -corner fast $::env(CLOCK_SPEF_FAST)
 
 set window {0.35 0.65}
 if {[info exists ::env(CLOCK_OFFSET_WINDOW)]} {
