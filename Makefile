@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report slew_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -227,6 +227,11 @@ clock_report: $(FLOW)/final.odb
 	    openroad -exit -no_init scripts/clock_report.tcl \
 	    2>&1 | tee $(FLOW)/logs/clock_report.log
 
+# Worst data-net slew against the repairs' 30% margin, by corner extraction
+slew_report: $(FLOW)/final.odb
+	SLEW_DB=$(FLOW)/final.odb SLEW_SPEF_SLOW=$(FLOW)/final_slow.spef SLEW_SPEF_FAST=$(FLOW)/final_fast.spef \
+	    openroad -exit -no_init scripts/slew_report.tcl 2>&1 | tee $(FLOW)/logs/slew_report.log
+
 # Cells, flops, clock gates and area by unit
 unit_report: $(FLOW)/final.odb
 	UNIT_DB=$(FLOW)/final.odb openroad -exit -no_init scripts/unit_report.tcl 2>&1 | tee $(FLOW)/logs/unit_report.log
@@ -263,7 +268,7 @@ final_check: $(FLOW)/final.odb
 signoff: $(VIEWS)
 	@status=0; \
 	signoff run signoff/gentian_ec.toml --record --out $(SIGNOFF_OUT) || status=1; \
-	for target in final_check clock_report grid_current scan_sim bist_sim four_state_sim; do \
+	for target in final_check clock_report slew_report grid_current scan_sim bist_sim four_state_sim; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
