@@ -199,7 +199,10 @@ Every clock is timed with 0.25 ns of setup and 0.05 ns of hold uncertainty and
 5% derates on cells and nets, and the jitter of the chip's clocks at the
 block's pins must stay within that uncertainty. The two crossings are bounded
 by set_max_delay 8.0 ns and have no hold check, and no clock group is declared.
-The design has no clock gates.
+The design holds 45 clock gates (gentian_clock_gate on the kit's sg13g2_slgcp_1),
+43 on core_clk and 2 on ring_clk, each open while test_mode is 1. They are
+described in the Gentian-EC Design Specification, section 6.1.2. The figures of
+this section are those of release 1.1.1 (run r22), which had no clock gates.
 
 Each clock has its own tree inside the block. The SRAM clock pins are fed from
 an earlier level of the core_clk tree, so that the macros are clocked about

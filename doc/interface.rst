@@ -190,6 +190,12 @@ A discarded tile returns no beats, adds one to ERROR_COUNT and to TILE_COUNT, an
 its set is cleared as usual. Every flag is sticky until COMMAND.CLEAR_ERRORS. No
 error stops the block, and the next tile is processed normally.
 
+The core sets a flag two core_clk cycles after the beat that raises it is
+taken, three after the tile's last beat for flag 4, and for a first beat that
+waits for a set the count starts at the end of the wait. ERROR_COUNT counts a
+discarded tile, and CHECK is updated for a checked tile, in the cycle in which
+TILE_COUNT counts the tile.
+
 
 3. Register ring
 ================
@@ -284,7 +290,7 @@ The STATUS bits are listed below.
 =====  =============  ========================================================================
 Bit    Name           Set while
 =====  =============  ========================================================================
-0      CORE_READY     the core has its configuration and neither a bank clear nor BIST runs
+0      CORE_READY     the core has its configuration, and BIST_RUNNING and CLEAR_BUSY are clear
 1      CONFIG_NEEDED  the core has been reset and has not yet received its configuration
 2      TILE_ACTIVE    a tile is partly accepted
 3      BIST_RUNNING   from a BIST_START that finds the block idle until the start is dropped or the
@@ -299,14 +305,21 @@ Bit    Name           Set while
 
 CONTROL is the only configuration word. A value written into CONTROL is carried
 to the core by a handshake between the clocks and is applied at the core_clk
-edge at which the core completes that handshake, 104 to 115 ns after the
-ring_clk edge that samples the write's data flit. If CONTROL is written again
-before the first value has reached the core, the core may receive only the later
-value.
+edge at which the core completes that handshake, 95 to 114 ns after the ring_clk
+edge that samples the write's data flit, when the crossing is free. CONTROL and
+COMMAND share the crossing, which carries one word at a time, a waiting CONTROL
+word before waiting COMMAND bits, and takes the next word 6 ring_clk cycles
+after the edge that sampled the previous word's data flit. A write whose data
+flit comes sooner is applied as if it had been sampled then. A COMMAND write
+with no bit set sends no word. A CONTROL write replaces a value that is still
+waiting for the crossing, so the core can skip that value and ends with the
+later one.
 
-When STREAM_EN becomes 0 in the core, in_ready is low from the next slot on. A
-beat is never cut. Tiles already accepted are solved and returned as usual, and
-a partly accepted tile waits and continues when STREAM_EN returns to 1.
+When STREAM_EN becomes 0 in the core, no beat is taken after the first core_clk
+edge that follows the edge that applies it. When it becomes 1, the first beat
+can be taken at the second or third edge after that edge. A beat is never cut.
+Tiles already accepted are solved and returned as usual, and a partly accepted
+tile waits and continues when STREAM_EN returns to 1.
 
 COMMAND bits act as pulses in the core. Every bit written as 1 is applied one
 core_clk cycle later than a CONTROL write would be, and the same bit written
@@ -338,6 +351,10 @@ Position  Status word
 20 to 33  BIST_FAIL_ADDRESS0 to BIST_FAIL_ADDRESS13
 34        STATUS
 ========  =========================================
+
+After a core reset the round starts again at position 0, and a value that the
+core holds for less than one refresh period, such as CLEAR_BUSY after a core
+reset, may never be read.
 
 A change in the core can be read from the register file within 8.64 us. The
 exception is BIST_DONE, which can take up to two refresh periods plus one word.
@@ -383,9 +400,10 @@ when the block is idle: the solver is idle, no tile is partly accepted, no bank
 clear runs and BIST is not already running. A start that arrives while a tile is
 in the block is dropped at once, with no change to in_ready. A start that finds
 the block idle lowers in_ready and is held for 7 arming cycles, and it is
-dropped if a beat is accepted in that time, after which in_ready follows its
-usual rule again. A dropped start leaves BIST_DONE and every BIST result as they
-were. Beats already in the output buffer are still returned while BIST runs.
+dropped if a beat is accepted in that time. in_ready then follows its usual
+rule again from the cycle after the seventh arming cycle. A dropped start
+leaves BIST_DONE and every BIST result as they were. Beats already in the
+output buffer are still returned while BIST runs.
 
 A taken start clears BIST_DONE, BIST_FAIL, every fail address and every
 signature, sets BIST_RUNNING and keeps in_ready low. The macros are tested in
@@ -409,8 +427,10 @@ to 255. Each macro's collar compares every read with the expected word. The
 first mismatch sets the macro's BIST_FAIL bit and records its address in
 BIST_FAIL_ADDRESSn with bit 15 set. The collar also folds the 64-bit read data
 into 16 bits, bit n being the XOR of bits 16k + n for k = 0 to 3, and compacts
-it into a 16-bit MISR, after "UART with BIST", sections 3.3.1 and 3.3.2. The
-MISR starts at zero and takes every read as follows.
+it into a 16-bit MISR as described in "UART with BIST", section 3.3.2, with the
+feedback polynomial x^16 + x^12 + x^3 + x + 1 of the formula below rather than
+the taps of that document's table 3.1. The MISR starts at zero and takes every
+read as follows.
 
 .. code-block:: text
 
@@ -503,7 +523,9 @@ core_rst_n high, and the core logic takes its first clock at the third. It then
 clears both bank sets (272 cycles, CLEAR_BUSY set) while the ring side, seeing
 CONFIG_NEEDED, resends CONTROL with its current register file value. The core clears CONFIG_NEEDED when that word has been
 received. in_ready rises only when the resend and the clear are both done and
-STREAM_EN is 1.
+STREAM_EN is 1. After a core reset, in_ready can rise at most 280 core_clk
+cycles after the later of the second rising core_clk edge that samples
+core_rst_n high and the ring's edge 3 (section 3.3).
 
 The ring keeps running through a core reset and answers every frame. A status
 read returns the last copy received before the reset until that word is
@@ -532,7 +554,7 @@ core is lost.
 When both resets are asserted, each side behaves as described above. After both
 are released the core receives CONTROL with its reset value 0x0001, unless the
 host writes CONTROL first, and in_ready rises when that word and the bank clear
-are both done.
+are both done, within the bound given in section 7.2.
 
 7.5 Outputs during and after reset
 ----------------------------------
@@ -574,10 +596,11 @@ BIST_START and stream traffic         A start while a tile is in the block is dr
                                       as it is. A run holds in_ready low and clears both sets before in_ready
                                       rises again.
 BIST_START and a beat at one edge     The beat is taken and the start is dropped.
-CONTROL write and stream traffic      Applied in the core at the completed handshake. STREAM_EN 0 lowers in_ready
-                                      from the next slot and never cuts a beat.
-Two CONTROL writes in quick           The core ends with the later value, and the earlier one may be skipped.
-succession
+CONTROL write and stream traffic      Applied in the core at the completed handshake. STREAM_EN 0 stops the
+                                      stream as given in section 4.3 and never cuts a beat.
+Two CONTROL writes in quick           Both are applied in order, the later one as given in section 4.3, unless
+succession                            the earlier one is still waiting for the crossing when the later one is
+                                      written. The core ends with the later value.
 CLEAR_ERRORS and an error or          The new error or check result is kept.
 inconsistent check in one cycle
 Zero-erasure tiles back to back       Each updates CHECK once, in order. The count, sticky flag and

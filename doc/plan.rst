@@ -457,7 +457,8 @@ corner exceeds 0.4 ns.
 The SDC is read again once the trees are built, so that the port budgets count
 from the mean clock arrival. scripts/clock_report.tcl reports the macro clock
 offset, the skew and the insertion delay at both corners on the routed
-database.
+database, each corner on its own scaled extraction, and judges the targets on
+the slow one.
 
 6.1.2 Clock gates
 ^^^^^^^^^^^^^^^^^
@@ -597,15 +598,15 @@ flight. The destination loads only on a completed request. Each crossing is
 constrained with set_max_delay 8.0 -ignore_clock_latency and set_false_path
 -hold. There are no clock groups.
 
-The latencies measured in the ring unit bench are listed below.
+The latencies of the ring unit are listed below.
 
 ===========================================  ================================================
 Path                                         Latency
 ===========================================  ================================================
 Ring flit through the node                   sampled at ring_clk edge e, on ring_out after
                                              edge e + 1
-CONTROL data flit to the core's copy         104 to 115 ns after the data flit's sampling
-                                             edge
+CONTROL data flit to the core's copy         Gentian-EC Interface Specification, section
+                                             4.3
 COMMAND data flit to the core's pulse        one core_clk cycle more than CONTROL
 Status words to the register file            one word every 6 ring_clk cycles (240 ns) over
                                              35 words, a period of 8.4 us
@@ -688,8 +689,10 @@ then high halves), so that its draw stays below the functional peak that sizes
 the grid. The controller broadcasts the operation, address and data background
 to the collars of one group, and each collar expands them locally, compares
 every read with the expected word (sticky fail flag, first failing address) and
-compacts the read data in a 16-bit MISR after "UART with BIST", sections 3.3.1
-and 3.3.2. The results leave each channel as one 16-bit word. The status
+compacts the read data in a 16-bit MISR as described in "UART with BIST",
+section 3.3.2, with the feedback polynomial x^16 + x^12 + x^3 + x + 1
+(Gentian-EC Interface Specification, section 6) rather than the taps of that
+document's table 3.1. The results leave each channel as one 16-bit word. The status
 word index selects one collar and the kind of word (signature or fail
 address), and the collars of a channel pass the selected word along a
 registered chain from set A to set B, so 16 result wires and the two fail
@@ -946,6 +949,12 @@ changes incrementally. On run r16's global route it repaired -2.08 ns with 137
 buffers and 105 resized gates, its final global route had no overflow, and
 the detailed route on it read -0.89 ns extracted, against -3.49 ns on run
 r16's own route (trial r16b).
+
+Every repair_design of the flow keeps each net 30% inside its slew limit and
+20% inside its capacitance limit, the ECO rounds' included, so that no data
+net on the final database comes near the Liberty's 2.51 ns slew limit.
+scripts/slew_report.tcl fails on a data pin of the final database above 70%
+of its limit at either corner.
 
 repair_design, in the ECO, judges a net on the extraction but sizes its
 driver on its own estimates, so it left single-drive buffers and scan flops
