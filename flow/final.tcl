@@ -22,8 +22,9 @@ write_sdc     $build_dir/final.sdc
 # Parasitics and timing
 # -----------------------------------------------------------------------------
 
-# final.spef holds the nominal extraction that the views and the clock
-# report read; the report below reads it scaled for each corner.
+# final.spef holds the nominal extraction that the views scale by corner.
+# final_slow.spef and final_fast.spef, read below, are the scaled copies that
+# the own reports read.
 read_corner_parasitics $build_dir final $build_dir/final.spef
 
 report_worst_slack -max
