@@ -1,0 +1,206 @@
+# =============================================================================
+# clock_eco.tcl  Stronger drivers on late core_clk branches
+# =============================================================================
+
+# The clock tree stage balances the tree on placement estimates, and a few
+# tree nets can route far heavier than estimated. In run r25, clknet_7_45_0
+# routed at 0.34 pF on an sg13g2_buf_8, its 15 leaves came 0.08 ns after
+# every other core_clk leaf, and core_clk skew read 0.455 ns at slow against
+# 0.4 ns; with an sg13g2_buf_16 there the same wires gave 0.374 ns. This stage
+# finds each core_clk leaf later than the earliest leaf plus clock_eco_bound
+# on the slow extraction and gives the buffer with the slowest output slew on
+# its path the next larger size. Only those buffers change and move, and the
+# route stage rebuilds the wires from the guides, as in the ECO rounds.
+
+set previous_stage 17_eco2_route
+set eco_stage      18_clock_eco
+set eco_label      clock_eco
+set flow_corners   {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/clock.tcl
+source flow/settings/route.tcl
+source flow/parasitics.tcl
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+read_corner_parasitics $build_dir ${eco_label}_before
+
+# Arrival of a rising clock edge at a pin at the slow corner, as the clock
+# report takes it: the mean of the early and the late arrival, in ns
+proc slow_mean_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow } [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e9}]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] == 0} {
+        utl::error FLW 181 "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# core_clk register leaves and their arrivals
+proc core_clk_leaves {} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} {
+            continue
+        }
+        lappend leaves [list $pin [slow_mean_arrival $pin]]
+    }
+    return $leaves
+}
+
+proc leaf_spread {leaves} {
+    set times [lmap leaf $leaves {lindex $leaf 1}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The buffer with the slowest output slew on a leaf's path up to the root,
+# through clock gates, or an empty string
+proc slowest_buffer_above {iterm} {
+    set slowest ""
+    set worst -1.0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set slew [get_property [get_pins [$driver getName]/X] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set slowest $driver
+            }
+            set input [$driver findITerm A]
+        } elseif {[string match $::clock_gate_cell $master]} {
+            set input [$driver findITerm CLK]
+        } else {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $slowest
+}
+
+# Leaves later than the earliest one by more than this are late (ns). The
+# clock report's target is 0.4 ns.
+set clock_eco_bound 0.37
+set clock_eco_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set leaves [core_clk_leaves]
+lassign [leaf_spread $leaves] earliest latest
+utl::report [format "core_clk leaves %.3f to %.3f ns at slow, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+
+# -----------------------------------------------------------------------------
+# Resize
+# -----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+global_route -start_incremental -allow_congestion
+
+set chosen [dict create]
+set late 0
+foreach leaf $leaves {
+    lassign $leaf pin arrival
+    if {$arrival <= $earliest + $clock_eco_bound} {
+        continue
+    }
+    incr late
+    set buffer [slowest_buffer_above [sta::sta_to_db_pin $pin]]
+    if {$buffer eq ""} {
+        utl::warn FLW 182 "[get_full_name $pin]: no buffer above it"
+        continue
+    }
+    dict set chosen [$buffer getName] $buffer
+}
+set resized 0
+dict for {name buffer} $chosen {
+    set master [[$buffer getMaster] getName]
+    set size [lsearch -exact $clock_eco_sizes $master]
+    if {$size < 0 || $size == [llength $clock_eco_sizes] - 1} {
+        utl::warn FLW 183 "$name ($master) has no larger size, left"
+        continue
+    }
+    set larger [lindex $clock_eco_sizes [expr {$size + 1}]]
+    utl::report [format "%s: %s to %s, output slew %.3f ns" $name $master $larger \
+        [get_property [get_pins $name/X] slew_max]]
+    replace_cell $name $larger
+    incr resized
+}
+utl::report "$late late core_clk leaves, $resized buffers resized"
+
+# The same extraction, with the new sizes, before any wire moves
+lassign [leaf_spread [core_clk_leaves]] earliest latest
+utl::report [format "On the old wires: core_clk leaves %.3f to %.3f ns at slow, skew %.3f ns" \
+    $earliest $latest [expr {$latest - $earliest}]]
+
+# -----------------------------------------------------------------------------
+# Placement and guides, as in an ECO round (eco_repair.tcl)
+# -----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    }
+}
+utl::report "$changed cells resized or moved"
+
+global_route -end_incremental -allow_congestion
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+utl::report "$removed signal wires removed, guides kept"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/$eco_stage.odb
