@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 clock_eco final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report slew_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 eco3 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report slew_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -79,9 +79,9 @@ $(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/gate_feed_eco.t
 $(eval $(call stage,15_eco_route,flow/eco_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),14_eco,$(BATCH)))
 $(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
 $(eval $(call stage,17_eco2_route,flow/eco2_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),16_eco2,$(BATCH)))
-$(eval $(call stage,18_clock_eco,flow/clock_eco.tcl,flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
-$(eval $(call stage,19_clock_eco_route,flow/clock_eco_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),18_clock_eco,$(BATCH)))
-$(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),19_clock_eco_route,$(BATCH)))
+$(eval $(call stage,18_eco3,flow/eco3.tcl,flow/slew_eco.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
+$(eval $(call stage,19_eco3_route,flow/eco3_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),18_eco3,$(BATCH)))
+$(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),19_eco3_route,$(BATCH)))
 
 floorplan:    $(FLOW)/01_floorplan.odb
 macros:       $(FLOW)/02_macros.odb
@@ -97,7 +97,7 @@ route:        $(FLOW)/12_detail_route.odb
 antennas:     $(FLOW)/13_antennas.odb
 eco:          $(FLOW)/15_eco_route.odb
 eco2:         $(FLOW)/17_eco2_route.odb
-clock_eco:    $(FLOW)/19_clock_eco_route.odb
+eco3:         $(FLOW)/19_eco3_route.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 

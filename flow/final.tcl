@@ -2,7 +2,7 @@
 # final.tcl  Routed database, netlist, DEF, SDC and parasitics
 # =============================================================================
 
-set previous_stage 19_clock_eco_route
+set previous_stage 19_eco3_route
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl

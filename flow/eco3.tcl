@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_eco.tcl  Stronger drivers on late core_clk branches
+# eco3.tcl  Third ECO: late core_clk branches and SRAM pin slew
 # =============================================================================
 
 # The clock tree stage balances the tree on placement estimates, and a few
@@ -9,12 +9,22 @@
 # 0.4 ns; with an sg13g2_buf_16 there the same wires gave 0.374 ns. This stage
 # finds each core_clk leaf later than the earliest leaf plus clock_eco_bound
 # on the slow extraction and gives the buffer with the slowest output slew on
-# its path the next larger size. Only those buffers change and move, and the
-# route stage rebuilds the wires from the guides, as in the ECO rounds.
+# its path the next larger size.
+#
+# The same rebuilt route can leave an SRAM data input far over its 0.595 ns
+# slew limit where the wire to a pin on the macro's far edge detours: in run
+# r25 nine A_DIN pins of the solver stores read 0.92 to 1.29 ns, each on
+# about 0.43 pF, although the second round had sized their drivers up and
+# buffered them at the driver. Each such pin therefore gets a buffer of its
+# own just outside the macro edge that holds the pin, so that the long wire
+# ends on a standard cell input.
+#
+# Only the cells that change move, and the route stage rebuilds the wires
+# from the guides, as in the ECO rounds.
 
 set previous_stage 17_eco2_route
-set eco_stage      18_clock_eco
-set eco_label      clock_eco
+set eco_stage      18_eco3
+set eco_label      eco3
 set flow_corners   {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -22,6 +32,7 @@ source flow/settings/place.tcl
 source flow/settings/clock.tcl
 source flow/settings/route.tcl
 source flow/parasitics.tcl
+source flow/slew_eco.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -158,10 +169,59 @@ dict for {name buffer} $chosen {
 }
 utl::report "$late late core_clk leaves, $resized buffers resized"
 
-# The same extraction, with the new sizes, before any wire moves
+# -----------------------------------------------------------------------------
+# SRAM input pins over their slew limit
+# -----------------------------------------------------------------------------
+
+# Nets that this stage changes are estimated, every other net keeps its
+# extraction (as in eco_repair.tcl)
+est::set_parasitics_src placement
+
+set pin_buffer      sg13g2_buf_4
+set pin_buffer_gap  5.0
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach entry [slew_eco_violators] {
+    lassign $entry pin_name limit value check
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set macro [$iterm getInst]
+    if {$check ne "slew" || ![[$macro getMaster] isBlock] || ![$iterm isInputSignal]} {
+        continue
+    }
+    set pin [$iterm getBBox]
+    set edge [$macro getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set gap $pin_buffer_gap
+    set sides [list \
+        [expr {abs([$pin yMin] - [$edge yMin])}] [list $x [expr {[$edge yMin] / double($dbu) - $gap}]] \
+        [expr {abs([$edge yMax] - [$pin yMax])}] [list $x [expr {[$edge yMax] / double($dbu) + $gap}]] \
+        [expr {abs([$pin xMin] - [$edge xMin])}] [list [expr {[$edge xMin] / double($dbu) - $gap}] $y] \
+        [expr {abs([$edge xMax] - [$pin xMax])}] [list [expr {[$edge xMax] / double($dbu) + $gap}] $y]]
+    set nearest ""
+    foreach {distance location} $sides {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set place $location
+        }
+    }
+    set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    set name eco3_pin_$buffered
+    insert_buffer -buffer_cell $pin_buffer -net $net -load_pins [list $pin_name] \
+        -location $place -buffer_name $name -net_name ${name}_net
+    utl::report [format "%s: %s at %.1f %.1f (slew %.3f ns, limit %s)" $pin_name $name {*}$place $value $limit]
+    incr buffered
+}
+utl::report "$buffered SRAM input pins buffered at the macro edge"
+
+# The same extraction with the new sizes and buffers, before any wire moves
 lassign [leaf_spread [core_clk_leaves]] earliest latest
 utl::report [format "On the old wires: core_clk leaves %.3f to %.3f ns at slow, skew %.3f ns" \
     $earliest $latest [expr {$latest - $earliest}]]
+foreach entry [slew_eco_violators] {
+    utl::report "On the old wires, still over its limit: [join $entry { }]"
+}
+
 
 # -----------------------------------------------------------------------------
 # Placement and guides, as in an ECO round (eco_repair.tcl)
@@ -187,7 +247,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-utl::report "$changed cells resized or moved"
+utl::report "$changed cells new, resized or moved"
 
 global_route -end_incremental -allow_congestion
 set removed 0

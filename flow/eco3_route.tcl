@@ -1,8 +1,8 @@
 # =============================================================================
-# clock_eco_route.tcl  Clock ECO: detailed route and antennas
+# eco3_route.tcl  Third ECO: detailed route and antennas
 # =============================================================================
 
-set previous_stage 18_clock_eco
-set route_stage    19_clock_eco_route
-set eco_label      clock_eco
+set previous_stage 18_eco3
+set route_stage    19_eco3_route
+set eco_label      eco3
 source flow/eco_reroute.tcl
