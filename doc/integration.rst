@@ -3,7 +3,7 @@ Gentian-EC Integration Notes
 ============================
 
 Gentian-EC is delivered as one hard block, gentian_ec, holding 14 SRAM macros
-and 42,999 synthesized cells, placed flat and routed on Metal1 to TopMetal1.
+and 37,603 synthesized cells, placed flat and routed on Metal1 to TopMetal1.
 It abuts the DMA hub with both 128-bit streams on its south edge in the hub's
 order. The clocks, resets, register ring and test pins are on the west
 edge, and the supply enters through ten taps on the north edge. TopMetal2 over
@@ -11,11 +11,21 @@ the block belongs to the chip. The behaviour at every pin is given in the
 Gentian-EC Interface Specification, and the budgets behind the figures below in
 the Gentian-EC Design Specification.
 
-Release 1.1.1 is signed off. make signoff ran once from a clean checkout of
-commit db7a2b8 with build/ empty (run r22). The sign-off command ended SIGNOFF
-PASS with 29 checks passed, the kit's extra DRC rules included, and every own
-check passed on the same final database. The measured figures below are those
-of run r22 unless a section names another run.
+Release 1.2 is signed off. make signoff ran in a clean clone of commit
+27d70df (run r26). Its build/ held synthesis and stages 01 to 17, up to the
+second ECO round's route, from run r25, which was make signoff of commit
+493e7d4 from a clean clone with build/ empty. The inputs of those stages are
+equal at both commits by their content hashes, so run r26 ran the third ECO
+round, the final stage, the GDS, the views, the sign-off command and the own
+checks. The sign-off command ended SIGNOFF PASS with 29 checks passed, the
+kit's extra DRC rules included. The target check, the clock report,
+grid_current, scan_shift_sim, bist_sim and four_state_sim passed on the same
+final database. The slew report, a margin report that holds every data pin to
+70% of its slew limit, failed. It found 7 standard cell pins at 70.2 to 71.8%
+of 2.5074 ns and 16 SRAM pins above 70% of 0.5952 ns (the worst at 88.8%),
+none over its limit, and make signoff ended with exit status 2 on it alone.
+The measured figures below are those of run r26 unless a section names
+another run.
 
 
 1. Outline and pins
@@ -124,33 +134,33 @@ pins. The chip's drop from its supply down to the taps is not part of that
 figure and adds to it, so the chip must budget its own drop on top of the 24 mV
 of the block.
 
-The drop of run r22 is listed below. The sign-off command's ir check gives it at
+The drop of run r26 is listed below. The sign-off command's ir check gives it at
 the workload's own power, against its limit of 1.6%. scripts/grid_current reads
-the ir check's files and scales them to 1.25 times, from the 117.0 mW of the ir
-run to 146.2 mW.
+the ir check's files and scales them to 1.25 times, from the 97.9 mW of the ir
+run to 122.4 mW.
 
 ====  ======================  =================  =====  ======
 Rail  Workload power          1.25 times peak    Limit  Result
 ====  ======================  =================  =====  ======
-VDD   9.45 mV (0.79%)         11.81 mV           24 mV  pass
-VSS   9.25 mV (0.77%)         11.56 mV           24 mV  pass
+VDD   7.23 mV (0.60%)         9.04 mV            24 mV  pass
+VSS   7.00 mV (0.58%)         8.74 mV            24 mV  pass
 ====  ======================  =================  =====  ======
 
-The block thus uses about half of its 24 mV. grid_current also gives the
-current that leaves each supply pin, from the ir check's segments that leave
-the pin's box, and holds the five pins of a rail to the rail's current from
-the ir log (within 5%; 0.1% apart in run r22). The currents at 1.25 times are
-listed below.
+The block thus uses less than two fifths of its 24 mV. grid_current also
+gives the current that leaves each supply pin, from the ir check's segments
+that leave the pin's box, and holds the five pins of a rail to the rail's
+current from the ir log (within 5%, and 102.00 mA against 101.98 mA in run
+r26). The currents at 1.25 times are listed below.
 
 ===  ========  ==================  ==================
 Tap  Position  VDD                 VSS
 ===  ========  ==================  ==================
-1    10%       24.26 mA (19.9%)    30.01 mA (24.7%)
-2    30%       24.49 mA (20.1%)    21.64 mA (17.8%)
-3    50%       19.95 mA (16.4%)    20.06 mA (16.5%)
-4    70%       22.51 mA (18.5%)    25.23 mA (20.7%)
-5    90%       30.49 mA (25.1%)    24.78 mA (20.4%)
-All            121.70 mA           121.71 mA
+1    10%       20.99 mA (20.6%)    26.33 mA (25.8%)
+2    30%       20.89 mA (20.5%)    17.65 mA (17.3%)
+3    50%       14.78 mA (14.5%)    14.75 mA (14.5%)
+4    70%       18.68 mA (18.3%)    21.56 mA (21.1%)
+5    90%       26.68 mA (26.2%)    21.71 mA (21.3%)
+All            102.00 mA           102.00 mA
 ===  ========  ==================  ==================
 
 2.3 Current density
@@ -161,24 +171,24 @@ times peak power (Gentian-EC Design Specification, section 10.4). A wire is
 judged per segment in mA per um of drawn width. A via is judged per cut,
 because the SG13G2 Process Specification, section 2.15, gives the cut limits
 in mA per via and the layout rules allow one cut size per via layer. The worst
-use on every supply layer, from grid_current on the ir files of run r22, is
+use on every supply layer, from grid_current on the ir files of run r26, is
 listed below in percent of the LEF's value.
 
 ============  ==============  ===============  ======================  ======
 Layer         LEF limit       Limit (70%)      Worst at 1.25 times     Result
 ============  ==============  ===============  ======================  ======
-TopMetal1     15 mA/um        10.5 mA/um       12.70%                  pass
-TopVia1       1.4 mA per cut  0.98 mA per cut  3.40%                   pass
-Metal5        2 mA/um         1.4 mA/um        19.43%                  pass
-Metal4        2 mA/um         1.4 mA/um        20.34%                  pass
-Via1 to Via4  0.4 mA per cut  0.28 mA per cut  9.83%                   pass
-Metal1        1 mA/um         0.7 mA/um        40.43%                  pass
+TopMetal1     15 mA/um        10.5 mA/um       11.11%                  pass
+TopVia1       1.4 mA per cut  0.98 mA per cut  2.98%                   pass
+Metal5        2 mA/um         1.4 mA/um        17.05%                  pass
+Metal4        2 mA/um         1.4 mA/um        17.74%                  pass
+Via1 to Via4  0.4 mA per cut  0.28 mA per cut  8.73%                   pass
+Metal1        1 mA/um         0.7 mA/um        30.71%                  pass
 ============  ==============  ===============  ======================  ======
 
 A Metal1 segment that lies on cell pin shapes alone is judged at its cells' own
 current. The drop solver joins every pin shape of a cell at one node, so it can
 route rail current through a supply stub that the followpin carries in the
-metal. grid_current passes in run r22.
+metal. grid_current passes in run r26.
 
 
 3. Clocks
@@ -202,28 +212,30 @@ by set_max_delay 8.0 ns and have no hold check, and no clock group is declared.
 The design holds 45 clock gates (gentian_clock_gate on the kit's sg13g2_slgcp_1),
 43 on core_clk and 2 on ring_clk, each open while test_mode is 1. They are
 described in the Gentian-EC Design Specification, section 6.1.2. The figures of
-this section are those of release 1.1.1 (run r22), which had no clock gates.
+this section are those of run r26.
 
 Each clock has its own tree inside the block. The SRAM clock pins are fed from
 an earlier level of the core_clk tree, so that the macros are clocked about
 0.5 ns ahead of the registers that take their read data. scripts/clock_report.tcl
 reports the insertion delay, the skew and this offset on the routed database
-and its extraction at both corners. Its figures of run r22 are listed below,
+and its extraction at both corners. Its figures of run r26 are listed below,
 with the insertion delay taken as the mean clock arrival at the registers.
 
 =========  ======  ===============  ================  ========  ==================
 Clock      Corner  Insertion delay  Register range    Skew      SRAM clock offset
 =========  ======  ===============  ================  ========  ==================
-core_clk   slow    2.921 ns         2.838 to 3.087    0.249 ns  0.427 to 0.548 ns
-core_clk   fast    1.295 ns         1.253 to 1.390    0.137 ns  0.183 to 0.243 ns
-ring_clk   slow    1.269 ns         1.241 to 1.337    0.096 ns  no SRAM
-ring_clk   fast    0.554 ns         0.534 to 0.601    0.068 ns  no SRAM
+core_clk   slow    2.987 ns         2.830 to 3.216    0.386 ns  0.470 to 0.592 ns
+core_clk   fast    1.245 ns         1.189 to 1.343    0.153 ns  0.205 to 0.243 ns
+ring_clk   slow    1.643 ns         1.024 to 1.729    0.706 ns  no SRAM
+ring_clk   fast    0.658 ns         0.424 to 0.699    0.275 ns  no SRAM
 =========  ======  ===============  ================  ========  ==================
 
 The report fails above 0.4 ns of core_clk skew at the slow corner and when a
-macro's offset at the slow corner lies outside 0.35 to 0.65 ns. The worst clock
-pin has 49.66 ps of slew at the typical corner against 150 ps, and the sign-off
-clocks check passes.
+macro's offset at the slow corner lies outside 0.35 to 0.65 ns, and it passes
+in run r26. It sets no limit on ring_clk skew. At the slow corner the 68
+ungated ring_clk leaves lie at 1.024 to 1.154 ns and the 548 leaves behind its
+two gates at 1.283 to 1.729 ns. The worst clock pin has 96.5 ps of slew at the
+typical corner against 150 ps, and the sign-off clocks check passes.
 
 
 4. Port timing
@@ -260,12 +272,13 @@ The port delays are set with at_mean_arrival. Each delay is referenced to the
 clock pin of the register whose arrival lies nearest the mean register arrival
 of its clock at both corners (-reference_pin), so the 3.3 ns count from the
 block's insertion delay of section 3 and not from its clock pin. The chip must
-therefore clock the hub's stream registers in phase with that arrival. The
-sign-off command gives a port skew of 0.182 ns in func at the slow corner in
-run r22 (at most 0.5 ns), the spread of the clock arrivals at the port
-registers, and that spread lies inside the timing of the block. On the same
-database its own extraction gives 3.03 ns of mean clock latency and 0.27 ns of
-skew.
+therefore clock the hub's stream registers in phase with that arrival. In
+func at the slow corner the sign-off command gives a port skew of 0.146 ns on
+core_clk (at most 0.5 ns) and 0.620 ns on ring_clk (at most 1.2 ns) in run
+r26, the spread of the clock arrivals at the port registers from the mean
+register arrival, and that spread lies inside the timing of the block. On the
+same database its own extraction gives 2.99 ns of mean core_clk latency and
+0.71 ns of skew, that of ring_clk.
 
 
 5. Resets
@@ -320,13 +333,13 @@ Scan shift runs eight chains through scan_in[7:0] and scan_out[7:0]. No chain
 mixes clocks or ends on the first stage of a synchronizer, and the SRAMs are
 held deselected during shift. scan_out is tied low in the RTL and carries the
 chains only in the netlist after scan insertion, where it is defined in shift
-alone. The chains of the routed database are listed below (run r22).
+alone. The chains of the routed database are listed below (run r26).
 
 ======  ========  ==========  ==============================
 Chain   Clock     Flops each  Pins
 ======  ========  ==========  ==============================
 0 to 6  core_clk  921 or 922  scan_in[6:0], scan_out[6:0]
-7       ring_clk  615         scan_in[7], scan_out[7]
+7       ring_clk  616         scan_in[7], scan_out[7]
 ======  ========  ==========  ==============================
 
 scripts/scan_shift_sim shifts a pattern through all eight chains of the final
@@ -341,19 +354,19 @@ the bank clear after it has ended. A run takes 10,533 core_clk cycles (87.8 us)
 to BIST_DONE in the core, and BIST_DONE then reaches the register file through
 the status refresh.
 
-The netlist simulations were run on the final netlist of run r22, each once as
-built and once with a fault forced into it, which it must catch. Their results
-are listed below.
+The netlist simulations ran on the final netlist of run r26 as built.
+scan_shift_sim and bist_sim were also run once with a fault forced in, which
+they must catch, on the same netlist. The results are listed below.
 
-==============  ========================================  =====================================================================
+==============  ========================================  =========================================================================
 Simulation      Fault                                     Result
-==============  ========================================  =====================================================================
+==============  ========================================  =========================================================================
 scan_shift_sim  none                                      pass: 8 chains, 1,908 shift cycles at 20 MHz
-scan_shift_sim  SCD of stage 462 of chain 3 held low      fails: chain 3 returns 497 of 986 bits wrong, the other 7 chains pass
+scan_shift_sim  SCD of stage 462 of chain 3 held low      fails: chain 3 returns 497 of 986 bits wrong, the other 7 pass
 bist_sim        none                                      pass: 14 of 14 macros, BIST_DONE 100.6 us after BIST_START
 bist_sim        bit 17 of word 100 of macro 5 stuck at 1  fails: macro 5 flagged, BIST_FAIL 0020, BIST_FAIL_ADDRESS5 8064
 four_state_sim  none                                      pass: no control output unknown after reset, RTL and netlist
-==============  ========================================  =====================================================================
+==============  ========================================  =========================================================================
 
 Macro 5 is u_syndrome_diag's bank A high macro, and BIST_FAIL_ADDRESS5 reads
 its fail flag with word 100. The faults are set by SCAN_BREAK=3 and
@@ -371,13 +384,13 @@ That workload keeps every macro and both bank sets busy and sets the peak
 ==========================  =========  ==============================================
 Figure                      Value      Source
 ==========================  =========  ==============================================
-Sustained decode window     116.83 mW  sign-off power check, run r22
+Sustained decode window     97.93 mW   sign-off power check, run r26
 SRAM macros                 44.29 mW   same run, typical-corner SRAM energies
-Flops, 7,066                34.02 mW   same run
-Clock network               26.21 mW   same run, tree buffers and their wires
-Combinational cells         12.31 mW   same run
-ir check run                117.0 mW   ir log of run r22
-ir check at 1.25 times      146.2 mW   grid_current on run r22, for drop and current
+Flops, 7,067                22.02 mW   same run
+Clock network               20.01 mW   same run, tree buffers and their wires
+Combinational cells         11.61 mW   same run
+ir check run                97.9 mW    ir log of run r26
+ir check at 1.25 times      122.4 mW   grid_current on run r26, for drop and current
 Planning estimate           172 mW     typical SRAM energies per access, by hand
 ==========================  =========  ==============================================
 
@@ -391,12 +404,13 @@ of section 2, which rest on it.
 
 make views writes the files listed below from build/flow/final.odb and its
 extraction, each view in a session of its own, and make views_check reads every
-view back. make views_check passes on every view of run r22: the abstract
+view back. make signoff wrote every view of run r26, and make views_check,
+run afterwards in the same clone, passed on every one of them: the abstract
 against the pin definition, both Liberty views (headers, pins, fast faster
-than slow on all 171 clock-to-output arcs), both netlists, both SPEF views
-(every net driver annotated, no reader warning, every net's capacitance equal
-to the nominal extraction's times the corner's scale) and the three constraint
-files. The SPEF views hold the antenna diodes' pins, so they are read with
+than slow on all 171 clock-to-output arcs), both netlists, both
+SPEF views (every net driver annotated, no reader warning, every net's
+capacitance equal to the nominal extraction's times the corner's scale) and
+the three constraint files. The SPEF views hold the antenna diodes' pins, so they are read with
 build/flow/views/gentian_ec_physical.v.
 
 =========================================  ==================================================================
@@ -443,7 +457,7 @@ a fixed -reference_pin for each clock, picked on both corners' SPEF views.
 9. Layout checks and fill
 =========================
 
-The sign-off command's drc check of run r22 ran the kit's KLayout deck on the
+The sign-off command's drc check of run r26 ran the kit's KLayout deck on the
 streamed GDS, 590 main rules and 272 extra rules, and found no marker. The SRAM
 macros are the kit's and are checked as black boxes, without their inside.
 LVS extracts the GDS with Magic and compares it with the database, and is
@@ -452,9 +466,10 @@ block is delivered without fill and those rules apply to the filled chip.
 
 The chip's fill must bring the block's area to the kit's density rules. The
 kit's density deck was run on build/flow/final.gds of run r21, which holds the
-same layout as run r22, with the kit's SRAM layouts in place. Its figures
-without fill are listed below, global density over the die and the number of
-800 x 800 um windows (at a 400 um step) under the local minimum.
+layout of release 1.1.1 (run r22), with the kit's SRAM layouts in place. It was
+not run on the GDS of run r26. Its figures without fill are listed below,
+global density over the die and the number of 800 x 800 um windows (at a
+400 um step) under the local minimum.
 
 =========  ============================  ============================  ======  =================
 Layer      Rules                         Kit's range                   Block   Windows under 25%
@@ -501,10 +516,10 @@ Power (section 7)              typical-corner SRAM energies, from the typical vi
 Drop and current (section 2)   that power at 1.25 times, and the SRAMs as their LEF        estimate
                                abstracts, so the drop stops at each macro's supply pins
 Current per tap                that power at 1.25 times, from the ir check's segments      estimate
-Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r22
-Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r22
+Timing, slow corner            cells slow_1p08V_125C, SRAMs slow_1p08V_125C                run r26
+Timing, fast corner            cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, the kit's     run r26
                                only fast SRAM view
-Liberty views                  each corner's SPEF view, capacitance scaled as the          run r22
+Liberty views                  each corner's SPEF view, capacitance scaled as the          run r26
                                sign-off command scales it
 Outline, pins and taps         the pin definition                                          fixed
 =============================  ==========================================================  ===========

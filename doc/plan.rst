@@ -451,6 +451,16 @@ a clock trunk before its final global route, so that no trunk is repaired
 after the detailed route. Run r20 so read 0.240 ns on its detailed route and
 0.254 ns on its final database, with every macro 0.435 to 0.542 ns ahead of
 the leaves.
+A third ECO round (flow/eco3.tcl) reads the slow extraction of the second
+round's route, takes every core_clk leaf more than 0.37 ns after the earliest
+one, and gives the buffer with the slowest output slew on its path the next
+larger size, so that a tree net that routed far heavier than its estimate is
+driven harder. In run r25 one tree net routed at 0.34 pF on an sg13g2_buf_8
+and held its 15 leaves 0.08 ns after every other leaf. The same round puts a
+buffer beside each SRAM input pin that is over its slew limit (section 9.4).
+Only the cells that it changes move, and its route rebuilds the wires from
+the guides as the other rounds do.
+
 Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow
 corner exceeds 0.4 ns.
 
@@ -962,7 +972,12 @@ driver on its own estimates, so it left single-drive buffers and scan flops
 trial r15g). Each ECO round therefore ends its repair with a slew repair on
 the extraction itself (flow/slew_eco.tcl): a driver over the limit is sized up
 to a drive of 4 where the library has one, else buffered at its output.
-After a detailed route, the first antenna round may add jumpers as well as
+Where the route to a pin on the macro's far edge detours, that is not enough:
+in run r25 nine A_DIN pins of the solver stores read 0.92 to 1.29 ns after
+the second round, each on about 0.43 pF. The third round (section 6.1.1)
+therefore buffers each SRAM input pin still over its limit 5 um outside the
+macro edge that holds the pin, so that the long wire ends on a standard cell
+input. After a detailed route, the first antenna round may add jumpers as well as
 diodes, and later rounds add diodes only: in trial r15g a jumper of the first
 round cut a Metal2 wire so that the next rounds' diodes never counted for the
 gate (trial r16a).
@@ -1190,9 +1205,9 @@ stay as frozen.
 
 The targets and the measured results are listed below. A result is entered only
 from a run of the testbench, the model, the flow or the sign-off command. The
-figures come from make signoff of commit db7a2b8 from a clean checkout (run
-r22), the sign-off command's run in full and the own checks on its final
-database.
+figures come from make signoff of commit 27d70df (run r26, on stages 01 to 17
+of run r25, make signoff of commit 493e7d4 from a clean checkout), the sign-off
+command's run in full and the own checks on its final database.
 
 =====================================================  ====================  ===============================
 Figure                                                 Target                Result
@@ -1202,16 +1217,16 @@ tile_cycles, sustained three-erasure decode            8,704 cycles at most  8,7
 solve_cycles, sustained encode                         8,704 cycles at most  2,018
 solve_cycles, sustained three-erasure decode           8,704 cycles at most  2,306
 Worst-case solve over 680 data triples, model and RTL  8,704 cycles at most  pass, section 5.2
-Setup slack at the slow corner, func and mbist         0 ns or more          +0.510 ns
-Setup slack at the slow corner, shift                  0 ns or more          +4.098 ns
-Hold slack at the slow and fast corners, every mode    0 ns or more          +0.121 ns
-Utilization after placement repair                     54%                   54.91%
-Power, sustained decode window                         172 mW estimate       116.83 mW
-Static IR drop per rail at the workload's power        1.6% or less          0.79% (VDD), 0.77% (VSS)
-Static IR drop per rail at 1.25 times peak             24 mV or less         11.81 mV, 11.56 mV
-Strap and via current at 1.25 times peak               70% of limit or less  40.4% at most (Metal1)
-Macro clock offset, slow corner                        about 0.5 ns          0.427 to 0.548 ns
-core_clk skew, slow corner                             0.4 ns or less        0.249 ns
+Setup slack at the slow corner, func and mbist         0 ns or more          +0.617 ns
+Setup slack at the slow corner, shift                  0 ns or more          +3.932 ns
+Hold slack at the slow and fast corners, every mode    0 ns or more          +0.112 ns
+Utilization after placement repair                     54%                   54.16%
+Power, sustained decode window                         172 mW estimate       97.93 mW
+Static IR drop per rail at the workload's power        1.6% or less          0.60% (VDD), 0.58% (VSS)
+Static IR drop per rail at 1.25 times peak             24 mV or less         9.04 mV, 8.74 mV
+Strap and via current at 1.25 times peak               70% of limit or less  30.7% at most (Metal1)
+Macro clock offset, slow corner                        0.35 to 0.65 ns       0.470 to 0.592 ns
+core_clk skew, slow corner                             0.4 ns or less        0.386 ns
 DRC and LVS                                            clean                 clean, main and extra rules
 =====================================================  ====================  ===============================
 

@@ -72,6 +72,8 @@ r24a  2b121d1  first global route, stopped   -         -         -       -      
 cg12  b2a8b13  clock tree, two-stage feeds   +0.26     0         +0.10   -         -    -                   cg_clock_gate_trials.rst
 r24   b2a8b13  first global route            -0.01     -0.01     +0.06   0         -    -                   r24_gate_feed_run.rst
 r24   b2a8b13  route repair, stopped         -         -         -       -         -    -                   r24_gate_feed_run.rst
+r25   493e7d4  GDS, electrical fails         +0.546    0         +0.113  0         0    59.09% (routed)     r25_status_run.rst
+r26   27d70df  GDS, SIGNOFF PASS, full DRC   +0.617    0         +0.112  0         0    59.10% (routed)     r26_release_run.rst
 ====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -170,3 +172,10 @@ Runs r24a and r24 were stopped in a global route that did not clear its
 overflow. The figures of trial cg12 are the flow's after the clock tree's
 repair, and run r24's first row is the flow's after its first global route
 (global-route parasitics).
+
+The row of run r25 (make signoff from a clean clone with build/ empty) is the
+sign-off command's on its final database; its verdict is FAIL on nine SRAM
+input pins over their slew limit, and the own clock report fails (0.452 ns at
+slow). Run r26 took run r25's stages 01 to 17, whose inputs are equal, and
+ran the third ECO round and sign-off; its row is the sign-off command's, with
+the kit's extra DRC rules, and every own check passes on that database.
