@@ -904,7 +904,8 @@ its real slew and load, and with route repair's 600 um limit the buffers that
 it put along Steiner trees over the macros were moved up to 242 um by
 legalization after timing repair had judged them (trial r17e).
 
-The ECO runs in two rounds, each in two stages. The repair stage
+The ECO runs in two repair rounds and a third round for late clock branches
+and SRAM pin slew (section 6.1.1), each in two stages. The repair stage
 (flow/eco_repair.tcl) repairs on the read-back extraction inside an
 incremental global route, so that only the nets of the cells that it adds,
 resizes or moves get new guides, then removes every signal wire and keeps
