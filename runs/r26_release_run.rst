@@ -42,7 +42,9 @@ The sign-off command ended SIGNOFF PASS gentian_ec with 29 checks passed
 DRC rules ran (drc 3 of 3, no marker in 862 rules). The electrical check
 passed, 28 of 28, with no pin over its limits at any corner or mode.
 ``signoff run signoff/gentian_ec.toml --release`` on the same database, run
-afterwards in the same clone with its own --out, was running when this record was written.
+afterwards in the same clone with its own --out, ended SIGNOFF PASS with
+30 checks passed, the record check included (it leaves the extra DRC rules
+out at a release of this size).
 
 Own checks
 ==========

@@ -18,7 +18,8 @@ runs/r26_release_run.rst). Its build/ held synthesis and stages 01 to 17 of run 
 of commit 493e7d4 from a clean clone with build/ empty (runs/r25_status_run.rst); the inputs of
 those stages are equal at both commits, so run r26 ran the third ECO round, the final stage, the
 GDS, the views, the sign-off command and the own checks (4,518 s). The sign-off command ended
-SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules included, and the own checks passed
+SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules included (`signoff run
+signoff/gentian_ec.toml --release` on the same database: SIGNOFF PASS, 30 checks), and the own checks passed
 on the same final database: target check, clock report, grid_current, scan shift, memory BIST
 and four-state simulations. The slew report, which holds every data pin to 70% of its slew limit
 (the repairs' margin), fails: the final database holds 7 standard cell pins at 70.2 to 71.8% of
