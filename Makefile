@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL         := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/open.tcl flow/config.tcl $(SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 eco3 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report slew_report unit_report gate_timing macro_timing final_check channel_report signoff pin_definition FORCE
+.PHONY: all synth floorplan macros pins scan grid global_place repair place clock_tree groute route antennas eco eco2 eco3 final gds views check pictures ci scan_sim bist_sim four_state_sim netlist_sim grid_current clock_report slew_report unit_report gate_timing macro_timing final_check channel_report antenna_check antenna_check_test signoff pin_definition FORCE
 all: place
 
 # =============================================================================
@@ -72,14 +72,14 @@ $(eval $(call stage,07_repair,flow/repair.tcl,$(PLACE_SETTINGS),06_global_place,
 $(eval $(call stage,08_detail_place,flow/detail_place.tcl,$(PLACE_SETTINGS),07_repair,$(BATCH)))
 $(eval $(call stage,09_clock_tree,flow/clock_tree.tcl,$(PLACE_SETTINGS) $(CLOCK_SETTINGS),08_detail_place,$(BATCH)))
 $(eval $(call stage,10_global_route,flow/global_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),09_clock_tree,$(BATCH)))
-$(eval $(call stage,11_route_repair,flow/route_repair.tcl,flow/layer_rc.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
+$(eval $(call stage,11_route_repair,flow/route_repair.tcl,flow/layer_rc.tcl flow/macro_diodes.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),10_global_route,$(GUI)))
 $(eval $(call stage,12_detail_route,flow/detail_route.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS),11_route_repair,$(BATCH)))
 $(eval $(call stage,13_antennas,flow/antennas.tcl,flow/antenna_rounds.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),12_detail_route,$(BATCH)))
-$(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
+$(eval $(call stage,14_eco,flow/eco.tcl,flow/eco_repair.tcl flow/macro_diodes.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),13_antennas,$(BATCH)))
 $(eval $(call stage,15_eco_route,flow/eco_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),14_eco,$(BATCH)))
-$(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
+$(eval $(call stage,16_eco2,flow/eco2.tcl,flow/eco_repair.tcl flow/macro_diodes.tcl flow/gate_feed_eco.tcl flow/slew_eco.tcl flow/layer_rc.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),15_eco_route,$(BATCH)))
 $(eval $(call stage,17_eco2_route,flow/eco2_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),16_eco2,$(BATCH)))
-$(eval $(call stage,18_eco3,flow/eco3.tcl,flow/slew_eco.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
+$(eval $(call stage,18_eco3,flow/eco3.tcl,flow/slew_eco.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),17_eco2_route,$(BATCH)))
 $(eval $(call stage,19_eco3_route,flow/eco3_route.tcl,flow/eco_reroute.tcl flow/antenna_rounds.tcl flow/parasitics.tcl $(PLACE_SETTINGS) $(ROUTE_SETTINGS),18_eco3,$(BATCH)))
 $(eval $(call stage,final,flow/final.tcl,flow/parasitics.tcl $(ROUTE_SETTINGS),19_eco3_route,$(BATCH)))
 
@@ -262,6 +262,15 @@ channel_report: $(FLOW)/11_route_repair.odb
 	CHANNEL_DB=$< CHANNEL_OUT=channel_report openroad -exit -no_init scripts/channel_nets.tcl \
 	    2>&1 | tee $(FLOW)/logs/channel_report.log
 
+# Antenna ratios on the GDS by the kit's deck, with a diffusion counted only
+# from the metal that joins it and the SRAMs' own gates and metal included
+antenna_check: $(FLOW)/final.gds
+	scripts/antenna_check $(FLOW)/final.gds gentian_ec build/antenna_check $(FLOW)/final.def \
+	    $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS) 2>&1 | tee $(FLOW)/logs/antenna_check.log
+
+antenna_check_test:
+	tests/antenna/antenna_check_test build/antenna_test
+
 final_check: $(FLOW)/final.odb
 	CHECK_DB=$< CHECK_ROUTED=1 openroad -exit -no_init scripts/check_targets.tcl 2>&1 | tee $(FLOW)/logs/check_final.log
 
@@ -272,10 +281,13 @@ final_check: $(FLOW)/final.odb
 # margin, while the limit itself is the sign-off command's electrical check.
 signoff: $(VIEWS)
 	@status=0; \
+	$(MAKE) --no-print-directory antenna_check > build/antenna_check.log 2>&1 & antenna=$$!; \
 	signoff run signoff/gentian_ec.toml --record --out $(SIGNOFF_OUT) || status=1; \
 	for target in final_check clock_report grid_current scan_sim bist_sim four_state_sim; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	wait $$antenna || status=1; \
+	tail -n 3 build/antenna_check.log; \
 	$(MAKE) --no-print-directory slew_report || echo "slew_report: above the repair margin, see its log"; \
 	exit $$status
 
@@ -298,3 +310,4 @@ ci:
 	$(MAKE) place
 	signoff run signoff/gentian_ec.toml --early $(FLOW)/08_detail_place.odb --out build/signoff_early
 	$(MAKE) check
+	$(MAKE) antenna_check_test

@@ -33,6 +33,7 @@ source flow/settings/clock.tcl
 source flow/settings/route.tcl
 source flow/parasitics.tcl
 source flow/slew_eco.tcl
+source flow/macro_diodes.tcl
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -227,6 +228,11 @@ foreach entry [slew_eco_violators] {
 # Placement and guides, as in an ECO round (eco_repair.tcl)
 # -----------------------------------------------------------------------------
 
+# SRAM pin diodes for the nets that this stage made
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set added [place_macro_diodes $block $diode_master ${eco_label}_macro_diode $macro_diode_reach 0]
+utl::report "$added diodes at SRAM pins and at the loads of SRAM outputs"
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
@@ -239,6 +245,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+check_macro_diodes $block $diode_master $macro_diode_reach
 
 set changed 0
 foreach inst [$block getInsts] {

@@ -23,6 +23,7 @@ source flow/settings/clock.tcl
 source flow/settings/route.tcl
 source flow/parasitics.tcl
 source flow/slew_eco.tcl
+source flow/macro_diodes.tcl
 source flow/layer_rc.tcl
 source flow/gate_feed_eco.tcl
 
@@ -105,6 +106,11 @@ foreach entry $slew_left {
     utl::warn FLW 166 "Still over its limit after $eco_label: [join $entry { }]"
 }
 
+# SRAM pin diodes for the nets that the repair made
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set added [place_macro_diodes $block $diode_master ${eco_label}_macro_diode $macro_diode_reach 0]
+utl::report "$added diodes at SRAM pins and at the loads of SRAM outputs"
+
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -118,6 +124,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+check_macro_diodes $block $diode_master $macro_diode_reach
 
 # The cells that are new, resized or moved, and the nets on them
 set changed 0

@@ -10,6 +10,7 @@ source flow/layer_rc.tcl
 source flow/settings/place.tcl
 source flow/settings/clock.tcl
 source flow/settings/route.tcl
+source flow/macro_diodes.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -106,8 +107,14 @@ foreach net [$block getNets] {
     }
 }
 utl::report "$clock_diodes diodes at clock trunk loads"
+
+# SRAM pin diodes
+set added [place_macro_diodes $block $diode_master macro_diode $macro_diode_reach 1]
+utl::report "$added diodes at SRAM pins and at the loads of SRAM outputs"
 detailed_placement
+release_macro_diodes
 global_connect
+check_macro_diodes $block $diode_master $macro_diode_reach
 
 # -----------------------------------------------------------------------------
 # Final global route

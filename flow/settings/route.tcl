@@ -22,6 +22,7 @@ set congestion_map_floor 70
 
 set antenna_ratio_margin 30
 set antenna_diode        sg13g2_antennanp
+set macro_diode_reach    30.0
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration  64
 set route_threads        14
