@@ -983,6 +983,28 @@ diodes, and later rounds add diodes only: in trial r15g a jumper of the first
 round cut a Metal2 wire so that the next rounds' diodes never counted for the
 gate (trial r16a).
 
+The router's antenna check reads neither the gates nor the wires inside an
+SRAM, so it repairs no net into an SRAM input or out of an SRAM output. An
+address input's own wire inside the macro already gives a ratio of up to 70
+on Metal2 (the SRAM LEF), and an SRAM output's driver protects the gates that
+it drives only from the pin's layer up. Route repair therefore puts a diode
+(sg13g2_antennanp) beside every SRAM input pin and beside every cell input
+that an SRAM output drives, before the final global route
+(flow/macro_diodes.tcl). A pin's diode takes the nearest row site outside the
+macro edge and the detailed placement moves the other cells aside; each ECO
+round adds a diode to any such pin or load whose net it has made. Run r27
+placed 4,442 diodes for 3,964 SRAM input pins and 896 loads, every one within
+25 um, and the legalization moved cells by 2.0 um on average (70.7 um at
+most, the clock trunk diodes included).
+
+The kit's KLayout antenna deck counts a diode or a driver on a net as soon as
+any metal joins it. scripts/antenna_check runs the same deck on the final GDS
+with a diffusion counted only from the metal layer that joins it, so that each
+layer's area counts against the gate until then, the SRAMs' own gates and
+wires included. A metal ratio up to 1.1 times the limit of 200 stands and is
+listed; any higher ratio, any via ratio over its limit and any other antenna
+marker fails.
+
 10. Power grid
 ==============
 

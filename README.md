@@ -112,8 +112,8 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/gentian_ec.toml --only lock,design,bench,coverage,mutants`, the
 flow from synthesis through detailed placement (which stops on an unconstrained endpoint, an
 SDC name that matches nothing, an illegal macro or an unconnected supply), the early sign-off
-run on the placed database, and scripts/check_targets.tcl, which holds the placement to the
-floorplan and scan targets. Other targets:
+run on the placed database, scripts/check_targets.tcl, which holds the placement to the
+floorplan and scan targets, and the antenna check's test. Other targets:
 
 | Target | Result |
 |---|---|
@@ -132,6 +132,8 @@ floorplan and scan targets. Other targets:
 | make netlist_sim | scan shift, memory BIST and four-state simulations on the final netlist |
 | make grid_current | supply drop, strap and via current and current per supply pin at 1.25 times peak from the sign-off run |
 | make clock_report | SRAM clock offset, skew and insertion delay at both corners, each on its own scaled extraction, over free leaves and the leaves behind each clock gate apart; fails above 0.4 ns of core_clk skew at slow, on a macro offset outside 0.35 to 0.65 ns at slow, on a gate without leaves or a gate count other than 45 |
+| make antenna_check | the kit's KLayout antenna deck on the final GDS with each diffusion counted only from the metal layer that joins it, so that the SRAMs' own gates and wires count; fails on a metal ratio above 1.1 times its limit, on any via ratio above its limit and on any other antenna marker (scripts/antenna_check, about half an hour) |
+| make antenna_check_test | the antenna check on a drawn layout of four gates, where it must fail on the two that are not protected from Metal1 (make ci runs it) |
 | make slew_report | worst data-pin slew at both corners against 70% of the limit (standard cells 2.5074 ns, SRAM pins 0.5952 ns); fails above it |
 | make gate_timing | each clock gate's clock arrival and its enable's worst setup and hold slack, one corner a session |
 | make unit_report | cells, flops, clock gates and area by unit on the final database |
@@ -167,7 +169,7 @@ changes.
 | OpenROAD 26Q2 | floorplan to GDS-ready database, views |
 | Verilator 5.046 | testbench (signoff builds it) and unit benches |
 | Icarus Verilog 13 | four-state, scan shift and BIST simulations |
-| KLayout 0.30 | GDS, pictures |
+| KLayout 0.30 | GDS, pictures, the antenna check |
 | Python 3, make, Tcl with tcllib | model, scripts, flow |
 | IHP SG13G2 PDK 0.3.0 in $PDK_ROOT | cells and SRAM macros |
 | OpenROAD-flow-scripts in $FLOW_HOME | its ihp-sg13g2 platform's extraction rules and layer figures (read at run time) and GDS scripts |
