@@ -464,6 +464,18 @@ LVS extracts the GDS with Magic and compares it with the database, and is
 clean. The kit's density rules are not part of the sign-off run, because the
 block is delivered without fill and those rules apply to the filled chip.
 
+The sign-off command's antenna check reads the routed database, in which each
+SRAM is a black box, and passed on run r26. It sees neither the gates nor the
+wires inside an SRAM. The own check, make antenna_check, runs the kit's
+KLayout antenna deck on the GDS with the kit's SRAM layouts in place and each
+diffusion counted only from the metal layer that joins it. It was not run on
+the GDS of release 1.2, whose flow gave the SRAM pins no diodes of their own, so that GDS
+can break the antenna rule on nets into SRAM inputs. On a layout of the same
+flow with those diodes taken out (run r27, stage 12) the check failed on 16
+SRAM input pins, up to a ratio of 1,298 against 200. The flow now puts a
+diode beside every SRAM input pin and every cell input on an SRAM output, and
+a layout with them (run r27, after the antenna stage) passed the check.
+
 The chip's fill must bring the block's area to the kit's density rules. The
 kit's density deck was run on build/flow/final.gds of run r21, which holds the
 layout of release 1.1.1 (run r22), with the kit's SRAM layouts in place. It was

@@ -1003,7 +1003,10 @@ with a diffusion counted only from the metal layer that joins it, so that each
 layer's area counts against the gate until then, the SRAMs' own gates and
 wires included. A metal ratio up to 1.1 times the limit of 200 stands and is
 listed; any higher ratio, any via ratio over its limit and any other antenna
-marker fails.
+marker fails. On run r27's layout after the antenna stage the check passes,
+with two standard cell gates standing at 200.1 and 203.5. On its stage-12
+layout with the SRAM diodes taken out it fails on 16 SRAM input pins, the
+solver stores' long data inputs among them at up to 1,298 on Metal5.
 
 10. Power grid
 ==============

@@ -27,7 +27,9 @@ and four-state simulations. The slew report, which holds every data pin to 70% o
 of commit 27d70df exited with status 2 on that report alone; from commit d6ee778 on it runs
 outside the result. Release 1.2 adds 45 clock gates (sign-off power 97.93 mW against release
 1.1.1's 116.83 mW), reads STATUS as one whole word of the core through a core reset, and judges
-the clock targets on the slow extraction.
+the clock targets on the slow extraction. The sign-off command cannot see antenna ratios that
+the gates and wires inside the SRAMs add, and release 1.2's layout was not checked for them (open
+items below).
 
 The releases are listed below. Each was built by make signoff from a clean clone, and each
 run has its record in runs/.
@@ -79,7 +81,8 @@ extraction and the own checks' on the same final database, unless a row names an
 | Static IR drop | 2% (24 mV) at 1.25 times peak power | 9.04 mV (VDD), 8.74 mV (VSS) at 1.25 times (scripts/grid_current); sign-off ir passes at 0.60% | 27d70df, r26 |
 | Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 30.7%, Metal4 17.7%, Metal5 17.1%, TopMetal1 11.1%, Via1 to Via4 8.7% and TopVia1 3.0% per cut; 14.8 to 26.7 mA per supply pin of 102.0 mA per rail | 27d70df, r26 |
 | Routing | no router violation, no short | passes: 0 violations | 27d70df, r26 |
-| Antennas | clean | passes: 0 nets | 27d70df, r26 |
+| Antennas | clean, the gates and wires inside the SRAMs included | sign-off antenna check passes, 0 nets; it cannot see inside an SRAM, so make antenna_check stands in (pending row in signoff/pending). make antenna_check was not run on release 1.2's GDS, whose flow gave the SRAM pins no diodes of their own | 27d70df, r26 |
+| Antennas, flow with SRAM pin diodes | as above | make antenna_check passes on run r27's layout after the antenna stage: no ratio over 220, two standard cell gates standing at 200.1 and 203.5; on the stage-12 layout with the SRAM diodes taken out it fails on 16 SRAM input pins (up to 1,298 on Metal5). Run r27's final layout is not checked or signed off | e2f16f7, r27 |
 | DRC | clean, kit's KLayout deck | passes: 0 markers in 590 main and 272 extra rules; density is not checked in sign-off, since the block is delivered without fill (integration notes, section 9) | 27d70df, r26 |
 | LVS | clean | passes | 27d70df, r26 |
 | Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff, SPEF and Liberty at each corner on that corner's scaled extraction; make views_check, run afterwards in the same clone, passes on all of them | 27d70df, r26 |
@@ -89,6 +92,14 @@ is run r26's, and the congestion map after route repair (runs/congestion.png) is
 route repair stage run r26 took over.
 
 Open items, none of which stops the sign-off:
+
+- Antennas inside the SRAMs: the sign-off command's antenna check runs check_antennas, which
+  sees neither the gates nor the wires inside an SRAM, and signoff/pending holds its row with a
+  reason that starts with 'tool:'. make antenna_check stands in. Release 1.2's flow gave the
+  SRAM pins no diodes of their own, and its layout was not checked by it. From commit e2f16f7 on, route repair puts a
+  diode beside every SRAM input pin and every cell input on an SRAM output
+  (runs/r27_sram_diode_run.rst); run r27, make signoff of that commit, is recorded up to
+  its second ECO round's repair, and its final layout is neither checked nor signed off.
 
 - Slew margin: the final database holds the 23 pins above 70% of their limit listed above; the
   third ECO round buffers only SRAM pins over the limit itself.
