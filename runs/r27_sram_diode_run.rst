@@ -10,7 +10,7 @@ match), so make began at the global route stage. The commit puts a diode
 beside every SRAM input pin and beside every cell input on an SRAM output
 (flow/macro_diodes.tcl) and adds scripts/antenna_check.
 
-This record covers the run up to its second ECO round's repair (stage 16). The layouts of stages 12 and 13
+This record covers the run up to its third ECO round's repair (stage 18). The layouts of stages 12 and 13
 were streamed to GDS from copies of their databases and checked with
 scripts/antenna_check while the run went on. The final layout of run r27
 was not checked, and its sign-off is not recorded here.
@@ -39,11 +39,20 @@ Stage               Time      Outcome
                               and read back by corner
 16_eco2             160 s     99 diodes for the nets that the repair made, 94
                               targets 30.1 to 62.6 um from their nearest diode
+17_eco2_route       6,892 s   0 violations; three antenna rounds (19, 1 and 0
+                              nets); setup +0.36 ns, hold +0.03 ns, extracted
+                              and read back by corner
+18_eco3             140 s     core_clk skew 0.423 ns at slow before, 0.352 ns
+                              on the old wires after one buffer resized; 4 SRAM
+                              input pins buffered at the macro edge; 66 diodes,
+                              81 targets up to 62.6 um from their nearest diode
 ==================  ========  ==================================================
 
 The detailed routes took longer than run r25's (stage 12: 3,017 s against
 1,740 s; stage 13: 2,776 s against 1,906 s; stage 15: 6,818 s against
-2,503 s). At that pace the two remaining route stages take about four hours. Where the extra violations of
+2,503 s; stage 17: 6,892 s against 1,916 s). Run r23's stage 12 took 3,433 s
+without these diodes, so how much of the difference the diodes cost is not
+known. Where the extra violations of
 the first passes lay was not looked at.
 
 Antenna check
@@ -89,14 +98,15 @@ What is left
 
 The final layout of run r27, after the three ECO rounds' routes, was not
 checked, and the sign-off command's and own checks' results on it are not
-recorded here; stage 17 had not ended when this record was written.
+recorded here; stage 19, the third round's route, had not ended when this
+record was written.
 
 The first ECO round gave 56 A_BIST_DIN pins, on nets that its repair had
 split, a diode 30.3 to 56.4 um away, beyond the 30 um reach, because its
 other cells are locked and the nearest free sites lie further out. The
 second round added another diode to each pin still out of reach and found
-94 A_BIST_DIN pins 30.1 to 62.6 um from their nearest diode, so each round
-adds diodes that do not come nearer. Whether such a diode protects its pin
+94 A_BIST_DIN pins 30.1 to 62.6 um from their nearest diode, and the third
+round 81 pins, so each round adds diodes that do not come nearer. Whether such a diode protects its pin
 depends on the layer that joins it, which only the check on the final GDS
 shows.
 

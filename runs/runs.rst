@@ -182,5 +182,5 @@ ran the third ECO round and sign-off; its row is the sign-off command's, with
 the kit's extra DRC rules, and every own check passes on that database.
 
 Run r27 (make signoff of commit e2f16f7, SRAM pin diodes) is recorded up to
-its second ECO round's repair; its row is the first ECO round's reading of the antenna stage's
+its third ECO round's repair; its row is the first ECO round's reading of the antenna stage's
 database, extracted and read back by corner, before its repair.

@@ -99,7 +99,7 @@ Open items, none of which stops the sign-off:
   SRAM pins no diodes of their own, and its layout was not checked by it. From commit e2f16f7 on, route repair puts a
   diode beside every SRAM input pin and every cell input on an SRAM output
   (runs/r27_sram_diode_run.rst); run r27, make signoff of that commit, is recorded up to
-  its second ECO round's repair, and its final layout is neither checked nor signed off.
+  its third ECO round's repair, and its final layout is neither checked nor signed off.
 
 - Slew margin: the final database holds the 23 pins above 70% of their limit listed above; the
   third ECO round buffers only SRAM pins over the limit itself.
