@@ -171,6 +171,66 @@ dict for {name buffer} $chosen {
 utl::report "$late late core_clk leaves, $resized buffers resized"
 
 # -----------------------------------------------------------------------------
+# Weak buffers on SRAM inputs above the repair margin
+# -----------------------------------------------------------------------------
+
+# The BIST data of each collar reaches its macro's 64 A_BIST_DIN pins through
+# the fanout buffers of placement repair, single-drive buffers with six or
+# seven pins and diodes each. Every ECO round adds diodes to these nets and
+# rebuilds their wires, and their slew moves with each route: in run r27 the
+# route after this stage took net13177 (five A_BIST_DIN pins of the row bank A
+# high, on an sg13g2_buf_1) from 0.489 ns to 0.654 ns against the 0.5952 ns
+# limit, and left 179 SRAM pins above 70% of it. So each buffer that drives an
+# SRAM data input above the repair margin on this extraction gets the size
+# that slew_eco_larger gives (at least a drive of 4). Clock pins are left to
+# the clock part above.
+
+set macro_slew_limit 0.5952
+set macro_slew_bound [expr {(1.0 - $repair_slew_margin / 100.0) * $macro_slew_limit}]
+set weak [dict create]
+set above 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || $name in {A_CLK A_BIST_CLK}} {
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/$name] slew_max]
+        if {$slew <= $macro_slew_bound} {
+            continue
+        }
+        incr above
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                set master [[$driver getMaster] getName]
+                if {[string match sg13g2_buf_* $master] && [slew_eco_larger $master] ne ""} {
+                    dict set weak [$driver getName] [list $master [slew_eco_larger $master] [$net getName] $slew]
+                } else {
+                    dict set left [$net getName] $master
+                }
+            }
+        }
+    }
+}
+dict for {name entry} $weak {
+    lassign $entry master larger net slew
+    replace_cell $name $larger
+    utl::report [format "%s on %s: %s to %s, SRAM pin slew %.3f ns" $name $net $master $larger $slew]
+}
+utl::report [format "%d SRAM input pins above %.3f ns, %d buffers driving them sized up" \
+    $above $macro_slew_bound [dict size $weak]]
+if {[info exists left]} {
+    dict for {net master} $left {
+        utl::report "Above the margin, driver left as it is: $net ($master)"
+    }
+}
+
+# -----------------------------------------------------------------------------
 # SRAM input pins over their slew limit
 # -----------------------------------------------------------------------------
 
