@@ -457,8 +457,12 @@ one, and gives the buffer with the slowest output slew on its path the next
 larger size, so that a tree net that routed far heavier than its estimate is
 driven harder. In run r25 one tree net routed at 0.34 pF on an sg13g2_buf_8
 and held its 15 leaves 0.08 ns after every other leaf. The same round puts a
-buffer beside each SRAM input pin that is over its slew limit (section 9.4).
-Only the cells that it changes move, and its route rebuilds the wires from
+buffer beside each SRAM input pin that is over its slew limit (section 9.4),
+and first gives each buffer that drives an SRAM data input above 70% of that
+limit a drive of at least 4, since the single-drive fanout buffers on the
+BIST data gain a diode in every round and their slew moves with each route
+(run r27: 0.489 ns before the last route, 0.6254 ns at sign-off). No routed
+layout of that sizing has been measured. Only the cells that it changes move, and its route rebuilds the wires from
 the guides as the other rounds do.
 
 Every clock pin must stay under 150 ps at the typical corner. scripts/clock_report.tcl fails when the core_clk skew at the slow

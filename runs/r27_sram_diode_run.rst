@@ -10,10 +10,15 @@ match), so make began at the global route stage. The commit puts a diode
 beside every SRAM input pin and beside every cell input on an SRAM output
 (flow/macro_diodes.tcl) and adds scripts/antenna_check.
 
-This record covers the run up to its third ECO round's repair (stage 18). The layouts of stages 12 and 13
-were streamed to GDS from copies of their databases and checked with
-scripts/antenna_check while the run went on. The final layout of run r27
-was not checked, and its sign-off is not recorded here.
+Stages 10 to 18 ran from 02:10 to 08:15 UTC. The session stop ended the
+run in stage 19; make signoff, started again in the same clone at 09:03 UTC,
+rebuilt stage 19 from stage 18's database and ran the final stage, the GDS,
+the views, the sign-off command, the antenna check and the own checks; it
+ended at 11:46 UTC after 9,760 s with exit status 2. The sign-off command
+ended SIGNOFF FAIL on the electrical check alone (five SRAM pins over their
+slew limit at slow), and make antenna_check passed on the final GDS. The
+layouts of stages 12 and 13 were also streamed to GDS from copies of their
+databases and checked with scripts/antenna_check while the run went on.
 
 How run r27 ran
 ===============
@@ -46,6 +51,15 @@ Stage               Time      Outcome
                               on the old wires after one buffer resized; 4 SRAM
                               input pins buffered at the macro edge; 66 diodes,
                               81 targets up to 62.6 um from their nearest diode
+19_eco3_route       4,649 s   0 violations; two antenna rounds (9 and 0 nets);
+                              setup +0.26 ns, hold +0.05 ns, extracted and read
+                              back by corner; A_BIST_DIN[25] of the row bank A
+                              high at 0.65 ns against 0.60 (flow's report)
+final, GDS, views   5 min
+sign-off command    75 min    SIGNOFF FAIL: electrical; drc 4,372 s beside the
+                              antenna check
+antenna check       25 min    PASS on the final GDS
+own checks          4 min     pass; slew_report above the 70% margin
 ==================  ========  ==================================================
 
 The detailed routes took longer than run r25's (stage 12: 3,017 s against
@@ -93,22 +107,66 @@ cells, on 33 nets that check_antennas also reports on that route
 layout the check passes: no marker over 220, and the inputs of two
 standard cells standing, _42878_ at 200.1 on Metal4 and hold11933 at 203.5 on Metal2.
 
+Final layout
+============
+
+The sign-off command (signoff 1.6d) ended SIGNOFF FAIL gentian_ec with 28
+checks passed and electrical failed; frozen, rebuilt, levels, faults and
+record were not applicable. Electrical passed 25 of its 28 items: at
+slow_1p08V_125C, in each of func, shift and mbist, five A_BIST_DIN pins of
+u_syndrome_row.g_row.u_bank_a_high (19 to 22 and 25) read 0.6254 ns against
+0.5952 ns. The five pins share net13177, driven by fanout13201, an
+sg13g2_buf_1 from placement repair, with one other load and five diodes on
+the net. On the second round's extraction (read by stage 18) the same pins
+read 0.489 ns and were not buffered; the third round added a diode to the
+net, and its route rebuilt the wire. The antenna check of the sign-off command
+passed (check_antennas, 0 nets), and its row in signoff/pending was not
+needed. Setup slack was +0.510 ns at slow, hold +0.084 ns, power 98.29 mW;
+drc passed 3 of 3, lvs 11 of 11, routing 6 of 6, ir 2 of 2. The run's
+--record wrote these figures into the clone's runs/signoff.csv; the file in
+this repository keeps release 1.2's.
+
+make antenna_check on the final GDS (build/antenna_check/antenna_check.rpt
+of the clone) passed: no gate inside an SRAM flagged, 0 markers over 220,
+and four gate markers standing, the inputs of hold11933 (201.8 on Metal2)
+and hold12030 (200.9 on Metal2).
+
+The own checks on the final database: target check 66 of 66 passed;
+clock_report passed (core_clk skew 0.351 ns at slow, free leaves 0.351,
+gated 0.303; macros 0.518 to 0.599 ns ahead at slow); grid_current passed
+(9.04 mV on VDD and 8.45 mV on VSS at 1.25 times, Metal1 30.97%);
+scan_shift_sim passed (8 chains, 1,908 cycles); bist_sim passed (14 of 14,
+BIST_DONE after 100.6 us); four_state_sim passed. slew_report failed: 4
+standard cell pins above 70% of 2.5074 ns (worst wire948/A, 78.8%) and 179
+SRAM input pins above 70% of 0.5952 ns (worst the five pins above, 109.9%;
+release 1.2 had 16). make views_check and gate_timing were not run on this
+database.
+
 What is left
 ============
 
-The final layout of run r27, after the three ECO rounds' routes, was not
-checked, and the sign-off command's and own checks' results on it are not
-recorded here; stage 19, the third round's route, had not ended when this
-record was written.
+Run r27 is not signed off. The sign-off failure and most of the 179 SRAM
+pins above the margin are A_BIST_DIN pins on the fanout buffers of
+placement repair, single-drive buffers with six or seven pins each, whose
+nets gain a diode in every ECO round and whose wires every route rebuilds.
+Commit 87cd58e has the third ECO round size up each buffer that drives an
+SRAM data input above 70% of its limit on its extraction (at least to a drive
+of 4). A make signoff of that commit in a clean clone, with run r27's
+synthesis and stages 01 to 17 copied in (their inputs are equal), began at
+14:38 UTC; its stage 18 sized up 24 buffers for 108 pins above 0.417 ns and
+left 10 nets whose drivers are flops or hold delay cells. Its route had not
+ended when this record was written, so the change is not measured on a
+routed layout.
 
-The first ECO round gave 56 A_BIST_DIN pins, on nets that its repair had
-split, a diode 30.3 to 56.4 um away, beyond the 30 um reach, because its
-other cells are locked and the nearest free sites lie further out. The
-second round added another diode to each pin still out of reach and found
-94 A_BIST_DIN pins 30.1 to 62.6 um from their nearest diode, and the third
-round 81 pins, so each round adds diodes that do not come nearer. Whether such a diode protects its pin
-depends on the layer that joins it, which only the check on the final GDS
-shows.
+The ECO rounds place their new diodes with the other cells locked: round 1
+left 56 A_BIST_DIN pins 30.3 to 56.4 um from their nearest diode, round 2
+94 pins, round 3 81 pins, each round adding a diode that does not come
+nearer. The final GDS passes the antenna check with them.
+
+The full flow from an empty build/ now takes about nine hours (stages 10 to
+19 alone took 28,500 s here). Each ECO route rebuilds every wire from the
+guides (26,652 violations after the first pass of stage 19), which takes
+about an hour before its antenna rounds.
 
 Release 1.2's GDS (run r26) was not checked with scripts/antenna_check; its
 flow gave the SRAM pins no diodes of their own.

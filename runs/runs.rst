@@ -74,7 +74,7 @@ r24   b2a8b13  first global route            -0.01     -0.01     +0.06   0      
 r24   b2a8b13  route repair, stopped         -         -         -       -         -    -                   r24_gate_feed_run.rst
 r25   493e7d4  GDS, electrical fails         +0.546    0         +0.113  0         0    59.09% (routed)     r25_status_run.rst
 r26   27d70df  GDS, SIGNOFF PASS, full DRC   +0.617    0         +0.112  0         0    59.10% (routed)     r26_release_run.rst
-r27   e2f16f7  antenna stage, extracted      -1.05     -10.25    -0.10   0         -    -                   r27_sram_diode_run.rst
+r27   e2f16f7  GDS, electrical fails         +0.510    0         +0.084  0         0    59.71% (routed)     r27_sram_diode_run.rst
 ====  =======  ============================  ========  ========  ======  ========  ===  ==================  =========================
 
 For run r09, WNS, TNS and hold are the sign-off command's, on its own
@@ -181,6 +181,8 @@ slow). Run r26 took run r25's stages 01 to 17, whose inputs are equal, and
 ran the third ECO round and sign-off; its row is the sign-off command's, with
 the kit's extra DRC rules, and every own check passes on that database.
 
-Run r27 (make signoff of commit e2f16f7, SRAM pin diodes) is recorded up to
-its third ECO round's repair; its row is the first ECO round's reading of the antenna stage's
-database, extracted and read back by corner, before its repair.
+Run r27 (make signoff of commit e2f16f7, SRAM pin diodes) took the stage
+18 database of its first start and ran stage 19 to sign-off; its row is the
+sign-off command's on its final database, whose verdict is FAIL on five SRAM
+A_BIST_DIN pins over their slew limit at slow. make antenna_check passes on
+its final GDS.

@@ -29,7 +29,9 @@ outside the result. Release 1.2 adds 45 clock gates (sign-off power 97.93 mW aga
 1.1.1's 116.83 mW), reads STATUS as one whole word of the core through a core reset, and judges
 the clock targets on the slow extraction. The sign-off command cannot see antenna ratios that
 the gates and wires inside the SRAMs add, and release 1.2's layout was not checked for them (open
-items below).
+items below). The flow of commit e2f16f7 gives every SRAM pin a diode of its own: its final GDS
+(run r27, runs/r27_sram_diode_run.rst) passes make antenna_check, but its sign-off ended SIGNOFF
+FAIL on five SRAM A_BIST_DIN pins over their slew limit, so it is not a release.
 
 The releases are listed below. Each was built by make signoff from a clean clone, and each
 run has its record in runs/.
@@ -82,7 +84,7 @@ extraction and the own checks' on the same final database, unless a row names an
 | Strap and via current | under 70% of the LEF's DC limit at 1.25 times peak | scripts/grid_current passes: Metal1 30.7%, Metal4 17.7%, Metal5 17.1%, TopMetal1 11.1%, Via1 to Via4 8.7% and TopVia1 3.0% per cut; 14.8 to 26.7 mA per supply pin of 102.0 mA per rail | 27d70df, r26 |
 | Routing | no router violation, no short | passes: 0 violations | 27d70df, r26 |
 | Antennas | clean, the gates and wires inside the SRAMs included | sign-off antenna check passes, 0 nets; it cannot see inside an SRAM, so make antenna_check stands in (pending row in signoff/pending). make antenna_check was not run on release 1.2's GDS, whose flow gave the SRAM pins no diodes of their own | 27d70df, r26 |
-| Antennas, flow with SRAM pin diodes | as above | make antenna_check passes on run r27's layout after the antenna stage: no ratio over 220, two standard cell gates standing at 200.1 and 203.5; on the stage-12 layout with the SRAM diodes taken out it fails on 16 SRAM input pins (up to 1,298 on Metal5). Run r27's final layout is not checked or signed off | e2f16f7, r27 |
+| Antennas, flow with SRAM pin diodes | as above | make antenna_check passes on run r27's final GDS: no gate inside an SRAM flagged, no ratio over 220, four gate markers standing at 200.9 and 201.8 (hold11933, hold12030, Metal2); on the stage-12 layout with the SRAM diodes taken out it fails on 16 SRAM input pins (up to 1,298 on Metal5). The same run's sign-off ends SIGNOFF FAIL on electrical: five A_BIST_DIN pins at 0.6254 ns against 0.5952 ns at slow, and slew_report finds 179 SRAM pins above 70% of the limit | e2f16f7, r27 |
 | DRC | clean, kit's KLayout deck | passes: 0 markers in 590 main and 272 extra rules; density is not checked in sign-off, since the block is delivered without fill (integration notes, section 9) | 27d70df, r26 |
 | LVS | clean | passes | 27d70df, r26 |
 | Hand-off views | GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC per mode | built by make signoff, SPEF and Liberty at each corner on that corner's scaled extraction; make views_check, run afterwards in the same clone, passes on all of them | 27d70df, r26 |
@@ -99,7 +101,15 @@ Open items, none of which stops the sign-off:
   SRAM pins no diodes of their own, and its layout was not checked by it. From commit e2f16f7 on, route repair puts a
   diode beside every SRAM input pin and every cell input on an SRAM output
   (runs/r27_sram_diode_run.rst); run r27, make signoff of that commit, is recorded up to
-  its third ECO round's repair, and its final layout is neither checked nor signed off.
+  sign-off: its final GDS passes make antenna_check, and its sign-off fails on SRAM pin slew
+  (next item).
+- SRAM pin slew with the SRAM pin diodes: in run r27 five A_BIST_DIN pins of the row bank A
+  high end over their 0.5952 ns limit at slow (0.6254 ns), and 179 SRAM pins above 70% of it,
+  most on the single-drive fanout buffers of placement repair, whose nets gain a diode in each
+  ECO round. From commit 87cd58e on, the third ECO round sizes up each buffer that drives an SRAM
+  data input above 70% of its limit; no routed layout of that flow has been measured.
+- Run time: with the SRAM pin diodes the flow takes about nine hours from an empty build/ (run
+  r27's stages 10 to 19 took 28,500 s); each ECO route rebuilds every wire from the guides.
 
 - Slew margin: the final database holds the 23 pins above 70% of their limit listed above; the
   third ECO round buffers only SRAM pins over the limit itself.
@@ -135,7 +145,7 @@ floorplan and scan targets, and the antenna check's test. Other targets:
 | make channel_report | nets across each channel's mouth by class against its tracks |
 | make route, make antennas | detailed route, antenna diodes |
 | make eco, make eco2 | first and second ECO round on the extraction read back by corner, each a repair stage and a route stage (build/flow/15_eco_route.odb, 17_eco2_route.odb) |
-| make eco3 | third ECO round: late core_clk branches and SRAM input pins over their slew limit (build/flow/19_eco3_route.odb) |
+| make eco3 | third ECO round: late core_clk branches, buffers driving SRAM inputs above 70% of their slew limit, and SRAM input pins over it (build/flow/19_eco3_route.odb) |
 | make final, make gds, make views | routed database, GDS, LEF, Liberty and SPEF at slow and fast, netlists with and without physical cells, SDC per mode |
 | make views_check | each view read back once |
 | make signoff | every result from a clean checkout, the sign-off command in full and every own check |
